@@ -1,0 +1,142 @@
+RS(544,514) FEC retimer: interface
+==================================
+
+This is what the block shows at its ports and registers. The framing, the clocks and
+the resets are defined in the specification (RS(544,514) FEC retimer: specification),
+and this document uses its terms.
+
+Ports
+-----
+
+==========================  =====  ======  ===========  ===============================================================
+Port                        Dir    Width   Clock        Use
+==========================  =====  ======  ===========  ===============================================================
+``clk_line``                in     1                    1.518 GHz line clock from the clock unit
+``sync_in``                 in     1       clk_line     phase pulse of the clock unit, 300 ps after the clk_line pin edge
+``rst_line_n``              in     1       async        datapath reset, low active, at least 64 clk_line cycles
+``pma_rx_data``             in     1,120   clk_q        four PMA receive lanes; lane j is bits 280j to 280j+279, bit 280j first in time
+``pma_tx_data``             out    1,120   clk_q        four PMA transmit lanes, same order, registered
+``clk_ring``                in     1                    250 MHz ring clock, asynchronous to clk_line
+``rst_ring_n``              in     1       async        ring reset, low active, at least 4 clk_ring cycles
+``ring_in``                 in     16      clk_ring     flits from the previous node
+``ring_out``                out    16      clk_ring     flits to the next node, two cycles after ``ring_in``
+``ring_id``                 in     2       static       this block's number on the ring (strap)
+``test_mode``               in     1       static       1 in scan test
+``scan_en``                 in     1       shift clock  1 while the chains shift
+``scan_in``                 in     40      shift clock  chain inputs (chains are inserted in layout)
+``scan_out``                out    40      shift clock  chain outputs; tied low in the RTL
+==========================  =====  ======  ===========  ===============================================================
+
+The PMA receive inputs are sampled, and the transmit outputs launched, on the rising
+edge of clk_q, which rises on the clk_line edge after the edge that samples ``sync_in``
+high (specification, Sync pulse). The PMA gearboxes derive the same clk_q from the same
+pulse. Data at both PMA interfaces change between 0 and 1.05 ns after that edge. There
+is no valid signal: every clk_q cycle carries 280 bits on each lane.
+
+``pma_tx_data`` carries the framed error pairs described in the specification while
+the receive side is not aligned, and after ``rst_line_n`` until it aligns again. The
+first clk_q words after a reset carry no frame at all until the transmit pipeline has
+filled (about 40 clk_q cycles).
+
+Register ring
+-------------
+
+The ring carries one 16-bit flit per clk_ring cycle. A request is a header flit
+followed by two data flits. An idle flit is any flit outside a request whose bit 15 is
+0; the hub sends 0x0000.
+
+=========  ==========  ==================================================
+Bits       Field       Meaning
+=========  ==========  ==================================================
+15         start       1 in a header flit
+14         write       1 for a write, 0 for a read
+13:12      block       the ``ring_id`` of the addressed block
+11:0       address     register address (a 32-bit register per address)
+=========  ==========  ==================================================
+
+The first data flit carries bits 31:16 and the second bits 15:0. Every flit leaves on
+``ring_out`` exactly two clk_ring cycles after it arrived on ``ring_in``. A request
+whose block field differs from ``ring_id`` passes unchanged. For a read addressed to
+this block the node latches all 32 bits of the register when it decodes the header, and
+replaces the two data flits with them as they pass. For a write it passes the flits
+unchanged and writes the register after the second data flit. Requests may follow each
+other with no idle flit between them. A flit with bit 15 set that arrives in a data slot
+is data.
+
+After ``rst_ring_n`` rises the node decodes no header until two consecutive idle flits
+have passed, so it never takes a data flit of a request that was already under way for
+a header. While ``rst_ring_n`` is low, and in that time after it, flits pass unchanged
+and requests to this block are neither served nor answered (read data flits pass as
+they came). The two pass-through stages have no reset, so a ring reset of this block
+never breaks the chain for the other blocks.
+
+Register map
+------------
+
+Unlisted addresses read as 0 and ignore writes. RO registers ignore writes.
+
+============  ==================  ====  ===================  ====================================================================
+Address       Name                Type  Reset                Contents
+============  ==================  ====  ===================  ====================================================================
+0x000         ID                  RO    0x0544_0514          block identification
+0x001         CONTROL             WO    0                    bit 0: write 1 to restart marker lock on every lane (reads 0)
+0x002         AM_PERIOD           RW    4,096                bits 15:0: pairs per alignment period, 8 to 65,535 (a write of
+                                                             less than 8 stores 8); reads return the value in use
+0x003         STATUS              RO                         bit 0 aligned; bit 1 PHASE_SLIP (sticky until a datapath reset);
+                                                             bit 2 datapath in reset; bits 31:16 lane lock, physical lane p
+0x004         SNAPSHOT            RW    0                    write: request a snapshot (data ignored); read: bit 0 complete,
+                                                             bit 1 completed while the datapath was in reset, bit 2 pending
+0x010..0x01F  LANE_ERRORS_n       RO    0                    corrected symbols on logical lane n
+0x020         PAIRS               RO    0                    pairs received aligned
+0x021         CORRECTED           RO    0                    codewords with 1 to 15 corrected symbols
+0x022         UNCORRECTABLE       RO    0                    codewords found uncorrectable
+0x030..0x03F  ERRORS_n            RO    0                    codewords with exactly n corrected symbols (n = 0 to 15)
+0x040         ERRORS_OVER         RO    0                    codewords with more than 15 errors (uncorrectable)
+============  ==================  ====  ===================  ====================================================================
+
+All counters are 32 bits and saturate at 0xFFFF_FFFF. Counter reads return the last
+snapshot, not the live count. Only pairs that arrived aligned are counted, and each
+codeword is counted once.
+
+Snapshot
+~~~~~~~~
+
+A write to SNAPSHOT clears complete and sets pending. The request crosses into
+clk_line, where every live counter is copied into the snapshot in one cycle and then
+counts on from that cycle's increments, so no event is lost or counted twice. The
+acknowledge returns to clk_ring and sets complete. Software polls SNAPSHOT until
+complete is 1 and then reads the counters.
+
+========================================================  ======================================================================
+Case                                                      Outcome
+========================================================  ======================================================================
+counter reads while a snapshot is pending                 the previous snapshot, whole (each read latches 32 bits at its header)
+a second SNAPSHOT write while one is pending              ignored; one snapshot is taken
+SNAPSHOT written while the datapath is in reset           completes at once with bit 1 set; counters keep the reset value 0
+``rst_line_n`` asserted while a snapshot is pending       the request is dropped at both ends and the snapshot completes with
+                                                          bit 1 set, so polling always ends
+``rst_ring_n`` asserted while a snapshot is pending       pending and complete clear; the clk_line end clears its handshake, so
+                                                          no stale request or acknowledge survives; the next write works
+counter increment in the snapshot cycle                   goes to the new count, not the snapshot
+========================================================  ======================================================================
+
+Configuration
+~~~~~~~~~~~~~
+
+AM_PERIOD is written into a ring register and reaches the datapath only while the
+datapath is in reset or when a lock restart (CONTROL bit 0) takes effect. Reads return
+the value in use, so a read after a write and before the restart returns the old value.
+The lower bound of 8 pairs keeps marker groups unambiguous against 38 ns of skew, which
+is under two pairs on a lane. Software must not write AM_PERIOD in the same request
+sequence as the restart that should take it: a write followed by a restart in the next
+request is enough, because each request takes three clk_ring cycles.
+
+========================================================  ======================================================================
+Case                                                      Outcome
+========================================================  ======================================================================
+AM_PERIOD write and datapath use                          the datapath keeps its value until the next restart or datapath reset
+``rst_ring_n`` alone                                      the ring copy returns to 4,096; the datapath keeps its value, which
+                                                          reads return, until the next restart or datapath reset
+two requests in flight on the ring                        served in ring order; a read after a write to the same register returns
+                                                          the written value (or the value in use, for AM_PERIOD)
+========================================================  ======================================================================

@@ -1,0 +1,480 @@
+RS(544,514) FEC retimer: specification
+======================================
+
+The block ``rsfec`` carries one 400G flow on the line side of an optical-module DSP.
+Four 106.25 Gb/s PMA lanes arrive, are split into 16 PCS lanes, locked on their
+alignment markers, deskewed and reordered. Two RS(544,514) decoders correct every
+codeword pair, the retimer regenerates markers and parity, and the flow leaves on four
+PMA lanes. Codeword pairs that cannot be corrected leave with their block headers
+corrupted, so the far end sees valid parity and error blocks. It is one flat ASAP7 level
+with 19 SRAM macros, clocked at 1.518 GHz.
+
+This document is the specification. Port and register behaviour is in the interface
+specification (RS(544,514) FEC retimer: interface), the review findings in the design
+review record, and the integration notes cover the floorplan and views.
+
+Rates
+-----
+
+The PMA delivers 280 bits per lane in every clk_q cycle, with no valid signal.
+
+============================  ============================================================
+Quantity                      Value
+============================  ============================================================
+PCS lane                      70 bits (7 symbols) per clk_q cycle, 26.5625 Gb/s
+codeword pair                 1,088 symbols, codewords A and B interleaved (A0 B0 A1 B1 ...)
+datapath                      28 symbols (280 bits) per clk_line cycle, 425.0 Gb/s
+pair period                   38.857 clk_line cycles (25.6 ns); 7 pairs every 272 cycles
+decoder load                  14 symbols per cycle each; decoder 0 takes codeword A
+============================  ============================================================
+
+Symbols and codewords
+---------------------
+
+The field is GF(2^10) with p(x) = x^10 + x^3 + 1 and primitive element alpha = x.
+Bit i of a symbol is the coefficient of alpha^i, and bit 0 is the first bit in time.
+A codeword has 544 symbols c[0] to c[543]. Symbol c[0] is the coefficient of x^543
+and goes first. The generator polynomial g(x) has the roots alpha^0 to alpha^29, so
+c[514] to c[543] are the coefficients of m(x) x^30 mod g(x), highest degree first.
+Syndromes are S_j = r(alpha^j) for j = 0 to 29. The model (model/rs.py) states the
+solver's scaling, the error value formula and the rule that declares a codeword
+uncorrectable.
+
+Pair symbol k belongs to codeword A (symbol k/2) when k is even and to codeword B when
+k is odd. It travels on PCS lane k mod 16, so even lanes carry only A symbols and odd
+lanes only B symbols, and each lane carries 68 symbols of a pair.
+
+Framing
+-------
+
+A pair's message is its symbols 0 to 1027, read as 10,280 bits in time order (pair bit
+m is bit m mod 10 of pair symbol m/10). Symbols 1028 to 1087 are parity. The message is
+40 blocks of 257 bits, block n at bits 257n to 257n+256; the first five bits of a block
+are its header.
+
+An AM pair starts an alignment period. Its first 1,920 message bits are the marker
+group, in which lane i's 120-bit marker is that lane's first 12 symbols (pair symbols
+i, i+16, ..., i+176). The next 136 bits are the pad, and data blocks 8 to 39 follow, so
+an AM pair has 32 data blocks and a plain pair 40. The pad is carried through unchanged.
+
+The period is P pairs: 4,096 after reset and set by the AM_PERIOD register (interface
+specification), so that simulation can use short periods. On a lane one period is
+680 P bits. That is exactly 17 P deskew entries of 40 bits, but not a whole number of
+70-bit clk_q words: at P = 4,096 the marker moves on by 50 bits within the word every
+period. The marker start therefore always keeps the same offset modulo 10 within the
+word, and marker lock predicts the next marker by counting lane symbols.
+
+Each marker is CM0, CM1, CM2, UP0, CM3, CM4, CM5, UP1, UM0, UM1, UM2, UP2, UM3, UM4,
+UM5, each byte sent least significant bit first. CM0 to CM2 are 0x9A, 0x4A and 0x26 on
+every lane, CM3 to CM5 their complements, and UM3 to UM5 the complements of UM0 to UM2.
+
+.. list-table:: Lane-specific marker bytes (open: to be checked against IEEE 802.3 Clause 119, alignment marker table)
+   :header-rows: 1
+
+   * - Lane
+     - UP0
+     - UP1
+     - UP2
+     - UM0
+     - UM1
+     - UM2
+   * - 0
+     - 0x01
+     - 0x5A
+     - 0xFE
+     - 0x42
+     - 0x2C
+     - 0xE8
+   * - 1
+     - 0x5A
+     - 0x0F
+     - 0xA5
+     - 0x8F
+     - 0x61
+     - 0x07
+   * - 2
+     - 0x3E
+     - 0xC6
+     - 0xC1
+     - 0xDD
+     - 0x9B
+     - 0x4C
+   * - 3
+     - 0x86
+     - 0x73
+     - 0x79
+     - 0x7F
+     - 0xE0
+     - 0x91
+   * - 4
+     - 0x2A
+     - 0x98
+     - 0xD5
+     - 0x15
+     - 0x47
+     - 0xBA
+   * - 5
+     - 0x12
+     - 0xE3
+     - 0xED
+     - 0x74
+     - 0x35
+     - 0x26
+   * - 6
+     - 0x42
+     - 0xB9
+     - 0xBD
+     - 0x88
+     - 0xF2
+     - 0xD3
+   * - 7
+     - 0xD6
+     - 0x1D
+     - 0x29
+     - 0x32
+     - 0x58
+     - 0x7F
+   * - 8
+     - 0xE1
+     - 0x3C
+     - 0x1E
+     - 0x96
+     - 0xCB
+     - 0x60
+   * - 9
+     - 0xF2
+     - 0x87
+     - 0x0D
+     - 0x49
+     - 0x16
+     - 0xAB
+   * - 10
+     - 0xD1
+     - 0x66
+     - 0x2E
+     - 0xB1
+     - 0xAD
+     - 0x35
+   * - 11
+     - 0xA1
+     - 0xF4
+     - 0x5E
+     - 0xD0
+     - 0x79
+     - 0x8A
+   * - 12
+     - 0x5F
+     - 0x2D
+     - 0xA0
+     - 0xE3
+     - 0xD4
+     - 0x19
+   * - 13
+     - 0xC1
+     - 0x52
+     - 0x3E
+     - 0x2C
+     - 0x0A
+     - 0xF6
+   * - 14
+     - 0x28
+     - 0xCF
+     - 0xD7
+     - 0x27
+     - 0xB7
+     - 0x5C
+   * - 15
+     - 0x9D
+     - 0xA8
+     - 0x62
+     - 0xFA
+     - 0x3F
+     - 0xC4
+
+The UM0 bytes differ from each other in at least three bits. Marker lock takes a lane's
+number from UM0, checked against the complement in UM3.
+
+Scrambling and error marking
+----------------------------
+
+The far end scrambles its data blocks with 1 + x^39 + x^58 before it adds markers and
+parity. The scrambled stream is the sequence of data-block bits of consecutive pairs,
+with markers, pad and parity left out; its descrambler computes
+d[n] = s[n] + s[n-39] + s[n-58] over that stream.
+
+When either codeword of a pair is uncorrectable, or the pair did not arrive aligned, the
+retimer replaces the five header bits of every data block of the pair. Each forced bit
+is s[n] = t + s[n-39] + s[n-58], where t is 0 for the first header bit and 1 for the
+other four, and s are the bits as transmitted. The far end's descrambler then yields
+the header 0, 1, 1, 1, 1, which no valid block has. Bits n-39 and n-58 always lie in
+the payload of the previous data block, which the marking never changes. For the first
+data block of a pair (block 0, or block 8 of an AM pair) they reach back into the last
+58 message bits of the previous pair. This reading of Clause 119 is not yet checked
+against the standard's text.
+
+While the receive side is not aligned, the retimer sends framed error pairs: the
+message is all zeros before marking, markers are inserted on schedule, and parity is
+valid.
+
+Lanes
+-----
+
+``pma_rx_data`` bit 280j + b (bit 280j first in time) goes to PCS lane 4j + (b mod 4),
+as that lane's bit b/4 of the clk_q cycle. Before lock these are physical lanes; marker
+lock finds each one's logical number. Transmit uses the same map with logical lanes, so
+``pma_tx_data`` bit 280j + b is bit b/4 of logical lane 4j + (b mod 4), and the block
+adds no skew between transmit lanes.
+
+Clocks
+------
+
+==========  ===============================  ==========  =============================================  ===================
+Clock       Source                           Period      Clocks                                         Setup uncertainty
+==========  ===============================  ==========  =============================================  ===================
+clk_line    port, from the clock unit        658.8 ps    decoders, delay buffer, corrector, framing,    20 ps
+                                                         encoders, counters
+clk_h       divide by 2 of clk_line          1,317.6 ps  lane gearboxes, deskew buffers, reorder        40 ps
+clk_q       divide by 4 of clk_line          2,635.2 ps  PMA ports, demux, marker lock, marker          80 ps
+                                                         insertion, transmit mux
+clk_ring    port, from the control hub       4,000 ps    register ring, configuration, shadow reads     120 ps
+==========  ===============================  ==========  =============================================  ===================
+
+One two-bit count on clk_line makes clk_h and clk_q. Both rise on the edge where the
+count wraps to 0, so every clk_q rising edge is also a clk_h rising edge. The divider
+flops feed a buffer each, where the generated clocks are defined with the edges of that
+waveform; a matching delay on the clk_line root stands for the divider's clock-to-output.
+Every path among clk_line, clk_h and clk_q is timed with no exception. clk_ring is
+asynchronous to the others.
+
+The datapath knows each cycle's place within clk_q from ``line_phase`` (clk_line: 0 in
+the cycle that begins at a clk_q rising edge, then 1, 2, 3) and ``h_phase`` (clk_h: 0 in
+the cycle that begins at a clk_q rising edge).
+
+Sync pulse
+~~~~~~~~~~
+
+``sync_in`` comes from the clock unit, which gives the same pulse to the PMA gearboxes.
+It is high for one clk_line cycle, at a multiple of four cycles from the previous pulse.
+If the clk_line rising edge that samples it high is edge S, clk_q and clk_h rise on edge
+S + 1, and the gearboxes' clk_q does the same, so that both ends see the same clk_q
+edges.
+
+The count is not reset by ``rst_line_n``. While the datapath is in reset a pulse loads
+the count, so the phase is right from the first cycle after reset. Out of reset a pulse
+that finds the count out of phase holds it until the phases agree, which stretches
+clk_h and clk_q cycles by up to three clk_line cycles and never shortens them, and sets
+the sticky PHASE_SLIP status. The datapath must then be reset. At power-up the count is
+unknown until the first pulse, so ``rst_line_n`` must stay low until one pulse has been
+sampled.
+
+Test mode
+~~~~~~~~~
+
+With ``test_mode`` high a clock mux hands the delayed clk_line to the clk_h and clk_q
+branches, so every scan chain shifts at the tester's rate, and the reset synchronizers
+pass the reset ports straight through. The divider flops and the asynchronous first
+stages of the reset synchronizers are the only flops outside the chains.
+
+Resets
+------
+
+``rst_line_n`` resets the clk_line, clk_h and clk_q domains and ``rst_ring_n`` the
+ring domain. Both assert asynchronously into a synchronizer in each domain and release
+on that domain's second clock edge. Control flops have a synchronous reset; datapath
+flops have none, because ASAP7 scan flops have no asynchronous pins.
+
+============  ===========================  ==========================================================
+Reset         Minimum low time             A reset of this domain alone
+============  ===========================  ==========================================================
+rst_line_n    64 clk_line cycles (42 ns)   Lock, deskew, framing and counters restart. The ring keeps
+                                           its registers; a snapshot requested before or during the
+                                           reset completes with the in-reset bit set. The divider keeps
+                                           its phase. The transmit side sends framed error pairs until
+                                           the receive side is aligned again.
+rst_ring_n    4 clk_ring cycles (16 ns)    The ring registers return to their reset values and the
+                                           snapshot handshake clears at both ends. The datapath keeps
+                                           running on the configuration it uses. Flits pass through
+                                           unchanged, and the node decodes no header until two idle
+                                           flits have passed after the release.
+============  ===========================  ==========================================================
+
+The minimum of ``rst_line_n`` covers two clk_q edges of the slowest synchronizer (8
+cycles), the 30-entry deskew window and the control pipelines with margin; the minimum
+of ``rst_ring_n`` covers the ring synchronizer and the clk_line synchronizer that
+carries the ring reset to the snapshot handshake.
+
+Modes
+-----
+
+``func`` is the functional mode. ``shift`` is scan shift at 100 MHz with
+``test_mode`` = 1 and ``scan_en`` = 1. Clock gates (ICG cells behind the ``clock_gate``
+wrapper, test enable on ``scan_en``) stand on every register bank with an enable.
+
+Datapath
+--------
+
+The beat stream
+~~~~~~~~~~~~~~~
+
+From ``rx_interleave`` to ``tx_stripe`` the flow is a stream of beats, one per
+clk_line cycle and never idle. Beat symbol s (bits 10s to 10s+9) is stream symbol
+28n + s of beat n. Each beat has six flag bits:
+
+=========  ===============  =============================================================
+Bits       Name             Meaning
+=========  ===============  =============================================================
+2:0        pair_offset      with pair_start: the new pair's symbol 0 is beat symbol 4 x pair_offset
+3          pair_start       a pair starts in this beat
+4          am_pair          with pair_start: the new pair is an AM pair
+5          aligned          the beat carries deskewed data
+=========  ===============  =============================================================
+
+The stream keeps lane order: the beat in a cycle with line_phase = k starts at a stream
+symbol index congruent to 12k modulo 16, so beat symbol s of that beat belongs to lane
+(12k + s) mod 16. Every delay between ``rx_interleave`` and ``tx_stripe`` is a multiple
+of four cycles, which keeps this true.
+
+While not aligned, ``rx_interleave`` keeps the pair and AM cadence running from its own
+counters, and the corrector sends framed error pairs. Alignment restarts the cadence, so
+the transmit side sends one truncated pair at that moment.
+
+Receive units
+~~~~~~~~~~~~~
+
+=================  ========  =====================================================================
+Unit               Clock     Function
+=================  ========  =====================================================================
+rx_demux           clk_q     registers the 1,120 input bits and splits them into 16 lanes of 70 bits
+am_lock (x16)      clk_q     aligns symbols, finds and confirms markers, takes the lane number
+lane_gearbox (x16) clk_h     takes 7 symbols per clk_q and writes 4-symbol entries aligned to the marker
+deskew             clk_h     16 buffers; starts all reads at their markers once the last lane's is in
+lane_reorder       clk_h     16 x 16 crossbar from physical to logical lane
+rx_interleave      clk_h to  64 pair-ordered symbols per entry set, 56 per clk_h, two beats per clk_h
+                   clk_line  into clk_line, with the beat flags
+=================  ========  =====================================================================
+
+Marker lock searches one symbol alignment (the bit offset modulo 10) at a time for one
+period, checking the CM bits at all seven symbol positions of each word. A candidate
+matches when CM0 to CM2 or CM3 to CM5 are exact, which tolerates any errors confined to
+one half. The next marker is then expected exactly 68 P symbols later; when it matches
+too and both markers carry the same lane number (UM0 in the table and UM3 its
+complement), the lane is locked. A locked lane tags the marker at every predicted
+position and loses lock after three predicted markers in a row fail to match.
+
+Decoders
+~~~~~~~~
+
+Decoder 0 takes the even beat symbols and decoder 1 the odd ones, 14 symbols a cycle,
+slice symbol t being beat symbol 2t + d. A pair that starts at beat offset 4q starts
+both codewords at slice position 2q. Each decoder is a ``syndrome`` unit, an ``ribm``
+solver and a ``chien_forney`` unit, all at fixed latency, so the decision and the error
+values of each codeword reach the corrector exactly when the codeword leaves the delay
+buffer.
+
+=============  ====================================================================================
+Unit           Function
+=============  ====================================================================================
+syndrome       30 syndromes from 14 symbols a cycle; at a boundary the prefix belongs to the ending
+               codeword and the suffix to the new one, and the ending one is corrected by
+               alpha^(-(14-b)j)
+ribm           46 processing elements, one step a cycle, 30 steps
+chien_forney   roots at 16 codeword-aligned positions a cycle, error values from one shared
+               inverter, released as 14-symbol error slices aligned to the delayed stream
+=============  ====================================================================================
+
+Transmit units
+~~~~~~~~~~~~~~
+
+=============  ==========  ================================================================================
+Unit           Clock       Function
+=============  ==========  ================================================================================
+cw_delay       clk_line    three single-port macros in lockstep; 560-bit lines, writes on even and reads on
+                           odd cycles; delays every beat and its flags by D cycles
+corrector      clk_line    adds the error slices, marks uncorrectable and unaligned pairs, counts
+tx_frame       clk_line    zeroes the marker positions of AM pairs for the encoders
+rs_encoder x2  clk_line    parity of each codeword at 14 symbols a cycle, slices aligned to the message end;
+                           in AM pairs the markers' fixed parity contribution is added
+tx_stripe      clk_line    four beats into one 1,120-bit clk_q word in lane order
+               to clk_q
+am_insert      clk_q       writes the regenerated markers into the clk_q word
+tx_mux         clk_q       bit-multiplexes 16 lanes onto four PMA lanes and registers the outputs
+=============  ==========  ================================================================================
+
+Memories
+--------
+
+=========================  =====================  =====  ========  ================================================
+Use                        Macro                  Count  Clock     Organization
+=========================  =====================  =====  ========  ================================================
+deskew, one per lane       fakeregfile_32x46      16     clk_h     32 entries of 4 symbols (40 bits) and a marker
+                           (1R1W)                                  tag, written in 7 of 8 clk_h cycles
+codeword delay buffer      fakeram7_64x256        3      clk_line  64 lines of 560 data bits and 12 flag bits across
+                           (single port)                           the three
+=========================  =====================  =====  ========  ================================================
+
+Deskew depth
+~~~~~~~~~~~~
+
+A lane carries 26.5625 Gb/s, so 38 ns of skew is 1,009 bits, or 25.2 entries of 40 bits
+(one entry is 1.506 ns). The last lane's marker entry can be written one clk_h cycle
+late, and the earliest lane holds its own marker entry too, so the occupancy reaches
+about 27 entries. The control adds at most two entries of latency between the last
+lane's marker write and the first read, which keeps the occupancy at 30 or less of the
+32 entries.
+
+Delay buffer
+~~~~~~~~~~~~
+
+The buffer holds 128 beats. The delay D must cover the time from a pair's first symbol
+until both decoders have decided it, because the marking reaches back to the pair's
+first block. D is stated by the decoder's latency budget below and checked by a
+testbench assertion.
+
+Register ring
+-------------
+
+The ring is a daisy chain of 16-bit flits through the DSP's blocks and the control hub,
+on clk_ring. The protocol and the register map are in the interface specification.
+Every read is served from clk_ring registers or from values that are static while they
+are read: status arrives through synchronizers, and counters arrive as a snapshot.
+
+Floorplan
+---------
+
+The outline is an L: a rectangle with its northeast quarter cut out for the clock
+unit. Rows, grid and pins stay off the notch. The data flows west to east along the
+bottom and up through the northwest quarter.
+
+==========================  =====================================================================
+Region                      Contents
+==========================  =====================================================================
+west strip, full height     PMA receive pins, capture, demux, marker lock and gearboxes
+just inside it              the 16 deskew macros in two columns of eight, pin edges east
+centre-west                 reorder, interleave and the clk_h to clk_line crossing
+northwest quarter, east     decoder 0
+centre                      decoder 1
+south band, centre          the three delay macros, unrotated
+southeast quarter           corrector, framing, encoders, striping; transmit flops along the east edge
+notch inner corner          clock unit: divider, test mux, reset synchronizers; clock root
+south edge                  ring and test pins, ring node
+==========================  =====================================================================
+
+Signals route on M1 to M7; M8 and M9 carry the power grid.
+
+Timing plan
+-----------
+
+Setup closes at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV on cells and
+nets and the uncertainties above. Insertion delay is at most 380 ps on clk_line and
+450 ps on clk_h and clk_q, with at most 60 ps of skew within each domain and among the
+three at crossing registers.
+
+==================================  ===========  ====================
+Crossing                            Width        Time allowed
+==================================  ===========  ====================
+clk_q to clk_h (receive gearing)    1,120 bits   one clk_h period
+clk_h to clk_line (deskewed beats)  560 bits     one clk_line period
+clk_line to clk_q (transmit)        1,120 bits   one clk_line period
+clk_ring to the others              status,      synchronizers and qualified copies,
+                                    snapshot     bounded by set_max_delay
+==================================  ===========  ====================
