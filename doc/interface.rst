@@ -95,8 +95,8 @@ Address       Name                Type  Reset                Contents
 ============  ==================  ====  ===================  ====================================================================
 
 All counters are 32 bits and saturate at 0xFFFF_FFFF. Counter reads return the last
-snapshot, not the live count. Only pairs that arrived aligned are counted, and each
-codeword is counted once.
+complete snapshot, not the live count, and 0 while a snapshot is pending. Only pairs
+that arrived aligned are counted, and each codeword is counted once.
 
 Snapshot
 ~~~~~~~~
@@ -110,7 +110,7 @@ complete is 1 and then reads the counters.
 ========================================================  ======================================================================
 Case                                                      Outcome
 ========================================================  ======================================================================
-counter reads while a snapshot is pending                 the previous snapshot, whole (each read latches 32 bits at its header)
+counter reads while pending, or before any snapshot       0; a read latches all 32 bits at its header, so it never tears
 a second SNAPSHOT write while one is pending              ignored; one snapshot is taken
 SNAPSHOT written while the datapath is in reset           completes at once with bit 1 set; counters keep the reset value 0
 ``rst_line_n`` asserted while a snapshot is pending       the request is dropped at both ends and the snapshot completes with

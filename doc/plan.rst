@@ -341,17 +341,17 @@ the transmit side sends one truncated pair at that moment.
 Receive units
 ~~~~~~~~~~~~~
 
-=================  ========  =====================================================================
-Unit               Clock     Function
-=================  ========  =====================================================================
-rx_demux           clk_q     registers the 1,120 input bits and splits them into 16 lanes of 70 bits
-am_lock (x16)      clk_q     aligns symbols, finds and confirms markers, takes the lane number
-lane_gearbox (x16) clk_h     takes 7 symbols per clk_q and writes 4-symbol entries aligned to the marker
-deskew             clk_h     16 buffers; starts all reads at their markers once the last lane's is in
-lane_reorder       clk_h     16 x 16 crossbar from physical to logical lane
-rx_interleave      clk_h to  64 pair-ordered symbols per entry set, 56 per clk_h, two beats per clk_h
-                   clk_line  into clk_line, with the beat flags
-=================  ========  =====================================================================
+==================  ========  =====================================================================
+Unit                Clock     Function
+==================  ========  =====================================================================
+rx_demux            clk_q     registers the 1,120 input bits and splits them into 16 lanes of 70 bits
+am_lock (x16)       clk_q     aligns symbols, finds and confirms markers, takes the lane number
+lane_gearbox (x16)  clk_h     takes 7 symbols per clk_q and writes 4-symbol entries aligned to the marker
+deskew              clk_h     16 buffers; starts all reads at their markers once the last lane's is in
+lane_reorder        clk_h     16 x 16 crossbar from physical to logical lane
+rx_interleave       clk_h to  64 pair-ordered symbols per entry set, 56 per clk_h, two beats per clk_h
+                    clk_line  into clk_line, with the beat flags
+==================  ========  =====================================================================
 
 Marker lock searches one symbol alignment (the bit offset modulo 10) at a time for one
 period, checking the CM bits at all seven symbol positions of each word. A candidate

@@ -1,0 +1,133 @@
+Design review record
+====================
+
+The plan was reviewed before design work by reading it against the requirements and
+working concrete cases through it. A second review of the plan added cases R2-1 to
+R2-3. Each row gives the failing case, its severity, the fix that the specification
+now carries, and the test or run that covers it. A run name such as ``test=skew`` is a
+run of the top-level testbench; the unit benches are under tests/unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - DR-1
+     - A lane's period is not a whole number of 70-bit words, so the marker drifts by 50 bits a period at P = 4,096. Confirming at the same offset one period later never locks, and a spacing that is a multiple of 7 pairs hides it.
+     - serious
+     - Marker lock counts lane symbols to predict the next marker and searches all seven positions of one symbol alignment at a time.
+     - Top-level runs with periods of 9, 13 and 23 pairs and lanes at many bit offsets; the marker-lock unit bench at P = 4,096.
+   * - DR-2
+     - The far end descrambles, so forcing header bits to fixed values leaves about half the blocks of an uncorrectable pair decoding as data.
+     - serious
+     - Each forced bit is the target plus the transmitted bits 39 and 58 places earlier in the data-block stream, reaching into the previous pair for the first block.
+     - model/frame.py self-test; corrector unit bench; ``test=uncorrectable`` descrambles the output, block 0 after a clean pair included.
+   * - DR-3
+     - A sync pulse that reloads the divider out of phase shortens a clk_q cycle and slips all lanes.
+     - serious
+     - A pulse only holds the count until it is in phase and sets PHASE_SLIP; the datapath is then reset.
+     - ``test=sync`` moves the pulse in mid-traffic and checks PHASE_SLIP and the recovery.
+   * - DR-4
+     - A ring reset of this block alone replaced passing flits, and a node waking mid-request could take a data flit for a header.
+     - serious
+     - The pass-through stages have no reset; the node decodes headers only after two idle flits following its reset.
+     - ``test=ring``: ring reset in the middle of a request to another block, then an access right after the reset ends.
+   * - DR-5
+     - At 38 ns of skew with four entries of read-start latency the 32-entry buffer fills and a marker entry can be overwritten.
+     - serious
+     - Read-start latency of two entries at most, so occupancy stays at 30 or less.
+     - Deskew unit bench at exactly 38 ns across marker offsets with an occupancy check; ``test=skew``.
+   * - DR-6
+     - The requirements put marker insertion on clk_q, the plan had it on clk_line.
+     - serious
+     - Markers are written into the clk_q word by am_insert; the encoders take zeros there and add the markers' fixed parity.
+     - ``test=workload`` and the tx path unit bench check every AM pair's markers, pad and parity at the pins.
+   * - DR-7
+     - With a binary count clk_q rises as clk_h falls, halving the receive crossing, while STA with aligned generated clocks passes it.
+     - serious
+     - The divider makes clk_q rise with clk_h, and the generated clocks' edges describe that waveform.
+     - The func-mode timing report of the receive crossing (1,317.6 ps relation); the divider is checked in simulation by the receive path working at all offsets.
+   * - DR-8
+     - A codeword spans up to 40 slices, so a data-aligned Chien search and a slow syndrome put D at about 127 of 128 beats.
+     - serious
+     - Syndrome correction within two cycles, a codeword-aligned Chien search at 16 positions a cycle, error values released to the delayed stream; D stated exactly.
+     - The chien_forney unit bench asserts decision and value timing at the worst offset; ``test=uncorrectable`` covers all seven pair offsets.
+   * - DR-9
+     - The arithmetic was under-budgeted; two decoders may exceed the machine's 110,000-cell sign-off capacity.
+     - serious
+     - Trial synthesis of the arithmetic units first; NUM_DECODERS set from the counts.
+     - The first synthesis record in runs/.
+   * - DR-10
+     - All signal pins of the 64x256 macro are on one edge, so three unrotated macros in a row cannot all face one channel.
+     - serious
+     - Two macros as MY and R0 facing a shared channel, the third stacked on one of them.
+     - The floorplan check in CI and the placed picture.
+   * - DR-11
+     - The counters and snapshot are 2,300 to 3,500 flops against a 3,500-cell budget.
+     - minor
+     - Budget raised; live and snapshot copies only.
+     - First synthesis counts.
+   * - DR-12
+     - A ring reset after an odd number of snapshots leaves request and acknowledge unequal, so the datapath takes a snapshot nobody asked for.
+     - minor
+     - A reset of either domain clears the handshake at both ends.
+     - Counters unit bench; ``test=ring`` resets the ring after an odd number of snapshots, then takes one.
+   * - DR-13
+     - After a ring reset the configuration registers read their reset values while the datapath keeps the old configuration.
+     - minor
+     - Configuration reaches the datapath only at a datapath reset or lock restart, and reads return the value in use.
+     - ``test=ring``: ring reset alone in mid-traffic, read-back of AM_PERIOD.
+   * - DR-14
+     - A read right behind a snapshot write returned the old snapshot, a shadow update between a read's two flits tore it, and clearing on snapshot lost that cycle's increments.
+     - minor
+     - Completion bit; counter reads return 0 while pending; reads latch 32 bits at the header; counters restart from that cycle's increments.
+     - Counters unit bench; ``test=workload`` compares every counter with the bench's tally after a snapshot.
+   * - DR-15
+     - 200GBASE-R may keep the two-way interleave, so a one-decoder variant without it decodes wrongly.
+     - minor
+     - The one-decoder setting is not used; the specification would settle the 200G framing before it is.
+     - Not applicable while NUM_DECODERS = 2.
+   * - DR-16
+     - Exact marker matching misses about 1.2% of markers at a bit error ratio of 2.4e-4, and a corrupted UM misroutes the crossbar.
+     - minor
+     - A candidate matches when either CM half is exact; the lane number is taken only when two markers agree.
+     - Marker-lock unit bench with errors in one and in both halves; ``test=errors`` with bit errors inside markers.
+   * - DR-17
+     - With the test mux ahead of the root delay, clk_line sinks trail the divided clocks by about 80 ps in shift.
+     - minor
+     - The test mux takes clk_line after the matching delay.
+     - Clock-tree report in shift mode.
+   * - DR-18
+     - ASAP7's asynchronous flop has no scan input, so the reset synchronizers' first stages cannot be in the chains.
+     - minor
+     - They are non-scan with the divider and bypassed in test mode.
+     - Scan shift simulation through every chain; the chain report lists the non-scan flops.
+   * - DR-19
+     - 1,120 transmit pins on about 100 um of edge exceed M4's tracks at two-track spacing.
+     - minor
+     - Pins on M4 and M6.
+     - The floorplan check (pin sides and layers).
+   * - DR-20
+     - The solver's longest path is the delta0 and gamma fan-out into the multipliers, not the select broadcast.
+     - minor
+     - SLVT goes to the multiplier trees first.
+     - Placed timing at SS and the SLVT share script.
+   * - R2-1
+     - The divider was reset by rst_line_n, so a datapath reset released off the clk_q phase moved clk_q against the PMA gearboxes, and the prescribed recovery was another reset.
+     - serious
+     - The divider has no reset; a sync pulse loads it while the datapath is in reset and only holds it otherwise.
+     - ``test=resets`` releases rst_line_n in each of the four clk_line phases and checks the output lane timing.
+   * - R2-2
+     - The clk_line edge on which clk_q rises after sync_in was not defined, so our capture edge and the gearboxes' launch edge could differ by a clk_line cycle.
+     - serious
+     - clk_q rises on the clk_line edge after the one that samples sync_in high; the gearboxes do the same.
+     - The testbench drives and samples the PMA ports from its own clk_q derived from sync_in by that rule.
+   * - R2-3
+     - A datapath reset during a snapshot dropped the request with no completion, so software polled forever.
+     - serious
+     - The ring end completes a pending snapshot with the in-reset bit when it sees the datapath in reset.
+     - ``test=resets``: rst_line_n in every cycle of the handshake; the completion bit must come.
