@@ -1,0 +1,313 @@
+// Transmit path test: framing, both encoders, striping, marker insertion and the PMA
+// multiplexer on a stream of pairs, checked at the PMA pins
+`timescale 1ns / 1ps
+
+module tx_path_tb;
+
+`include "am_values.vh"
+
+    localparam PAIR = 1088;
+    localparam FIRST_PAIR = 112;
+    localparam PAIRS = 9;
+    localparam CHECKED_PAIRS = 8;
+    localparam BEATS = (FIRST_PAIR + PAIRS * PAIR) / 28 + 8;
+    localparam STREAM = 28 * BEATS;
+    localparam WORDS = STREAM / 112;
+    localparam BASE = 39;
+    localparam AM_EVERY = 4;
+
+    // Clocks: clk_q rises with every fourth clk_line edge
+    reg       clk_line;
+    reg       clk_q;
+    reg       rst_n;
+    reg [1:0] line_phase;
+    integer   clock_edges = 0;
+
+    initial begin
+        clk_line = 1'b0;
+        clk_q = 1'b0;
+        forever begin
+            #0.3294;
+            clk_line = 1'b1;
+            if (clock_edges % 4 == 0) begin
+                clk_q = 1'b1;
+            end else if (clock_edges % 4 == 2) begin
+                clk_q = 1'b0;
+            end
+            clock_edges = clock_edges + 1;
+            #0.3294;
+            clk_line = 1'b0;
+        end
+    end
+
+    // Transmit path
+    reg  [279:0]  beat_in;
+    reg  [5:0]    flags_in;
+    wire [279:0]  framed_beat;
+    wire [5:0]    framed_flags;
+    wire [5:0]    stripe_flags;
+    wire [139:0]  slice_a;
+    wire [139:0]  slice_b;
+    wire [139:0]  encoded_a;
+    wire [139:0]  encoded_b;
+    reg  [279:0]  encoded_beat;
+    wire [1119:0] lane_word;
+    wire          am_start;
+    wire [2:0]    am_position;
+    wire [1119:0] marked_word;
+    wire [1119:0] pma_tx_data;
+
+    genvar t;
+    generate
+        for (t = 0; t < 14; t = t + 1) begin : split
+            assign slice_a[10*t +: 10] = framed_beat[20*t +: 10];
+            assign slice_b[10*t +: 10] = framed_beat[20*t + 10 +: 10];
+        end
+    endgenerate
+
+    integer symbol;
+
+    always @(*) begin
+        for (symbol = 0; symbol < 14; symbol = symbol + 1) begin
+            encoded_beat[20*symbol +: 10] = encoded_a[10*symbol +: 10];
+            encoded_beat[20*symbol + 10 +: 10] = encoded_b[10*symbol +: 10];
+        end
+    end
+
+    tx_frame u_frame (
+        .clk          (clk_line),
+        .rst_n        (rst_n),
+        .test_enable  (1'b0),
+        .beat_in      (beat_in),
+        .flags_in     (flags_in),
+        .beat_out     (framed_beat),
+        .flags_out    (framed_flags),
+        .stripe_flags (stripe_flags)
+    );
+
+    rs_encoder #(.CODEWORD(0)) u_encoder_a (
+        .clk         (clk_line),
+        .rst_n       (rst_n),
+        .test_enable (1'b0),
+        .slice_in    (slice_a),
+        .boundary    (framed_flags[3]),
+        .start_half  (framed_flags[2:0]),
+        .am_pair     (framed_flags[4]),
+        .slice_out   (encoded_a)
+    );
+
+    rs_encoder #(.CODEWORD(1)) u_encoder_b (
+        .clk         (clk_line),
+        .rst_n       (rst_n),
+        .test_enable (1'b0),
+        .slice_in    (slice_b),
+        .boundary    (framed_flags[3]),
+        .start_half  (framed_flags[2:0]),
+        .am_pair     (framed_flags[4]),
+        .slice_out   (encoded_b)
+    );
+
+    tx_stripe u_stripe (
+        .clk_line    (clk_line),
+        .rst_line_n  (rst_n),
+        .clk_q       (clk_q),
+        .test_enable (1'b0),
+        .line_phase  (line_phase),
+        .beat        (encoded_beat),
+        .flags       (stripe_flags),
+        .lane_word   (lane_word),
+        .am_start    (am_start),
+        .am_position (am_position)
+    );
+
+    am_insert u_insert (
+        .clk_q         (clk_q),
+        .rst_n         (rst_n),
+        .test_enable   (1'b0),
+        .lane_word     (lane_word),
+        .am_start      (am_start),
+        .am_position   (am_position),
+        .lane_word_out (marked_word)
+    );
+
+    tx_mux u_mux (
+        .clk_q       (clk_q),
+        .lane_word   (marked_word),
+        .pma_tx_data (pma_tx_data)
+    );
+
+    // Reference arithmetic
+    function [9:0] gf_multiply;
+        input [9:0] a;
+        input [9:0] b;
+        reg   [9:0] multiple;
+        integer     j;
+        begin
+            gf_multiply = 10'd0;
+            multiple = a;
+            for (j = 0; j < 10; j = j + 1) begin
+                if (b[j]) begin
+                    gf_multiply = gf_multiply ^ multiple;
+                end
+                multiple = {multiple[8:3], multiple[2] ^ multiple[9], multiple[1:0], multiple[9]};
+            end
+        end
+    endfunction
+
+    // Streams
+    reg [9:0] stream_in [0:STREAM-1];
+    reg [9:0] stream_out [0:STREAM-1];
+    integer   seed = 1088;
+    integer   index;
+
+    function automatic integer pair_start_of(input integer pair);
+        pair_start_of = FIRST_PAIR + pair * PAIR;
+    endfunction
+
+    initial begin
+        rst_n = 1'b0;
+        line_phase = 2'd0;
+        beat_in = 280'd0;
+        flags_in = 6'd0;
+        for (index = 0; index < STREAM; index = index + 1) begin
+            stream_in[index] = $random(seed);
+            stream_out[index] = 10'd0;
+        end
+    end
+
+    // Beat n enters framing at line phase (n + 3) mod 4, so that it reaches the
+    // striping five cycles later at phase n mod 4, in lane order.
+    integer edge_number = 0;
+    integer beat_number;
+    integer pair;
+    integer offset;
+
+    always @(posedge clk_line) begin
+        edge_number <= edge_number + 1;
+        line_phase <= edge_number % 4;
+        if (edge_number == 20) begin
+            rst_n <= 1'b1;
+        end
+        beat_number = edge_number - BASE;
+        if (beat_number >= 0 && beat_number < BEATS) begin
+            for (offset = 0; offset < 28; offset = offset + 1) begin
+                beat_in[10*offset +: 10] <= stream_in[28*beat_number + offset];
+            end
+            flags_in <= 6'b100000;
+            for (pair = 0; pair < PAIRS; pair = pair + 1) begin
+                if (pair_start_of(pair) / 28 == beat_number) begin
+                    flags_in <= {1'b1, pair % AM_EVERY == 1, 1'b1, 3'((pair_start_of(pair) % 28) / 4)};
+                end
+            end
+        end else begin
+            beat_in <= 280'd0;
+            flags_in <= 6'd0;
+        end
+    end
+
+    // Words at the pins: word m leaves the multiplexer 14 edges after its first beat
+    // entered framing, and is read one edge later.
+    integer word;
+    integer lane;
+    integer position;
+    integer bit_index;
+
+    always @(posedge clk_line) begin
+        word = (edge_number - BASE - 14) / 4;
+        if (edge_number >= BASE + 14 && (edge_number - BASE - 14) % 4 == 0 && word < WORDS) begin
+            for (lane = 0; lane < 16; lane = lane + 1) begin
+                for (position = 0; position < 7; position = position + 1) begin
+                    for (bit_index = 0; bit_index < 10; bit_index = bit_index + 1) begin
+                        stream_out[112*word + 16*position + lane][bit_index] =
+                            pma_tx_data[280*(lane / 4) + 4*(10*position + bit_index) + lane % 4];
+                    end
+                end
+            end
+        end
+    end
+
+    // Checks once every word is out
+    integer passed = 0;
+    integer failed = 0;
+    integer reported = 0;
+    integer am_pairs = 0;
+    integer errors;
+    integer codeword;
+    integer j;
+    integer n;
+    reg [9:0] root;
+    reg [9:0] syndrome;
+    reg [9:0] marker;
+
+    task automatic result(input integer error_count, input string what, input integer which);
+        if (error_count == 0) begin
+            passed = passed + 1;
+        end else begin
+            failed = failed + 1;
+            if (reported < 10) begin
+                reported = reported + 1;
+                $display("FAIL pair %0d: %s (%0d symbols)", which, what, error_count);
+            end
+        end
+    endtask
+
+    initial begin
+        wait (edge_number == BASE + 14 + 4 * WORDS + 4);
+        for (pair = 0; pair < CHECKED_PAIRS; pair = pair + 1) begin
+            // markers
+            if (pair % AM_EVERY == 1) begin
+                am_pairs = am_pairs + 1;
+                errors = 0;
+                for (lane = 0; lane < 16; lane = lane + 1) begin
+                    for (j = 0; j < 12; j = j + 1) begin
+                        marker = AM_MARKERS[120*lane + 10*j +: 10];
+                        if (stream_out[pair_start_of(pair) + lane + 16*j] !== marker) begin
+                            errors = errors + 1;
+                        end
+                    end
+                end
+                result(errors, "markers", pair);
+            end
+
+            // message and pad unchanged
+            errors = 0;
+            for (n = (pair % AM_EVERY == 1) ? 192 : 0; n < 1028; n = n + 1) begin
+                if (stream_out[pair_start_of(pair) + n] !== stream_in[pair_start_of(pair) + n]) begin
+                    errors = errors + 1;
+                end
+            end
+            result(errors, "message", pair);
+
+            // parity of both codewords
+            for (codeword = 0; codeword < 2; codeword = codeword + 1) begin
+                errors = 0;
+                root = 10'd1;
+                for (j = 0; j < 30; j = j + 1) begin
+                    syndrome = 10'd0;
+                    for (n = 0; n < 544; n = n + 1) begin
+                        syndrome = gf_multiply(syndrome, root)
+                                 ^ stream_out[pair_start_of(pair) + 2*n + codeword];
+                    end
+                    if (syndrome !== 10'd0) begin
+                        errors = errors + 1;
+                    end
+                    root = gf_multiply(root, 10'd2);
+                end
+                result(errors, codeword == 0 ? "parity A" : "parity B", pair);
+            end
+        end
+        $display("%0d pairs, %0d of them AM pairs", CHECKED_PAIRS, am_pairs);
+        $display("%0d passed, %0d failed", passed, failed);
+        if (failed != 0) begin
+            $fatal(1);
+        end
+        $finish;
+    end
+
+    initial begin
+        #2000;
+        $display("FAIL: watchdog");
+        $fatal(1);
+    end
+
+endmodule
