@@ -101,7 +101,10 @@ that arrived aligned are counted, and each codeword is counted once.
 Snapshot
 ~~~~~~~~
 
-A write to SNAPSHOT clears complete and sets pending. The request crosses into
+A write to SNAPSHOT clears complete and sets pending. A datapath reset clears the live
+counters and the snapshot, so counter reads return 0 after it until the next snapshot.
+The ring end sees the datapath reset through a synchronizer, two or three clk_ring
+cycles late, and bit 1 refers to the reset as the ring end saw it. The request crosses into
 clk_line, where every live counter is copied into the snapshot in one cycle and then
 counts on from that cycle's increments, so no event is lost or counted twice. The
 acknowledge returns to clk_ring and sets complete. Software polls SNAPSHOT until
@@ -112,9 +115,10 @@ Case                                                      Outcome
 ========================================================  ======================================================================
 counter reads while pending, or before any snapshot       0; a read latches all 32 bits at its header, so it never tears
 a second SNAPSHOT write while one is pending              ignored; one snapshot is taken
-SNAPSHOT written while the datapath is in reset           completes at once with bit 1 set; counters keep the reset value 0
-``rst_line_n`` asserted while a snapshot is pending       the request is dropped at both ends and the snapshot completes with
-                                                          bit 1 set, so polling always ends
+SNAPSHOT written while the datapath is in reset           completes at once with bit 1 set; counters read 0
+``rst_line_n`` asserted while a snapshot is pending       the snapshot completes with bit 1 set as soon as the ring end sees the
+                                                          reset, so polling always ends; the clk_line end still answers the
+                                                          request after the reset, and that answer is not reported
 ``rst_ring_n`` asserted while a snapshot is pending       pending and complete clear; the clk_line end clears its handshake, so
                                                           no stale request or acknowledge survives; the next write works
 counter increment in the snapshot cycle                   goes to the new count, not the snapshot
