@@ -1,0 +1,74 @@
+# rsfec implementation flow. Each stage is redone when the content of its inputs changes:
+# a stage's .hash file is rewritten only when the sum of its inputs differs, and the stage
+# depends on that file, not on the inputs' dates.
+include tools/tools.mk
+
+TOP          ?= rsfec
+DESIGN_JSON  ?= design.json
+BUILD_DIR    ?= build/$(TOP)
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+THREADS      ?= 4
+FUNC_SDC     ?= constraints/rsfec_func.sdc
+SHIFT_SDC    ?= constraints/rsfec_shift.sdc
+
+design_field = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]] or []))' $(DESIGN_JSON) $(1))
+RTL_FILES    := $(call design_field,files)
+RTL_INCLUDES := $(call design_field,inc)
+
+FLOW_SCRIPTS := flow/settings.tcl flow/stage.tcl
+FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
+PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl
+
+export PLATFORM_DIR TOP BUILD_DIR
+export FLOW_DIR := $(CURDIR)/flow
+
+# hash_inputs: folder/stage.hash from files and words; kept when the sum is unchanged
+define hash_inputs
+	@mkdir -p $(BUILD_DIR)
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(notdir $(1)): inputs changed"; fi
+endef
+
+# timed: runs a command and appends its wall time to times.tsv
+define timed
+	@start=$$(date +%s); $(2) > $(BUILD_DIR)/$(1).log 2>&1 || { tail -30 $(BUILD_DIR)/$(1).log; exit 1; }; \
+	end=$$(date +%s); printf '%s\t%s s\n' $(1) $$((end - start)) | tee -a $(BUILD_DIR)/times.tsv
+endef
+
+.PHONY: all synth floorplan place picture check-floorplan clean FORCE
+all: place
+
+synth: $(BUILD_DIR)/synth.v
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+place: $(BUILD_DIR)/3_3_placed.odb
+
+$(BUILD_DIR)/synth.hash: FORCE
+	$(call hash_inputs,$@,$(RTL_FILES) $(wildcard $(addsuffix /*.vh,$(RTL_INCLUDES))) tools/synth.tcl $(FUNC_SDC),$(TOP) $(RTL_INCLUDES) $(SYNTH_VERSION))
+
+$(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.hash
+	@rm -rf $(BUILD_DIR)/stages
+	$(call timed,synth,SYNTH_OUT=$(BUILD_DIR) SYNTH_THREADS=$(THREADS) SYNTH_TOP=$(TOP) \
+		SYNTH_FILES="$(RTL_FILES)" SYNTH_INCLUDES="$(RTL_INCLUDES)" SYNTH_SDC=$(FUNC_SDC) $(SYNTH_COMMAND))
+
+$(BUILD_DIR)/floorplan.hash: $(BUILD_DIR)/synth.v FORCE
+	$(call hash_inputs,$@,$(BUILD_DIR)/synth.v $(FLOW_SCRIPTS) $(FLOORPLAN_SCRIPTS) $(FUNC_SDC),$(LAYOUT_VERSION))
+
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/floorplan.hash
+	$(call timed,floorplan,STAGE=floorplan SDC_FILE=$(FUNC_SDC) $(LAYOUT_COMMAND) flow/stage.tcl)
+
+$(BUILD_DIR)/place.hash: $(BUILD_DIR)/2_floorplan.odb FORCE
+	$(call hash_inputs,$@,$(BUILD_DIR)/2_floorplan.odb $(FLOW_SCRIPTS) $(PLACE_SCRIPTS) $(FUNC_SDC),$(LAYOUT_VERSION) $(THREADS))
+
+$(BUILD_DIR)/3_3_placed.odb: $(BUILD_DIR)/place.hash
+	$(call timed,place,STAGE=place SDC_FILE=$(FUNC_SDC) $(LAYOUT_COMMAND) flow/stage.tcl)
+
+picture: $(BUILD_DIR)/3_3_placed.odb
+	PICTURE_DEF=$(BUILD_DIR)/3_3_placed.def PICTURE_FILE=$(BUILD_DIR)/3_3_placed.png $(VIEW_COMMAND) flow/picture.tcl
+
+check-floorplan: $(BUILD_DIR)/3_3_placed.odb
+	CHECK_DEF=$(BUILD_DIR)/3_3_placed.def $(VIEW_COMMAND) scripts/check_floorplan.tcl
+
+clean:
+	rm -rf $(BUILD_DIR)
+
+FORCE:

@@ -1,0 +1,30 @@
+# Placement: timing-driven global placement, scan chains by location, repair of slew,
+# capacitance and fan-out, then legal placement. Each step leaves a database and a DEF.
+source $::env(FLOW_DIR)/scan_stitch.tcl
+set_wire_rc -clock -layer M5
+
+# a buffer at each port; the test controls are under case analysis, which buffer_ports
+# passes over
+buffer_ports
+foreach port {test_mode scan_en} {
+    insert_buffer -net $port -buffer_cell BUFx4_ASAP7_75t_L -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+save_stage 3_1_global
+
+# chains follow the placement, so each one shifts through one area
+stitch_scan_chains location
+estimate_parasitics -placement
+repair_design
+save_stage 3_2_repaired
+
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+save_stage 3_3_placed
+
+# timing at placement: SS, 5% OCV and the uncertainties of the constraints, ideal clocks
+estimate_parasitics -placement
+report_timing_summary place

@@ -1,0 +1,96 @@
+# rsfec sign-off: files, macros, modes, scan and crossings of this implementation. The
+# specification's limits, the routing layers and the macros' power stand in the locked file.
+include = "signoff/rsfec.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/rsfec/synth.v"
+def = "build/rsfec/6_final.def"
+gds = "build/rsfec/6_final.gds"
+
+# macros: our behavioural models with the kit's abstract and typical Liberty
+[[macro]]
+name = "fakeregfile_32x46"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_32x46.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib" }
+model = ["models/fakeregfile_32x46.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" }
+model = ["models/fakeram7_64x256.v"]
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/rsfec_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rsfec_shift.sdc"]
+
+# scan ports in functional mode, where they are idle: a fifth of the period keeps their
+# wires short and their hold checked
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.13]
+output_ns = [0.0, 0.13]
+
+# scan, added after the floorplan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps flops for scan flops after the floorplan and stitches the chains after global placement; the RTL ties the scan outputs low"
+
+# resets
+[[crossing]]
+scheme = "other"
+from = ["rst_line_n", "rst_ring_n"]
+modes = ["shift"]
+reason = "in test mode the reset synchronizers are bypassed, so the tester drives the resets straight into the logic"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_line_n", "rst_ring_n"]
+modes = ["func"]
+reason = "each reset asserts asynchronously and leaves through a two-stage synchronizer in each of its domains"
+
+# single bits between clk_ring and the line clocks
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_reset.phase_slip*", "u_interleave.beat_flags[5]*", "lanes[*].u_am_lock.locked*",
+        "u_clock_reset.u_line_reset.stage2*", "u_counters.snapshot_ack*"]
+reason = "status levels and the snapshot acknowledge toggle, read in clk_ring through two-stage synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.snapshot_request*", "u_regs.restart_toggle*", "u_clock_reset.u_ring_reset.stage2*"]
+reason = "snapshot request and lock restart toggles and the ring's reset state, into clk_line and clk_q through two-stage synchronizers"
+
+# words qualified by a synchronized toggle or a held reset
+[[crossing]]
+scheme = "qualified"
+from = ["u_counters.*copy*"]
+reason = "counter snapshot, held in clk_line from the copy on; reads in clk_ring take it only once the synchronized acknowledge shows the copy complete"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.period_setting*"]
+reason = "marker period from the ring, taken in clk_q only while the datapath reset is held or on a synchronized lock restart, with the setting static since the write"
+
+# bump stand-ins: points on the M9 straps of the full-size L (die 280.8 x 261.36 um, notch
+# from 141.48, 131.76), 60 um apart across the straps and along them below the notch
+[power]
+sources.VDD = [["M9", 9.28, 10.0], ["M9", 9.28, 70.0], ["M9", 9.28, 130.0], ["M9", 9.28, 190.0],
+               ["M9", 69.28, 10.0], ["M9", 69.28, 70.0], ["M9", 69.28, 130.0], ["M9", 69.28, 190.0],
+               ["M9", 129.28, 10.0], ["M9", 129.28, 70.0], ["M9", 129.28, 130.0], ["M9", 129.28, 190.0],
+               ["M9", 189.28, 10.0], ["M9", 189.28, 70.0], ["M9", 189.28, 125.0], ["M9", 249.28, 10.0],
+               ["M9", 249.28, 70.0], ["M9", 249.28, 125.0]]
+sources.VSS = [["M9", 6.08, 10.0], ["M9", 6.08, 70.0], ["M9", 6.08, 130.0], ["M9", 6.08, 190.0],
+               ["M9", 66.08, 10.0], ["M9", 66.08, 70.0], ["M9", 66.08, 130.0], ["M9", 66.08, 190.0],
+               ["M9", 126.08, 10.0], ["M9", 126.08, 70.0], ["M9", 126.08, 130.0], ["M9", 126.08, 190.0],
+               ["M9", 186.08, 10.0], ["M9", 186.08, 70.0], ["M9", 186.08, 125.0], ["M9", 246.08, 10.0],
+               ["M9", 246.08, 70.0], ["M9", 246.08, 125.0]]
