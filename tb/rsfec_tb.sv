@@ -1,0 +1,2195 @@
+`timescale 1ns / 1fs
+/* verilator lint_off ZERODLY */
+
+// Top-level testbench of the retimer, written from the specification. A far-end transmitter
+// builds scrambled, framed and RS-encoded codeword pairs with injected errors, spreads them
+// over 16 skewed lanes and four PMA lanes, and a checker rebuilds the pairs from the transmit
+// lanes and compares them with what was sent. A ring master plays the control hub, and each
+// run (+test=NAME) exercises one group of cases.
+
+module rsfec_tb;
+
+    localparam int SCAN_CHAINS = 40;
+
+    // register map
+    localparam bit [11:0] ADDR_ID = 12'h000;
+    localparam bit [11:0] ADDR_CONTROL = 12'h001;
+    localparam bit [11:0] ADDR_AM_PERIOD = 12'h002;
+    localparam bit [11:0] ADDR_STATUS = 12'h003;
+    localparam bit [11:0] ADDR_SNAPSHOT = 12'h004;
+    localparam bit [31:0] ID_VALUE = 32'h0544_0514;
+
+    // counter vector: 0..15 lane errors, 16 pairs, 17 corrected, 18 uncorrectable, 19..34 by count, 35 over
+    localparam int NUM_COUNTERS = 36;
+    localparam int CNT_PAIRS = 16;
+    localparam int CNT_CORRECTED = 17;
+    localparam int CNT_UNCORRECTABLE = 18;
+    localparam int CNT_BY_COUNT = 19;
+    localparam int CNT_OVER = 35;
+
+    // ring flit expectations
+    localparam int PASS = 0;
+    localparam int SERVE = 1;
+    localparam int EITHER = 2;
+
+    localparam int PAIR_BITS = 10880;
+    localparam int LANE_PAIR_BITS = 680;
+    localparam int SKEW_BITS = 1009;
+    localparam int BUFFER_BITS = 8192;
+    localparam int PAIR_SLOTS = 1024;
+
+    // ports
+    logic clk_line = 1'b0;
+    logic sync_in = 1'b0;
+    logic rst_line_n = 1'b0;
+    logic [1119:0] pma_rx_data = '0;
+    wire [1119:0] pma_tx_data;
+    logic clk_ring = 1'b0;
+    logic rst_ring_n = 1'b0;
+    logic [15:0] ring_in = 16'h0000;
+    wire [15:0] ring_out;
+    logic [1:0] ring_id = 2'd0;
+    logic test_mode = 1'b0;
+    logic scan_en = 1'b0;
+    logic [SCAN_CHAINS-1:0] scan_in = '0;
+    wire [SCAN_CHAINS-1:0] scan_out;
+
+    rsfec dut (
+        .clk_line    (clk_line),
+        .sync_in     (sync_in),
+        .rst_line_n  (rst_line_n),
+        .pma_rx_data (pma_rx_data),
+        .pma_tx_data (pma_tx_data),
+        .clk_ring    (clk_ring),
+        .rst_ring_n  (rst_ring_n),
+        .ring_in     (ring_in),
+        .ring_out    (ring_out),
+        .ring_id     (ring_id),
+        .test_mode   (test_mode),
+        .scan_en     (scan_en),
+        .scan_in     (scan_in),
+        .scan_out    (scan_out)
+    );
+
+    // run options
+    string test_name = "workload";
+    int seed = 1;
+    real period_ns = 0.6588;
+    real half_period = 0.3294;
+    real ring_offset = 1.2345;
+    real rx_delay = 0.4;
+    int am_period_option = 0;
+    int pairs_option = 0;
+    int sweep_step = 1;
+
+    // verdict
+    int errors = 0;
+    bit finished = 1'b0;
+
+    function automatic void fail(string message);
+        errors++;
+        if (errors <= 40) begin
+            $display("ERROR %0.3f ns: %s", $realtime, message);
+        end
+    endfunction
+
+    // random numbers (own generator, so that a reseeded $urandom changes nothing)
+    longint unsigned random_state = 64'h9E37_79B9_7F4A_7C15;
+
+    function automatic int unsigned random32();
+        random_state = random_state ^ (random_state << 13);
+        random_state = random_state ^ (random_state >> 7);
+        random_state = random_state ^ (random_state << 17);
+        return random_state[47:16];
+    endfunction
+
+    bit [31:0] bit_pool;
+    int bit_pool_left = 0;
+
+    function automatic bit random_bit();
+        if (bit_pool_left == 0) begin
+            bit_pool = random32();
+            bit_pool_left = 32;
+        end
+        bit_pool_left--;
+        return bit_pool[bit_pool_left];
+    endfunction
+
+    function automatic int random_range(int low, int high);
+        return low + int'(random32() % (high - low + 1));
+    endfunction
+
+    // GF(2^10), p(x) = x^10 + x^3 + 1
+    int gf_exp[2048];
+    int gf_log[1024];
+    int generator_poly[31];
+
+    // product tables: feedback times each generator coefficient, and x times alpha^j
+    bit [9:0] feedback_product[1024][30];
+    bit [9:0] alpha_product[30][1024];
+
+    function automatic void gf_setup();
+        int value = 1;
+        for (int i = 0; i < 1023; i++) begin
+            gf_exp[i] = value;
+            gf_exp[i + 1023] = value;
+            gf_log[value] = i;
+            value = value << 1;
+            if ((value & 1024) != 0) begin
+                value = value ^ 'h409;
+            end
+        end
+        gf_exp[2046] = gf_exp[0];
+        gf_exp[2047] = gf_exp[1];
+        gf_log[0] = 0;
+        for (int i = 0; i < 31; i++) begin
+            generator_poly[i] = 0;
+        end
+        generator_poly[0] = 1;
+        for (int j = 0; j < 30; j++) begin
+            for (int i = j + 1; i > 0; i--) begin
+                generator_poly[i] = generator_poly[i - 1] ^ gf_mul(gf_exp[j], generator_poly[i]);
+            end
+            generator_poly[0] = gf_mul(gf_exp[j], generator_poly[0]);
+        end
+        for (int value = 0; value < 1024; value++) begin
+            for (int j = 0; j < 30; j++) begin
+                feedback_product[value][j] = 10'(gf_mul(value, generator_poly[29 - j]));
+                alpha_product[j][value] = 10'(gf_mul(value, gf_exp[j]));
+            end
+        end
+    endfunction
+
+    function automatic int gf_mul(int a, int b);
+        if (a == 0 || b == 0) begin
+            return 0;
+        end
+        return gf_exp[gf_log[a] + gf_log[b]];
+    endfunction
+
+    // codeword scratch: message in, parity out, syndromes of whole codewords
+    int codeword[544];
+
+    function automatic void rs_encode();
+        int remainder[30];
+        int feedback;
+        for (int j = 0; j < 30; j++) begin
+            remainder[j] = 0;
+        end
+        for (int i = 0; i < 514; i++) begin
+            feedback = codeword[i] ^ remainder[0];
+            for (int j = 0; j < 29; j++) begin
+                remainder[j] = remainder[j + 1] ^ int'(feedback_product[feedback][j]);
+            end
+            remainder[29] = int'(feedback_product[feedback][29]);
+        end
+        for (int j = 0; j < 30; j++) begin
+            codeword[514 + j] = remainder[j];
+        end
+    endfunction
+
+    function automatic bit syndromes_zero();
+        int value;
+        for (int j = 0; j < 30; j++) begin
+            value = 0;
+            for (int i = 0; i < 544; i++) begin
+                value = int'(alpha_product[j][value]) ^ codeword[i];
+            end
+            if (value != 0) begin
+                return 1'b0;
+            end
+        end
+        return 1'b1;
+    endfunction
+
+    // alignment markers
+    bit [7:0] lane_bytes[16][6] = '{
+        '{8'h01, 8'h5A, 8'hFE, 8'h42, 8'h2C, 8'hE8},
+        '{8'h5A, 8'h0F, 8'hA5, 8'h8F, 8'h61, 8'h07},
+        '{8'h3E, 8'hC6, 8'hC1, 8'hDD, 8'h9B, 8'h4C},
+        '{8'h86, 8'h73, 8'h79, 8'h7F, 8'hE0, 8'h91},
+        '{8'h2A, 8'h98, 8'hD5, 8'h15, 8'h47, 8'hBA},
+        '{8'h12, 8'hE3, 8'hED, 8'h74, 8'h35, 8'h26},
+        '{8'h42, 8'hB9, 8'hBD, 8'h88, 8'hF2, 8'hD3},
+        '{8'hD6, 8'h1D, 8'h29, 8'h32, 8'h58, 8'h7F},
+        '{8'hE1, 8'h3C, 8'h1E, 8'h96, 8'hCB, 8'h60},
+        '{8'hF2, 8'h87, 8'h0D, 8'h49, 8'h16, 8'hAB},
+        '{8'hD1, 8'h66, 8'h2E, 8'hB1, 8'hAD, 8'h35},
+        '{8'hA1, 8'hF4, 8'h5E, 8'hD0, 8'h79, 8'h8A},
+        '{8'h5F, 8'h2D, 8'hA0, 8'hE3, 8'hD4, 8'h19},
+        '{8'hC1, 8'h52, 8'h3E, 8'h2C, 8'h0A, 8'hF6},
+        '{8'h28, 8'hCF, 8'hD7, 8'h27, 8'hB7, 8'h5C},
+        '{8'h9D, 8'hA8, 8'h62, 8'hFA, 8'h3F, 8'hC4}
+    };
+    bit [119:0] marker_bits[16];
+    bit [9:0] marker_symbols[16][12];
+
+    function automatic void marker_setup();
+        bit [7:0] bytes[15];
+        for (int lane = 0; lane < 16; lane++) begin
+            bytes[0] = 8'h9A;
+            bytes[1] = 8'h4A;
+            bytes[2] = 8'h26;
+            bytes[3] = lane_bytes[lane][0];
+            bytes[4] = ~8'h9A;
+            bytes[5] = ~8'h4A;
+            bytes[6] = ~8'h26;
+            bytes[7] = lane_bytes[lane][1];
+            bytes[8] = lane_bytes[lane][3];
+            bytes[9] = lane_bytes[lane][4];
+            bytes[10] = lane_bytes[lane][5];
+            bytes[11] = lane_bytes[lane][2];
+            bytes[12] = ~lane_bytes[lane][3];
+            bytes[13] = ~lane_bytes[lane][4];
+            bytes[14] = ~lane_bytes[lane][5];
+            for (int b = 0; b < 120; b++) begin
+                marker_bits[lane][b] = bytes[b / 8][b % 8];
+            end
+            for (int s = 0; s < 12; s++) begin
+                for (int i = 0; i < 10; i++) begin
+                    marker_symbols[lane][s][i] = marker_bits[lane][10 * s + i];
+                end
+            end
+        end
+    endfunction
+
+    // one codeword pair as the far end sent it
+    class PairRecord;
+        int index;
+        bit am;
+        bit [9:0] clean[1088];
+        bit [9:0] received[1088];
+        bit data[10280];
+        bit uncorrectable[2];
+        int error_count[2];
+        int corrected_symbols[$];
+        int marker_errors;
+        int parity_errors;
+    endclass
+
+    // far-end transmitter
+    PairRecord pairs[PAIR_SLOTS];
+    bit [9:0] line_symbols[PAIR_SLOTS][1088];
+    bit [9:0] sent_symbols[PAIR_SLOTS][1088];
+    int pairs_made = 0;
+    int next_am = 0;
+    int far_period = 9;
+    bit [57:0] scrambler = '0;
+    bit message[10280];
+
+    // the pair being made
+    int gen_index;
+    bit gen_am;
+    bit [9:0] gen_clean[1088];
+    bit [9:0] gen_received[1088];
+    bit gen_data[10280];
+    bit gen_uncorrectable[2];
+    int gen_error_count[2];
+    int gen_corrected[$];
+    int gen_marker_errors;
+    int gen_parity_errors;
+
+    // error plans: 0 none, 1 light, 2 workload, 3 uncorrectable mix, 4 markers and parity
+    int error_mode = 0;
+    bit acquiring = 1'b1;
+    int am_pairs_made = 0;
+
+    function automatic void make_pair();
+        PairRecord record = new;
+        int first_block;
+        bit header[5];
+        int bit_index;
+        bit scrambled;
+        gen_index = pairs_made;
+        gen_am = (pairs_made == next_am);
+        gen_marker_errors = 0;
+        gen_parity_errors = 0;
+        gen_corrected.delete();
+        if (gen_am) begin
+            next_am = pairs_made + far_period;
+            am_pairs_made++;
+        end
+        for (int n = 0; n < 10280; n++) begin
+            message[n] = 1'b0;
+            gen_data[n] = 1'b0;
+        end
+
+        // marker group and pad
+        first_block = gen_am ? 8 : 0;
+        if (gen_am) begin
+            for (int k = 0; k < 192; k++) begin
+                for (int b = 0; b < 10; b++) begin
+                    message[10 * k + b] = marker_symbols[k % 16][k / 16][b];
+                end
+            end
+            for (int n = 1920; n < 2056; n++) begin
+                message[n] = random_bit();
+            end
+        end
+
+        // data blocks, scrambled over the data-block stream
+        for (int block = first_block; block < 40; block++) begin
+            if (random32() % 2 == 1) begin
+                header[0] = 1'b1;
+                for (int b = 1; b < 5; b++) begin
+                    header[b] = random_bit();
+                end
+            end else begin
+                int control_type = random_range(0, 14);
+                header[0] = 1'b0;
+                for (int b = 1; b < 5; b++) begin
+                    header[b] = control_type[b - 1];
+                end
+            end
+            for (int b = 0; b < 257; b++) begin
+                bit_index = 257 * block + b;
+                gen_data[bit_index] = (b < 5) ? header[b] : random_bit();
+                scrambled = gen_data[bit_index] ^ scrambler[38] ^ scrambler[57];
+                scrambler = {scrambler[56:0], scrambled};
+                message[bit_index] = scrambled;
+            end
+        end
+
+        // codewords A and B
+        for (int cw = 0; cw < 2; cw++) begin
+            for (int i = 0; i < 514; i++) begin
+                int k = 2 * i + cw;
+                codeword[i] = 0;
+                for (int b = 0; b < 10; b++) begin
+                    codeword[i] = codeword[i] | (int'(message[10 * k + b]) << b);
+                end
+            end
+            rs_encode();
+            for (int i = 0; i < 544; i++) begin
+                gen_clean[2 * i + cw] = codeword[i][9:0];
+            end
+        end
+        gen_received = gen_clean;
+        plan_errors();
+        record.index = gen_index;
+        record.am = gen_am;
+        record.clean = gen_clean;
+        record.received = gen_received;
+        record.data = gen_data;
+        record.uncorrectable = gen_uncorrectable;
+        record.error_count = gen_error_count;
+        record.corrected_symbols = gen_corrected;
+        record.marker_errors = gen_marker_errors;
+        record.parity_errors = gen_parity_errors;
+        pairs[pairs_made % PAIR_SLOTS] = record;
+        for (int k = 0; k < 1088; k++) begin
+            line_symbols[pairs_made % PAIR_SLOTS][k] = gen_received[k];
+            sent_symbols[pairs_made % PAIR_SLOTS][k] = gen_clean[k];
+        end
+        pairs_made++;
+    endfunction
+
+    // marker symbol of an AM pair: pair symbol below 192
+    function automatic bit allowed_error(int k, int per_lane[16], int limit);
+        int marker_symbol;
+        if (!gen_am || k >= 192) begin
+            return 1'b1;
+        end
+        marker_symbol = k / 16;
+        if (acquiring && marker_symbol > 5) begin
+            return 1'b0;
+        end
+        return per_lane[k % 16] < limit;
+    endfunction
+
+    // positions: 0 anywhere, 1 in markers, 2 in parity; single-bit values when bit_errors is set
+    function automatic void add_errors(int cw, int count, int where, bit bit_errors);
+        bit used[544];
+        int per_lane[16];
+        int limit;
+        int placed = 0;
+        int tries = 0;
+        int i;
+        int k;
+        int value;
+        for (int n = 0; n < 544; n++) begin
+            used[n] = 1'b0;
+        end
+        for (int lane = 0; lane < 16; lane++) begin
+            per_lane[lane] = 0;
+        end
+        limit = (!acquiring && am_pairs_made % 3 == 0) ? 3 : 1;
+        if (gen_am) begin
+            for (int n = 0; n < 192; n++) begin
+                if (gen_received[n] != gen_clean[n]) begin
+                    per_lane[n % 16]++;
+                end
+            end
+        end
+        while (placed < count && tries < 10000) begin
+            tries++;
+            if (where == 1 && gen_am) begin
+                i = random_range(0, 95);
+            end else if (where == 2) begin
+                i = random_range(514, 543);
+            end else begin
+                i = random_range(0, 543);
+            end
+            k = 2 * i + cw;
+            if (used[i] || !allowed_error(k, per_lane, limit)) begin
+                continue;
+            end
+            used[i] = 1'b1;
+            value = bit_errors ? (1 << random_range(0, 9)) : random_range(1, 1023);
+            gen_received[k] = gen_received[k] ^ value[9:0];
+            if (gen_am && k < 192) begin
+                per_lane[k % 16]++;
+                gen_marker_errors++;
+            end
+            if (i >= 514) begin
+                gen_parity_errors++;
+            end
+            placed++;
+        end
+        gen_error_count[cw] = placed;
+        gen_uncorrectable[cw] = placed > 15;
+    endfunction
+
+    function automatic void plan_errors();
+        int count[2];
+        int where;
+        bit heavy;
+        count[0] = 0;
+        count[1] = 0;
+        case (error_mode)
+            1: begin
+                count[0] = random_range(0, 3);
+                count[1] = random_range(0, 3);
+            end
+            2: begin
+                count[0] = random_range(0, 15);
+                count[1] = random_range(0, 15);
+            end
+            3: begin
+                heavy = (gen_index % 3 == 0) || (gen_index % 11 == 5);
+                if (acquiring) begin
+                    heavy = 1'b0;
+                end
+                for (int cw = 0; cw < 2; cw++) begin
+                    count[cw] = (random32() % 5 == 0) ? 0 : random_range(1, 15);
+                end
+                if (heavy) begin
+                    case (random_range(0, 2))
+                        0: count[0] = random_range(16, 30);
+                        1: count[1] = random_range(16, 30);
+                        default: begin
+                            count[0] = random_range(16, 30);
+                            count[1] = random_range(16, 30);
+                        end
+                    endcase
+                end
+            end
+            default: begin
+            end
+        endcase
+        for (int cw = 0; cw < 2; cw++) begin
+            gen_error_count[cw] = 0;
+            gen_uncorrectable[cw] = 1'b0;
+        end
+        if (error_mode == 4) begin
+            // markers: symbol and single-bit errors, then parity, then a few anywhere
+            for (int cw = 0; cw < 2; cw++) begin
+                int in_markers = gen_am ? random_range(0, 6) : 0;
+                int in_parity = random_range(0, 5);
+                int anywhere = random_range(0, 3);
+                add_errors(cw, in_markers, 1, random32() % 2 == 1);
+                count[cw] = gen_error_count[cw];
+                add_errors(cw, in_parity, 2, 1'b0);
+                count[cw] = count[cw] + gen_error_count[cw];
+                add_errors(cw, anywhere, 0, 1'b0);
+                count[cw] = count[cw] + gen_error_count[cw];
+            end
+        end else begin
+            for (int cw = 0; cw < 2; cw++) begin
+                add_errors(cw, count[cw], 0, 1'b0);
+                count[cw] = gen_error_count[cw];
+            end
+        end
+
+        // a position is counted once even if two plans hit it
+        for (int cw = 0; cw < 2; cw++) begin
+            count[cw] = 0;
+            for (int i = 0; i < 544; i++) begin
+                if (gen_received[2 * i + cw] != gen_clean[2 * i + cw]) begin
+                    count[cw]++;
+                end
+            end
+            gen_error_count[cw] = count[cw];
+            gen_uncorrectable[cw] = count[cw] > 15;
+        end
+        for (int k = 0; k < 1088; k++) begin
+            if (gen_received[k] != gen_clean[k] && !gen_uncorrectable[k % 2]) begin
+                gen_corrected.push_back(k);
+            end
+        end
+    endfunction
+
+    function automatic int slot_of(int index);
+        while (pairs_made <= index) begin
+            make_pair();
+        end
+        return index % PAIR_SLOTS;
+    endfunction
+
+    // lanes: logical lane of each physical lane, per-lane delay in lane bits
+    int lane_of_physical[16];
+    longint lane_delay[16];
+    bit lane_bad[16];
+    bit noise_input = 1'b0;
+
+    function automatic void arrange_lanes(int skew_bits, bit exact_skew);
+        int order[16];
+        int swap;
+        int base;
+        for (int p = 0; p < 16; p++) begin
+            order[p] = p;
+        end
+        for (int p = 15; p > 0; p--) begin
+            int other = random_range(0, p);
+            swap = order[p];
+            order[p] = order[other];
+            order[other] = swap;
+        end
+        for (int p = 0; p < 16; p++) begin
+            lane_of_physical[p] = order[p];
+        end
+        base = random_range(0, 69);
+        for (int lane = 0; lane < 16; lane++) begin
+            lane_delay[lane] = longint'(base) + longint'(random_range(0, skew_bits));
+        end
+        if (exact_skew) begin
+            // the two extremes, then one lane at each residue modulo 10
+            int low_lane = random_range(0, 15);
+            int high_lane = (low_lane + random_range(1, 15)) % 16;
+            int residue = 0;
+            for (int lane = 0; lane < 16; lane++) begin
+                if (lane != low_lane && lane != high_lane) begin
+                    lane_delay[lane] = longint'(base) + longint'(10 * random_range(1, 99)) + longint'(residue);
+                    residue = (residue + 1) % 10;
+                end
+            end
+            lane_delay[low_lane] = longint'(base);
+            lane_delay[high_lane] = longint'(base) + longint'(skew_bits);
+        end
+    endfunction
+
+    // lane stream: pair symbol L + 16i carries lane bits 10i to 10i+9 of the pair
+    longint rx_word = 0;
+
+    function automatic logic [1119:0] build_rx_word();
+        logic [1119:0] word;
+        bit [95:0] noise;
+        bit [69:0] bits;
+        int slot;
+        longint position;
+        int pair_index;
+        int symbol;
+        int bit_in_symbol;
+        int lane;
+        for (int p = 0; p < 16; p++) begin
+            lane = lane_of_physical[p];
+            position = 70 * rx_word - lane_delay[lane];
+            noise = {random32(), random32(), random32()};
+            if (noise_input || lane_bad[p] || position < 0) begin
+                bits = noise[69:0];
+                if (!noise_input && !lane_bad[p] && position > -70) begin
+                    // the lane's first bits
+                    for (int t = int'(-position); t < 70; t++) begin
+                        bits[t] = lane_bit(lane, position + longint'(t));
+                    end
+                end
+            end else begin
+                pair_index = int'(position / longint'(LANE_PAIR_BITS));
+                symbol = int'(position % longint'(LANE_PAIR_BITS)) / 10;
+                bit_in_symbol = int'(position % 10);
+                slot = slot_of(pair_index);
+                for (int t = 0; t < 70; t++) begin
+                    bits[t] = line_symbols[slot][lane + 16 * symbol][bit_in_symbol];
+                    bit_in_symbol++;
+                    if (bit_in_symbol == 10) begin
+                        bit_in_symbol = 0;
+                        symbol++;
+                        if (symbol == 68) begin
+                            symbol = 0;
+                            pair_index++;
+                            slot = slot_of(pair_index);
+                        end
+                    end
+                end
+            end
+            for (int t = 0; t < 70; t++) begin
+                word[280 * (p / 4) + 4 * t + (p % 4)] = bits[t];
+            end
+        end
+        rx_word++;
+        return word;
+    endfunction
+
+    function automatic bit lane_bit(int lane, longint position);
+        int slot = slot_of(int'(position / longint'(LANE_PAIR_BITS)));
+        int offset = int'(position % longint'(LANE_PAIR_BITS));
+        return line_symbols[slot][lane + 16 * (offset / 10)][offset % 10];
+    endfunction
+
+    // clocks, sync pulse and the PMA clk_q
+    longint line_cycle = 0;
+    longint next_sync_edge = 8;
+    int sync_spacing = 64;
+    int phase_now = 0;
+    int phase_next = 0;
+    longint sync_seen_cycle = -1;
+    real window_open = -100.0;
+    real window_previous = -100.0;
+    bit timing_monitor = 1'b0;
+    event line_edge;
+
+    initial begin
+        forever begin
+            #(half_period);
+            clk_line = ~clk_line;
+        end
+    end
+
+    initial begin
+        #(ring_offset);
+        forever begin
+            clk_ring = 1'b1;
+            #2.0;
+            clk_ring = 1'b0;
+            #2.0;
+        end
+    end
+
+    always @(posedge clk_line) begin
+        line_cycle++;
+        phase_now = phase_next;
+        if (sync_in) begin
+            phase_next = 0;
+            sync_seen_cycle = line_cycle;
+        end else begin
+            phase_next = (phase_now + 1) % 4;
+        end
+        if (phase_now == 0) begin
+            pma_rx_data <= #(rx_delay) build_rx_word();
+        end
+        if (line_cycle == next_sync_edge) begin
+            next_sync_edge = next_sync_edge + longint'(sync_spacing);
+        end
+        sync_in <= #(0.3) (line_cycle + 1 == next_sync_edge);
+        ->line_edge;
+    end
+
+    // transmit sampling before each clk_q edge, and the output change window
+    always @(negedge clk_line) begin
+        if (phase_next == 0) begin
+            window_previous = window_open;
+            window_open = $realtime + half_period;
+            check_word(pma_tx_data);
+        end
+    end
+
+    always @(pma_tx_data) begin
+        real now;
+        bit in_window;
+        now = $realtime;
+        in_window = (now >= window_open - 0.0001 && now <= window_open + 1.05)
+            || (now >= window_previous - 0.0001 && now <= window_previous + 1.05);
+        if (timing_monitor && !in_window) begin
+            fail($sformatf("pma_tx_data changed %0.3f ns after a clk_q edge", now - (now >= window_open ? window_open : window_previous)));
+        end
+    end
+
+    // transmit checker
+    bit out_bits[16][BUFFER_BITS];
+    longint out_count = 0;
+    bit synced = 1'b0;
+    longint scan_position = 0;
+    longint grid_start = 0;
+    bit data_synced = 1'b0;
+    int expected_index = 0;
+    bit disrupt = 1'b1;
+    bit need_framed = 1'b1;
+    bit previous_valid = 1'b0;
+    bit previous_exact = 1'b0;
+    bit [57:0] previous_tail;
+    int period_in_use = 4096;
+    longint last_framed_am = -1;
+    int framed_since_am = 0;
+    bit cadence_known = 1'b0;
+    int cadence_grace = 0;
+
+    // statistics
+    int strict_pairs = 0;
+    int clean_pairs = 0;
+    int uncorrectable_pairs = 0;
+    int framed_pairs = 0;
+    int marked_pairs = 0;
+    int resyncs = 0;
+    int unclassified = 0;
+    int marker_error_pairs = 0;
+    int parity_error_pairs = 0;
+    int am_pairs_checked = 0;
+    int block0_after_clean = 0;
+    int clean_after_uncorrectable = 0;
+    bit [6:0] offsets_uncorrectable = '0;
+    bit previous_uncorrectable = 1'b0;
+    real window_start_time = 0.0;
+    real window_end_time = 0.0;
+    int window_pairs = -1;
+    int window_skip = 10;
+    bit window_on = 1'b0;
+    int framed_cadence_checks = 0;
+    int notes = 0;
+
+    // counted pairs since the last datapath reset
+    PairRecord tally[$];
+    bit tally_valid = 1'b0;
+    bit tally_open = 1'b0;
+
+    bit [9:0] out_symbols[1088];
+    bit out_message[10280];
+
+    function automatic bit strict();
+        return data_synced && !disrupt;
+    endfunction
+
+    function automatic void check_word(logic [1119:0] word);
+        int base = int'(out_count % longint'(BUFFER_BITS));
+        for (int j = 0; j < 4; j++) begin
+            for (int b = 0; b < 280; b++) begin
+                out_bits[4 * j + (b % 4)][(base + b / 4) & (BUFFER_BITS - 1)] = word[280 * j + b];
+            end
+        end
+        out_count = out_count + 70;
+        forever begin
+            if (!synced) begin
+                if (!search_markers()) begin
+                    break;
+                end
+            end else if (out_count >= grid_start + longint'(LANE_PAIR_BITS)) begin
+                process_pair();
+            end else begin
+                break;
+            end
+        end
+    endfunction
+
+    function automatic bit markers_at(longint start);
+        int base = int'(start % longint'(BUFFER_BITS));
+        for (int lane = 0; lane < 16; lane++) begin
+            for (int b = 0; b < 120; b++) begin
+                if (out_bits[lane][(base + b) & (BUFFER_BITS - 1)] != marker_bits[lane][b]) begin
+                    return 1'b0;
+                end
+            end
+        end
+        return 1'b1;
+    endfunction
+
+    function automatic bit search_markers();
+        if (scan_position < out_count - longint'(BUFFER_BITS) + longint'(800)) begin
+            scan_position = out_count - longint'(BUFFER_BITS) + longint'(800);
+        end
+        while (scan_position + 120 <= out_count) begin
+            if (markers_at(scan_position)) begin
+                synced = 1'b1;
+                grid_start = scan_position;
+                previous_valid = 1'b0;
+                previous_exact = 1'b0;
+                cadence_known = 1'b0;
+                return 1'b1;
+            end
+            scan_position++;
+        end
+        return 1'b0;
+    endfunction
+
+    function automatic void lose_grid(string reason);
+        if (!strict() && notes < 20) begin
+            notes++;
+            $display("NOTE %0.3f ns: grid at lane bit %0d dropped: %s (parity %s)", $realtime, grid_start, reason,
+                out_parity_valid() ? "valid" : "invalid");
+        end
+        if (strict()) begin
+            fail($sformatf("expected pair %0d at lane bit %0d: %s", expected_index, grid_start, reason));
+        end
+        if (data_synced && tally.size() > 0) begin
+            tally_valid = 1'b0;
+        end
+        synced = 1'b0;
+        data_synced = 1'b0;
+        scan_position = grid_start + 1;
+        resyncs++;
+    endfunction
+
+    // descrambled header of each data block; -1 skipped, 0 fine, else the first bad block
+    bit descrambled[10280];
+
+    function automatic void descramble_pair(int first_block);
+        bit [57:0] history = previous_tail;
+        bit value;
+        for (int n = 257 * first_block; n < 10280; n++) begin
+            value = out_message[n];
+            descrambled[n] = value ^ history[38] ^ history[57];
+            history = {history[56:0], value};
+        end
+    endfunction
+
+    function automatic int bad_header_block(int first_block);
+        for (int block = first_block; block < 40; block++) begin
+            if (block == first_block && !previous_valid) begin
+                continue;
+            end
+            if (descrambled[257 * block] != 0) begin
+                return block;
+            end
+            for (int b = 1; b < 5; b++) begin
+                if (descrambled[257 * block + b] != 1) begin
+                    return block;
+                end
+            end
+        end
+        return -1;
+    endfunction
+
+    function automatic bit out_parity_valid();
+        for (int cw = 0; cw < 2; cw++) begin
+            for (int i = 0; i < 544; i++) begin
+                codeword[i] = int'(out_symbols[2 * i + cw]);
+            end
+            if (!syndromes_zero()) begin
+                return 1'b0;
+            end
+        end
+        return 1'b1;
+    endfunction
+
+    function automatic bit is_header_bit(int n, int first_block);
+        return n >= 257 * first_block && (n % 257) < 5;
+    endfunction
+
+    function automatic void remember_tail(int first_block);
+        for (int i = 0; i < 58; i++) begin
+            previous_tail[i] = out_message[10279 - i];
+        end
+        previous_valid = 1'b1;
+    endfunction
+
+    function automatic void process_pair();
+        bit am_here;
+        int first_block;
+        int ones = 0;
+        PairRecord record;
+        int base = int'(grid_start % longint'(BUFFER_BITS));
+        for (int k = 0; k < 1088; k++) begin
+            for (int b = 0; b < 10; b++) begin
+                out_symbols[k][b] = out_bits[k % 16][(base + 10 * (k / 16) + b) & (BUFFER_BITS - 1)];
+            end
+        end
+        for (int n = 0; n < 10280; n++) begin
+            out_message[n] = out_symbols[n / 10][n % 10];
+        end
+        am_here = markers_at(grid_start);
+        first_block = am_here ? 8 : 0;
+        descramble_pair(first_block);
+
+        // data pair expected next
+        if (data_synced) begin
+            record = pairs[expected_index % PAIR_SLOTS];
+            if (expected_index < pairs_made && record.index == expected_index && record.am == am_here
+                && match_count(record) > 700) begin
+                accept_data(record, am_here);
+                return;
+            end
+            lose_grid(am_here ? "found an AM pair" : "content does not match the sent pair");
+            return;
+        end
+
+        // framed error pair
+        for (int n = am_here ? 1920 : 0; n < 10280; n++) begin
+            if (!is_header_bit(n, first_block) && out_message[n]) begin
+                ones++;
+            end
+        end
+        if (ones < 100) begin
+            if (framed_valid(am_here, first_block)) begin
+                framed_pairs++;
+                need_framed = 1'b0;
+                if (am_here) begin
+                    if (cadence_grace > 0) begin
+                        cadence_grace--;
+                    end else if (cadence_known && framed_since_am != period_in_use) begin
+                        fail($sformatf("framed AM pairs %0d pairs apart, period %0d", framed_since_am, period_in_use));
+                    end else if (cadence_known) begin
+                        framed_cadence_checks++;
+                    end
+                    cadence_known = 1'b1;
+                    framed_since_am = 0;
+                end
+                framed_since_am++;
+                remember_tail(first_block);
+                previous_exact = 1'b0;
+                previous_uncorrectable = 1'b0;
+                grid_start = grid_start + longint'(LANE_PAIR_BITS);
+                return;
+            end
+            lose_grid("framed pair invalid");
+            unclassified++;
+            return;
+        end
+
+        // data pair after a resync
+        if (!need_framed) begin
+            for (int index = pairs_made - 1; index >= 0 && index >= pairs_made - 80; index--) begin
+                record = pairs[index % PAIR_SLOTS];
+                if (record.am == am_here && match_count(record) > 700) begin
+                    accept_data(record, am_here);
+                    return;
+                end
+            end
+        end
+        unclassified++;
+        lose_grid("unknown content");
+    endfunction
+
+    function automatic int match_count(PairRecord record);
+        int count = 0;
+        int slot = record.index % PAIR_SLOTS;
+        for (int k = 0; k < 1028; k++) begin
+            if (out_symbols[k] == sent_symbols[slot][k]) begin
+                count++;
+            end
+        end
+        return count;
+    endfunction
+
+    function automatic bit framed_valid(bit am_here, int first_block);
+        if (!out_parity_valid()) begin
+            return 1'b0;
+        end
+        for (int n = am_here ? 1920 : 0; n < 10280; n++) begin
+            if (!is_header_bit(n, first_block) && out_message[n]) begin
+                return 1'b0;
+            end
+        end
+        return bad_header_block(first_block) < 0;
+    endfunction
+
+    // compare a data pair with what the far end sent
+    function automatic void accept_data(PairRecord record, bit am_here);
+        bit uncorrectable = record.uncorrectable[0] || record.uncorrectable[1];
+        bit [9:0] clean[1088] = record.clean;
+        bit [9:0] received[1088] = record.received;
+        bit data[10280] = record.data;
+        bit uncorrectable_cw[2] = record.uncorrectable;
+        int first_block = am_here ? 8 : 0;
+        string problem = "";
+        int bad_block;
+        int offset = int'(grid_start % 70);
+        bit was_strict = strict();
+
+        if (!out_parity_valid()) begin
+            problem = "codeword parity invalid";
+        end else if (!uncorrectable) begin
+            for (int k = 0; k < 1088; k++) begin
+                if (out_symbols[k] != clean[k]) begin
+                    problem = $sformatf("symbol %0d is %03h, sent %03h", k, out_symbols[k], clean[k]);
+                    break;
+                end
+            end
+            if (problem == "") begin
+                for (int n = 257 * first_block; n < 10280; n++) begin
+                    if (n < 257 * first_block + 58 && !(previous_valid && previous_exact)) begin
+                        continue;
+                    end
+                    if (descrambled[n] != data[n]) begin
+                        problem = $sformatf("descrambled bit %0d differs from the sent block", n);
+                        break;
+                    end
+                end
+            end
+        end else begin
+            for (int n = 0; n < 10280; n++) begin
+                int k = n / 10;
+                bit expected;
+                if (is_header_bit(n, first_block)) begin
+                    continue;
+                end
+                if (am_here && n < 1920) begin
+                    expected = clean[k][n % 10];
+                end else begin
+                    expected = uncorrectable_cw[k % 2] ? received[k][n % 10] : clean[k][n % 10];
+                end
+                if (out_message[n] != expected) begin
+                    problem = $sformatf("message bit %0d (symbol %0d) is %0d, expected %0d", n, k, out_message[n], expected);
+                    break;
+                end
+            end
+            bad_block = bad_header_block(first_block);
+            if (problem == "" && bad_block >= 0) begin
+                problem = $sformatf("block %0d does not descramble to header 0,1,1,1,1", bad_block);
+            end
+        end
+
+        if (problem != "") begin
+            // while disrupted, a pair that the retimer marked as an error pair is fine
+            if (!was_strict && out_parity_valid() && bad_header_block(first_block) < 0) begin
+                marked_pairs++;
+                tally_valid = 1'b0;
+                data_synced = 1'b1;
+                expected_index = record.index + 1;
+                remember_tail(first_block);
+                previous_exact = 1'b0;
+                grid_start = grid_start + longint'(LANE_PAIR_BITS);
+                return;
+            end
+            if (!was_strict && notes < 10) begin
+                notes++;
+                $display("NOTE %0.3f ns: pair %0d not accepted while not yet checking strictly: %s", $realtime, record.index, problem);
+            end
+            if (was_strict) begin
+                fail($sformatf("pair %0d (%s, errors A %0d B %0d): %s", record.index,
+                    uncorrectable ? "uncorrectable" : "correctable", record.error_count[0], record.error_count[1], problem));
+                data_synced = 1'b0;
+                tally_valid = 1'b0;
+            end
+            unclassified++;
+            lose_grid(problem);
+            return;
+        end
+
+        // accepted
+        if (!data_synced && tally_open) begin
+            if (tally.size() == 0 && record.am) begin
+                tally_valid = 1'b1;
+            end else begin
+                tally_valid = 1'b0;
+            end
+        end
+        data_synced = 1'b1;
+        expected_index = record.index + 1;
+        if (tally_open) begin
+            tally.push_back(record);
+        end
+        if (offset % 10 != 0) begin
+            fail($sformatf("pair %0d starts at bit %0d of the clk_q word, not on a symbol", record.index, offset));
+        end
+        if (strict()) begin
+            strict_pairs++;
+            if (uncorrectable) begin
+                uncorrectable_pairs++;
+                offsets_uncorrectable[offset / 10] = 1'b1;
+                if (previous_valid && previous_exact) begin
+                    block0_after_clean++;
+                end
+            end else begin
+                clean_pairs++;
+                if (previous_uncorrectable) begin
+                    clean_after_uncorrectable++;
+                end
+            end
+            if (record.am) begin
+                am_pairs_checked++;
+            end
+            if (record.marker_errors > 0) begin
+                marker_error_pairs++;
+            end
+            if (record.parity_errors > 0) begin
+                parity_error_pairs++;
+            end
+            if (window_on) begin
+                if (window_pairs < 0) begin
+                    window_skip--;
+                    if (window_skip <= 0) begin
+                        window_pairs = 0;
+                        window_start_time = $realtime;
+                    end
+                end else begin
+                    window_pairs++;
+                    window_end_time = $realtime;
+                end
+            end
+        end
+        previous_uncorrectable = uncorrectable;
+        remember_tail(first_block);
+        previous_exact = !uncorrectable;
+        grid_start = grid_start + longint'(LANE_PAIR_BITS);
+    endfunction
+
+    // counters against the tally: a snapshot cuts the pair list, and the pair at the cut may be split
+    longint cumulative[NUM_COUNTERS];
+    bit [31:0] last_snapshot[NUM_COUNTERS];
+    bit last_snapshot_known = 1'b1;
+
+    function automatic void add_codeword(ref longint totals[NUM_COUNTERS], input PairRecord record, input int cw);
+        if (record.uncorrectable[cw]) begin
+            totals[CNT_UNCORRECTABLE]++;
+            totals[CNT_OVER]++;
+        end else begin
+            totals[CNT_BY_COUNT + record.error_count[cw]]++;
+            if (record.error_count[cw] > 0) begin
+                totals[CNT_CORRECTED]++;
+            end
+        end
+    endfunction
+
+    function automatic bit histogram_matches(longint totals[NUM_COUNTERS]);
+        for (int c = CNT_CORRECTED; c < NUM_COUNTERS; c++) begin
+            if (totals[c] != cumulative[c]) begin
+                return 1'b0;
+            end
+        end
+        return 1'b1;
+    endfunction
+
+    function automatic bit lanes_match(longint totals[NUM_COUNTERS]);
+        for (int c = 0; c < 16; c++) begin
+            if (totals[c] != cumulative[c]) begin
+                return 1'b0;
+            end
+        end
+        return 1'b1;
+    endfunction
+
+    function automatic bit check_counts();
+        longint prefix[NUM_COUNTERS];
+        longint trial[NUM_COUNTERS];
+        longint pairs_counted = cumulative[CNT_PAIRS];
+        bit histogram_found = 1'b0;
+        bit lanes_found = 1'b0;
+        int low = int'(pairs_counted) - 8;
+        int high = int'(pairs_counted) + 2;
+        if (low < 0) begin
+            low = 0;
+        end
+        if (high > tally.size() - 1) begin
+            high = tally.size() - 1;
+        end
+        for (int c = 0; c < NUM_COUNTERS; c++) begin
+            prefix[c] = 0;
+        end
+        for (int j = 0; j <= high; j++) begin
+            if (j >= low) begin
+                for (int subset = 0; subset < 4; subset++) begin
+                    trial = prefix;
+                    for (int cw = 0; cw < 2; cw++) begin
+                        if (subset[cw]) begin
+                            add_codeword(trial, tally[j], cw);
+                        end
+                    end
+                    if (histogram_matches(trial)) begin
+                        histogram_found = 1'b1;
+                    end
+                end
+                trial = prefix;
+                if (lanes_match(trial)) begin
+                    lanes_found = 1'b1;
+                end
+                foreach (tally[j].corrected_symbols[s]) begin
+                    trial[tally[j].corrected_symbols[s] % 16]++;
+                    if (lanes_match(trial)) begin
+                        lanes_found = 1'b1;
+                    end
+                end
+            end
+            add_codeword(prefix, tally[j], 0);
+            add_codeword(prefix, tally[j], 1);
+            foreach (tally[j].corrected_symbols[s]) begin
+                prefix[tally[j].corrected_symbols[s] % 16]++;
+            end
+        end
+        if (!histogram_found || !lanes_found) begin
+            string which = "";
+            if (!histogram_found) begin
+                which = "codeword histogram";
+            end
+            if (!lanes_found) begin
+                which = {which, which == "" ? "" : " and ", "lane errors"};
+            end
+            fail($sformatf("counters after %0d pairs do not match the tally: %s", pairs_counted, which));
+            print_counts(pairs_counted);
+            return 1'b0;
+        end
+        return 1'b1;
+    endfunction
+
+    function automatic void print_counts(longint pairs_counted);
+        longint expected[NUM_COUNTERS];
+        for (int c = 0; c < NUM_COUNTERS; c++) begin
+            expected[c] = 0;
+        end
+        for (int j = 0; longint'(j) < pairs_counted && j < tally.size(); j++) begin
+            add_codeword(expected, tally[j], 0);
+            add_codeword(expected, tally[j], 1);
+            foreach (tally[j].corrected_symbols[s]) begin
+                expected[tally[j].corrected_symbols[s] % 16]++;
+            end
+        end
+        expected[CNT_PAIRS] = pairs_counted;
+        for (int c = 0; c < NUM_COUNTERS; c++) begin
+            if (expected[c] != cumulative[c]) begin
+                $display("  counter %0d: read %0d, tally at the pair cut %0d", c, cumulative[c], expected[c]);
+            end
+        end
+    endfunction
+
+    // ring master: a queue of flits driven one a cycle, and a monitor two cycles downstream
+    typedef struct {
+        bit [15:0] value;
+        int kind;
+        int expect_mode;
+        int request;
+    } flit_t;
+
+    flit_t ring_queue[$];
+    flit_t flit_now;
+    flit_t flit_before;
+    flit_t flit_two_before;
+    longint ring_cycle = 0;
+    int request_count = 0;
+    bit [15:0] response_high[int];
+    bit [31:0] response[int];
+    bit response_done[int];
+    real request_end_time[int];
+    bit header_filler = 1'b0;
+
+    always @(posedge clk_ring) begin
+        flit_t next;
+        if (ring_queue.size() > 0) begin
+            next = ring_queue.pop_front();
+        end else begin
+            next.value = 16'h0000;
+            next.kind = 0;
+            next.expect_mode = PASS;
+            next.request = -1;
+        end
+        flit_two_before = flit_before;
+        flit_before = flit_now;
+        flit_now = next;
+        ring_cycle++;
+        if (next.kind == 3) begin
+            request_end_time[next.request] = $realtime + 1.0;
+        end
+        ring_in <= #(1.0) next.value;
+    end
+
+    always @(negedge clk_ring) begin
+        if (ring_cycle > 3) begin
+            if (flit_two_before.expect_mode == PASS) begin
+                if (ring_out !== flit_two_before.value) begin
+                    fail($sformatf("ring flit %04h left as %04h (request %0d, flit %0d)", flit_two_before.value,
+                        ring_out, flit_two_before.request, flit_two_before.kind));
+                end
+            end else if (flit_two_before.kind == 2) begin
+                response_high[flit_two_before.request] = ring_out;
+            end else if (flit_two_before.kind == 3) begin
+                response[flit_two_before.request] = {response_high[flit_two_before.request], ring_out};
+            end
+            if (flit_two_before.kind == 3) begin
+                response_done[flit_two_before.request] = 1'b1;
+            end
+        end
+    end
+
+    function automatic int ring_send(bit write, bit [1:0] block, bit [11:0] address, bit [31:0] data, int expect_mode);
+        flit_t flit;
+        int id = request_count;
+        bit [15:0] filler[2];
+        request_count++;
+        flit.request = id;
+        flit.value = {1'b1, write, block, address};
+        flit.kind = 1;
+        flit.expect_mode = PASS;
+        ring_queue.push_back(flit);
+
+        // read slots carry whatever the hub puts there, often header-like
+        filler[0] = random_bit() ? {1'b1, 1'b1, ring_id, ADDR_CONTROL} : 16'(random32());
+        filler[1] = 16'(random32());
+        if (header_filler) begin
+            filler[0] = {1'b1, 1'b1, ring_id, ADDR_CONTROL};
+            filler[1] = {1'b1, 1'b1, ring_id, ADDR_SNAPSHOT};
+        end
+        for (int half = 0; half < 2; half++) begin
+            flit.kind = 2 + half;
+            flit.value = write ? (half == 0 ? data[31:16] : data[15:0]) : filler[half];
+            flit.expect_mode = (!write && block == ring_id) ? expect_mode : PASS;
+            ring_queue.push_back(flit);
+        end
+        return id;
+    endfunction
+
+    task automatic ring_wait(int id, output bit [31:0] data);
+        int guard = 0;
+        while (!response_done.exists(id)) begin
+            @(negedge clk_ring);
+            guard++;
+            if (guard > 4000) begin
+                fail($sformatf("ring request %0d never returned", id));
+                data = '0;
+                return;
+            end
+        end
+        data = response.exists(id) ? response[id] : 32'h0;
+    endtask
+
+    task automatic ring_read(bit [11:0] address, output bit [31:0] data);
+        int id = ring_send(1'b0, ring_id, address, 32'h0, SERVE);
+        ring_wait(id, data);
+    endtask
+
+    task automatic ring_write(bit [11:0] address, bit [31:0] data);
+        bit [31:0] ignored;
+        int id = ring_send(1'b1, ring_id, address, data, PASS);
+        ring_wait(id, ignored);
+    endtask
+
+    task automatic ring_idle(int cycles);
+        repeat (cycles) begin
+            @(posedge clk_ring);
+        end
+    endtask
+
+    task automatic expect_read(bit [11:0] address, bit [31:0] mask, bit [31:0] value, string what);
+        bit [31:0] data;
+        ring_read(address, data);
+        if ((data & mask) != value) begin
+            fail($sformatf("%s: register %03h read %08h, expected %08h under mask %08h", what, address, data, value, mask));
+        end
+    endtask
+
+    // requests to the other blocks, back to back, to be passed unchanged
+    task automatic other_traffic(int requests);
+        bit [1:0] block;
+        int id = -1;
+        bit [31:0] ignored;
+        for (int r = 0; r < requests; r++) begin
+            block = 2'(int'(ring_id) + random_range(1, 3));
+            id = ring_send(random_bit(), block, 12'(random32()), random32(), PASS);
+        end
+        if (id >= 0) begin
+            ring_wait(id, ignored);
+        end
+    endtask
+
+    // snapshots and counters
+    task automatic read_counters(output bit [31:0] values[NUM_COUNTERS]);
+        int ids[NUM_COUNTERS];
+        bit [11:0] address;
+        for (int c = 0; c < NUM_COUNTERS; c++) begin
+            if (c < 16) begin
+                address = 12'(16 + c);
+            end else if (c < 19) begin
+                address = 12'(32 + c - 16);
+            end else if (c < 35) begin
+                address = 12'(48 + c - 19);
+            end else begin
+                address = 12'h040;
+            end
+            ids[c] = ring_send(1'b0, ring_id, address, 32'h0, SERVE);
+        end
+        for (int c = 0; c < NUM_COUNTERS; c++) begin
+            ring_wait(ids[c], values[c]);
+        end
+    endtask
+
+    task automatic poll_snapshot(output bit [31:0] status, input int limit);
+        status = '0;
+        for (int poll = 0; poll < limit; poll++) begin
+            ring_read(ADDR_SNAPSHOT, status);
+            if (status[0]) begin
+                return;
+            end
+        end
+    endtask
+
+    // request, with a read behind the write and counter reads while pending
+    task automatic snapshot(output bit [31:0] status);
+        int write_id;
+        int read_id;
+        int pairs_id;
+        bit [31:0] during;
+        bit [31:0] pairs_during;
+        write_id = ring_send(1'b1, ring_id, ADDR_SNAPSHOT, random32(), PASS);
+        pairs_id = ring_send(1'b0, ring_id, 12'h020, 32'h0, SERVE);
+        read_id = ring_send(1'b0, ring_id, ADDR_SNAPSHOT, 32'h0, SERVE);
+        ring_wait(pairs_id, pairs_during);
+        ring_wait(read_id, during);
+        if (!during[0] && !during[2]) begin
+            fail($sformatf("SNAPSHOT read right after the write gave %08h, neither pending nor complete", during));
+        end
+        if (last_snapshot_known && !during[0] && pairs_during != last_snapshot[CNT_PAIRS]) begin
+            fail($sformatf("PAIRS read while pending gave %0d, previous snapshot %0d", pairs_during, last_snapshot[CNT_PAIRS]));
+        end
+        poll_snapshot(status, 200);
+        if (!status[0]) begin
+            fail("snapshot never completed");
+        end
+    endtask
+
+    task automatic snapshot_and_check();
+        bit [31:0] status;
+        bit [31:0] values[NUM_COUNTERS];
+        int guard = 0;
+        snapshot(status);
+        if (status[2:0] != 3'b001) begin
+            fail($sformatf("snapshot completed with SNAPSHOT = %08h", status));
+        end
+        read_counters(values);
+        for (int c = 0; c < NUM_COUNTERS; c++) begin
+            cumulative[c] = cumulative[c] + longint'(values[c]);
+            last_snapshot[c] = values[c];
+        end
+        last_snapshot_known = 1'b1;
+        if (!tally_valid) begin
+            $display("NOTE %0.3f ns: counters read (%0d pairs) but not compared, the pair list is incomplete",
+                $realtime, cumulative[CNT_PAIRS]);
+            return;
+        end
+        while (longint'(tally.size()) < cumulative[CNT_PAIRS] + 3 && guard < 100000) begin
+            @(posedge clk_line);
+            guard++;
+        end
+        if (!tally_valid) begin
+            $display("NOTE %0.3f ns: the pair list broke while waiting; counters not compared", $realtime);
+            return;
+        end
+        if (longint'(tally.size()) < cumulative[CNT_PAIRS] + 3) begin
+            fail($sformatf("PAIRS counts %0d, more than the %0d pairs seen", cumulative[CNT_PAIRS], tally.size()));
+            return;
+        end
+        if (check_counts()) begin
+            counter_checks++;
+        end
+    endtask
+
+    int counter_checks = 0;
+
+    function automatic void clear_counts();
+        for (int c = 0; c < NUM_COUNTERS; c++) begin
+            cumulative[c] = 0;
+        end
+    endfunction
+
+    // resets
+    longint line_reset_cycle = 0;
+
+    task automatic assert_line_reset();
+        @(negedge clk_line);
+        rst_line_n = 1'b0;
+        line_reset_cycle = line_cycle;
+        disrupt = 1'b1;
+        data_synced = 1'b0;
+        synced = 1'b0;
+        scan_position = out_count;
+        need_framed = 1'b1;
+        tally.delete();
+        tally_valid = 1'b0;
+        tally_open = 1'b0;
+        clear_counts();
+    endtask
+
+    // release so that the first edge that samples it high has the given line phase
+    task automatic release_line_reset(int phase);
+        @(negedge clk_line);
+        while (line_cycle < line_reset_cycle + 64 || sync_seen_cycle <= line_reset_cycle || phase_next != phase) begin
+            @(negedge clk_line);
+        end
+        rst_line_n = 1'b1;
+        tally_open = 1'b1;
+        disrupt = 1'b0;
+    endtask
+
+    // the far end changes its marker spacing at its next AM pair; wait until two new periods are sent
+    task automatic switch_period(int period);
+        int switch_am = next_am;
+        far_period = period;
+        while (pairs_made <= switch_am + period) begin
+            @(posedge clk_line);
+        end
+    endtask
+
+    task automatic wait_lines(int cycles);
+        repeat (cycles) begin
+            @(posedge clk_line);
+        end
+    endtask
+
+    task automatic wait_aligned(string what);
+        int span = 40 * 15 * (period_in_use + 4);
+        longint limit = line_cycle + longint'(span);
+        while (!strict() && line_cycle < limit) begin
+            @(posedge clk_line);
+        end
+        if (!strict()) begin
+            fail($sformatf("%s: no aligned pair came out within %0d cycles", what, limit));
+        end else begin
+            $display("INFO %0.3f ns: %s aligned, pair %0d", $realtime, what, expected_index - 1);
+            acquiring = 1'b0;
+        end
+    endtask
+
+    task automatic wait_strict_pairs(int count);
+        int target = strict_pairs + count;
+        int span = 40 * (count + 20);
+        longint limit = line_cycle + longint'(span);
+        while (strict_pairs < target && line_cycle < limit) begin
+            @(posedge clk_line);
+        end
+        if (strict_pairs < target) begin
+            fail($sformatf("only %0d of %0d pairs checked in time", strict_pairs - (target - count), count));
+        end
+    endtask
+
+    task automatic wait_framed(int count, string what);
+        int target = framed_pairs + count;
+        int span = 40 * (period_in_use + count + 30);
+        longint limit = line_cycle + longint'(span);
+        while (framed_pairs < target && line_cycle < limit) begin
+            @(posedge clk_line);
+        end
+        if (framed_pairs < target) begin
+            fail($sformatf("%s: framed error pairs expected, %0d seen", what, framed_pairs - (target - count)));
+        end
+    endtask
+
+    // power-up: ring reset released, AM_PERIOD written while the datapath is in reset
+    task automatic bring_up(int period_write, int period_use, int release_phase);
+        bit [31:0] data;
+        rst_line_n = 1'b0;
+        line_reset_cycle = 0;
+        ring_idle(6);
+        @(posedge clk_ring);
+        #1.0;
+        rst_ring_n = 1'b1;
+        ring_idle(6);
+        expect_read(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+        expect_read(ADDR_AM_PERIOD, 32'h0000_FFFF, 32'd4096, "AM_PERIOD after reset");
+        ring_write(ADDR_AM_PERIOD, period_write);
+        ring_idle(12);
+        expect_read(ADDR_AM_PERIOD, 32'h0000_FFFF, period_use, "AM_PERIOD taken during datapath reset");
+        expect_read(ADDR_STATUS, 32'h0000_0004, 32'h0000_0004, "STATUS in datapath reset");
+        period_in_use = period_use;
+        wait_lines(20);
+        release_line_reset(release_phase);
+        timing_monitor_on_later();
+    endtask
+
+    task automatic timing_monitor_on_later();
+        fork
+            begin
+                wait_lines(80);
+                timing_monitor = 1'b1;
+            end
+        join_none
+    endtask
+
+    task automatic check_status_aligned(string what);
+        expect_read(ADDR_STATUS, 32'hFFFF_0007, 32'hFFFF_0001, what);
+    endtask
+
+    // the runs
+    task automatic run_workload();
+        int target = pairs_option > 0 ? pairs_option : 110;
+        far_period = am_period_option > 0 ? am_period_option : 9;
+        error_mode = 2;
+        arrange_lanes(SKEW_BITS, 1'b0);
+        bring_up(far_period, far_period, 0);
+        wait_aligned("workload");
+        check_status_aligned("STATUS while aligned");
+        window_on = 1'b1;
+        wait_strict_pairs(30);
+        snapshot_and_check();
+        wait_strict_pairs(target - 30);
+        snapshot_and_check();
+        if (window_pairs < target - 40) begin
+            fail($sformatf("throughput window holds %0d pairs", window_pairs));
+        end else begin
+            real gbps = window_pairs * PAIR_BITS / (window_end_time - window_start_time);
+            $display("FIGURE throughput_gbps %0.2f", gbps);
+            $display("FIGURE workload_start_ns %0.1f", window_start_time);
+            $display("FIGURE workload_end_ns %0.1f", window_end_time);
+            $display("INFO throughput window: %0d pairs in %0.1f ns", window_pairs, window_end_time - window_start_time);
+        end
+        required("checked pairs", strict_pairs, target);
+        required("counter comparisons", counter_checks, 2);
+    endtask
+
+    task automatic run_errors();
+        int target = pairs_option > 0 ? pairs_option : 90;
+        far_period = am_period_option > 0 ? am_period_option : 9;
+        error_mode = 3;
+        arrange_lanes(SKEW_BITS, 1'b0);
+        bring_up(far_period, far_period, 1);
+        wait_aligned("errors");
+        wait_strict_pairs(target / 2);
+        snapshot_and_check();
+        wait_strict_pairs(target / 2);
+        snapshot_and_check();
+        required("checked pairs", strict_pairs, target);
+        required("uncorrectable pairs", uncorrectable_pairs, target / 4);
+        required("uncorrectable block 0 after a clean pair", block0_after_clean, 5);
+        required("clean pairs after an uncorrectable one", clean_after_uncorrectable, 5);
+        required("pair-boundary offsets with uncorrectable pairs", $countones(offsets_uncorrectable), 7);
+        required("counter comparisons", counter_checks, 2);
+    endtask
+
+    task automatic run_markers();
+        int target = pairs_option > 0 ? pairs_option : 60;
+        far_period = am_period_option > 0 ? am_period_option : 9;
+        error_mode = 4;
+        arrange_lanes(SKEW_BITS, 1'b0);
+        bring_up(far_period, far_period, 2);
+        wait_aligned("markers");
+        wait_strict_pairs(target);
+        snapshot_and_check();
+        required("checked pairs", strict_pairs, target);
+        required("AM pairs with marker errors", marker_error_pairs, target / far_period - 2);
+        required("pairs with parity errors", parity_error_pairs, target / 2);
+        required("counter comparisons", counter_checks, 1);
+    endtask
+
+    task automatic run_skew();
+        int target = pairs_option > 0 ? pairs_option : 30;
+        error_mode = 1;
+        for (int round = 0; round < 2; round++) begin
+            if (round == 1) begin
+                acquiring = 1'b1;
+                far_period = 13;
+                assert_line_reset();
+                arrange_lanes(SKEW_BITS, 1'b1);
+                switch_period(13);
+                ring_write(ADDR_AM_PERIOD, far_period);
+                ring_idle(12);
+                expect_read(ADDR_AM_PERIOD, 32'h0000_FFFF, far_period, "AM_PERIOD taken during datapath reset");
+                period_in_use = far_period;
+                release_line_reset(3);
+                timing_monitor_on_later();
+            end else begin
+                far_period = 9;
+                arrange_lanes(SKEW_BITS, 1'b1);
+                bring_up(far_period, far_period, 3);
+            end
+            $display("INFO round %0d: lane delays %0d..%0d bits, period %0d", round, min_delay(), max_delay(), far_period);
+            if (max_delay() - min_delay() != longint'(SKEW_BITS)) begin
+                fail("skew arrangement is not exactly 38 ns");
+            end
+            wait_aligned($sformatf("skew round %0d", round));
+            wait_strict_pairs(target);
+            snapshot_and_check();
+        end
+        required("checked pairs", strict_pairs, 2 * target);
+        required("counter comparisons", counter_checks, 2);
+    endtask
+
+    function automatic longint min_delay();
+        longint value = lane_delay[0];
+        for (int lane = 1; lane < 16; lane++) begin
+            if (lane_delay[lane] < value) begin
+                value = lane_delay[lane];
+            end
+        end
+        return value;
+    endfunction
+
+    function automatic longint max_delay();
+        longint value = lane_delay[0];
+        for (int lane = 1; lane < 16; lane++) begin
+            if (lane_delay[lane] > value) begin
+                value = lane_delay[lane];
+            end
+        end
+        return value;
+    endfunction
+
+    task automatic run_lockloss();
+        int target = pairs_option > 0 ? pairs_option : 30;
+        int bad = random_range(0, 15);
+        int framed_before;
+        int marked_before;
+        bit [31:0] data;
+        longint limit;
+        far_period = 9;
+        error_mode = 1;
+        arrange_lanes(SKEW_BITS, 1'b0);
+        bring_up(9, 9, 0);
+        wait_aligned("lockloss");
+        wait_strict_pairs(target);
+        snapshot_and_check();
+
+        // lane goes bad: error pairs, then lock lost and framed error pairs
+        disrupt = 1'b1;
+        need_framed = 1'b1;
+        framed_before = framed_pairs;
+        marked_before = marked_pairs;
+        lane_bad[bad] = 1'b1;
+        $display("INFO %0.3f ns: physical lane %0d goes bad", $realtime, bad);
+        limit = line_cycle + 40 * 8 * far_period;
+        data = 32'h1;
+        while (line_cycle < limit && (data[0] || data[16 + bad])) begin
+            ring_idle(20);
+            ring_read(ADDR_STATUS, data);
+        end
+        if (data[0] || data[16 + bad]) begin
+            fail($sformatf("lock not lost with a bad lane, STATUS %08h", data));
+        end
+        wait_framed(3, "lane lost");
+        if (marked_pairs == marked_before) begin
+            fail("no pair was marked as an error pair while the lane was bad");
+        end
+
+        // new period written, read back as the value in use until the restart
+        lane_bad[bad] = 1'b0;
+        ring_write(ADDR_AM_PERIOD, 13);
+        expect_read(ADDR_AM_PERIOD, 32'h0000_FFFF, 9, "AM_PERIOD before the restart");
+        switch_period(13);
+        acquiring = 1'b1;
+        need_framed = 1'b1;
+        data_synced = 1'b0;
+        ring_write(ADDR_CONTROL, 32'h1);
+        period_in_use = 13;
+        cadence_grace = 2;
+        expect_read(ADDR_CONTROL, 32'hFFFF_FFFF, 32'h0, "CONTROL reads 0");
+        ring_idle(12);
+        expect_read(ADDR_AM_PERIOD, 32'h0000_FFFF, 13, "AM_PERIOD after the restart");
+        disrupt = 1'b0;
+        wait_aligned("after lock restart");
+        wait_strict_pairs(target);
+        check_status_aligned("STATUS after the restart");
+        required("checked pairs", strict_pairs, 2 * target);
+        required("framed error pairs", framed_pairs - framed_before, 3);
+        required("marked pairs while the lane was bad", marked_pairs - marked_before, 1);
+    endtask
+
+    task automatic run_resets();
+        int target = pairs_option > 0 ? pairs_option : 25;
+        bit [31:0] data;
+        bit [31:0] kept[NUM_COUNTERS];
+        int id;
+        int other;
+        int quiet_read;
+        int quiet_write;
+        bit [1:0] other_block;
+        far_period = 9;
+        error_mode = 1;
+        arrange_lanes(SKEW_BITS, 1'b0);
+        bring_up(9, 9, 1);
+        wait_aligned("resets");
+
+        // register map basics
+        expect_read(12'h005, 32'hFFFF_FFFF, 32'h0, "unlisted address");
+        expect_read(12'h7FF, 32'hFFFF_FFFF, 32'h0, "unlisted address");
+        ring_write(ADDR_ID, 32'h1234_5678);
+        expect_read(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a write");
+        expect_read(ADDR_CONTROL, 32'hFFFF_FFFF, 32'h0, "CONTROL reads 0");
+        other_traffic(6);
+
+        // three snapshots, so the handshake toggles an odd number of times
+        wait_strict_pairs(target);
+        for (int s = 0; s < 3; s++) begin
+            snapshot_and_check();
+        end
+
+        // ring reset alone in mid-traffic and in the middle of a request to another block
+        other_block = ring_id + 2'd1;
+        ring_write(ADDR_AM_PERIOD, 23);
+        expect_read(ADDR_AM_PERIOD, 32'h0000_FFFF, 9, "AM_PERIOD before any restart");
+        // the write's data flits and the read's slots look like headers to this block
+        header_filler = 1'b1;
+        other = ring_send(1'b1, other_block, ADDR_CONTROL, {1'b1, 1'b1, ring_id, ADDR_SNAPSHOT, 1'b1, 1'b1, ring_id, ADDR_CONTROL}, PASS);
+        void'(ring_send(1'b0, other_block, ADDR_STATUS, 32'h0, PASS));
+        header_filler = 1'b0;
+        @(negedge clk_ring);
+        while (flit_now.request != other || flit_now.kind != 1) begin
+            @(negedge clk_ring);
+        end
+        rst_ring_n = 1'b0;
+        repeat (5) begin
+            @(posedge clk_ring);
+        end
+        #1.0;
+        rst_ring_n = 1'b1;
+
+        // released in the middle of the read to another block; a read and a write right behind it are not taken
+        header_filler = 1'b1;
+        quiet_read = ring_send(1'b0, ring_id, ADDR_ID, 32'h0, PASS);
+        header_filler = 1'b0;
+        quiet_write = ring_send(1'b1, ring_id, ADDR_SNAPSHOT, 32'h0, PASS);
+        ring_wait(quiet_write, data);
+        ring_idle(6);
+        expect_read(ADDR_SNAPSHOT, 32'h0000_0007, 32'h0, "SNAPSHOT after ring reset");
+        expect_read(ADDR_AM_PERIOD, 32'h0000_FFFF, 9, "AM_PERIOD after ring reset (value in use)");
+        expect_read(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after ring reset");
+        for (int c = 0; c < NUM_COUNTERS; c++) begin
+            last_snapshot[c] = 0;
+        end
+        snapshot_and_check();
+        wait_strict_pairs(10);
+
+        // datapath reset alone in mid-traffic, with a read in the first ring cycle after it
+        ring_write(ADDR_AM_PERIOD, 13);
+        expect_read(ADDR_AM_PERIOD, 32'h0000_FFFF, 9, "AM_PERIOD before the datapath reset");
+        kept = last_snapshot;
+        acquiring = 1'b1;
+        assert_line_reset();
+        wait_lines(20);
+        expect_read(ADDR_STATUS, 32'h0000_0004, 32'h0000_0004, "STATUS during datapath reset");
+        switch_period(13);
+        release_line_reset(2);
+        period_in_use = 13;
+        id = ring_send(1'b0, ring_id, 12'h020, 32'h0, SERVE);
+        void'(ring_send(1'b0, ring_id, ADDR_AM_PERIOD, 32'h0, SERVE));
+        ring_wait(id, data);
+        // the specification leaves open whether a datapath reset clears the snapshot copy, so both are taken
+        if (data == 0 && kept[CNT_PAIRS] != 0) begin
+            $display("NOTE %0.3f ns: the datapath reset cleared the counter snapshot", $realtime);
+            for (int c = 0; c < NUM_COUNTERS; c++) begin
+                last_snapshot[c] = 0;
+            end
+        end else if (data != kept[CNT_PAIRS]) begin
+            fail($sformatf("PAIRS snapshot read %0d right after the datapath reset, kept value %0d", data, kept[CNT_PAIRS]));
+        end
+        ring_wait(id + 1, data);
+        if (data[15:0] != 13) begin
+            fail($sformatf("AM_PERIOD read %0d right after the datapath reset, expected 13", data[15:0]));
+        end
+        wait_aligned("after datapath reset");
+        wait_strict_pairs(target);
+        snapshot_and_check();
+        required("checked pairs", strict_pairs, 2 * target);
+        required("counter comparisons", counter_checks, 5);
+    endtask
+
+    // snapshot handshake cut by resets of minimum length; the input is noise, so every count is 0
+    task automatic run_snapreset();
+        bit [31:0] data;
+        bit [31:0] values[NUM_COUNTERS];
+        real handshake;
+        real strict_limit;
+        real write_time;
+        real last_pending;
+        int id;
+        int strict_trials = 0;
+        int trials = 0;
+        noise_input = 1'b1;
+        period_in_use = 9;
+        bring_up(9, 9, 0);
+        wait_lines(200);
+        wait_framed(2, "no alignment");
+
+        // plain snapshots, timed by back-to-back polls started 0, 1 and 2 cycles after the write
+        last_pending = 0.0;
+        for (int gap = 0; gap < 3; gap++) begin
+            int polls[12];
+            bit [31:0] answer;
+            bit seen_complete = 1'b0;
+            id = ring_send(1'b1, ring_id, ADDR_SNAPSHOT, 32'h0, PASS);
+            for (int idle = 0; idle < gap; idle++) begin
+                ring_queue.push_back('{value: 16'h0000, kind: 0, expect_mode: PASS, request: -1});
+            end
+            for (int poll = 0; poll < 12; poll++) begin
+                polls[poll] = ring_send(1'b0, ring_id, ADDR_SNAPSHOT, 32'h0, SERVE);
+            end
+            for (int poll = 0; poll < 12; poll++) begin
+                ring_wait(polls[poll], answer);
+                if (!answer[0] && !seen_complete) begin
+                    // a read latches at its header, sampled 3 ns after the header is driven
+                    real latch = request_end_time[polls[poll]] - 8.0 + 3.0 - (request_end_time[id] + 3.0);
+                    if (latch > last_pending) begin
+                        last_pending = latch;
+                    end
+                end
+                if (answer[0] && !seen_complete) begin
+                    seen_complete = 1'b1;
+                    data = answer;
+                end
+            end
+            if (!seen_complete || data[2:0] != 3'b001) begin
+                fail($sformatf("plain snapshot gave SNAPSHOT %08h", data));
+            end
+            ring_idle(4);
+        end
+        write_time = 0.0;
+        handshake = last_pending - write_time;
+        strict_limit = handshake - 8.0;
+        $display("INFO snapshot still pending %0.1f ns after the write; strict sweep below %0.1f ns", handshake, strict_limit);
+        read_counters(values);
+        check_zero_counts(values, "plain snapshot");
+
+        // datapath reset in every clk_line cycle of the handshake
+        for (real delay = 0.0; delay < handshake + 4.0; delay = delay + sweep_step * period_ns) begin
+            id = ring_send(1'b1, ring_id, ADDR_SNAPSHOT, 32'h0, PASS);
+            wait_until(id, delay);
+            rst_line_n = 1'b0;
+            line_reset_cycle = line_cycle;
+            poll_snapshot(data, 100);
+            if (!data[0]) begin
+                fail($sformatf("snapshot cut by the datapath reset %0.2f ns after the write never completed", delay));
+            end else if (delay < strict_limit && !data[1]) begin
+                fail($sformatf("snapshot cut by the datapath reset %0.2f ns after the write completed without bit 1 (%08h)", delay, data));
+            end
+            if (delay < strict_limit) begin
+                strict_trials++;
+            end
+            trials++;
+            while (line_cycle < line_reset_cycle + 64 || sync_seen_cycle <= line_reset_cycle) begin
+                @(posedge clk_line);
+            end
+            #0.1;
+            rst_line_n = 1'b1;
+            wait_status_running();
+        end
+        snapshot_after("datapath reset sweep");
+
+        // a snapshot written while the datapath is in reset completes with bit 1
+        @(posedge clk_line);
+        #0.1;
+        rst_line_n = 1'b0;
+        line_reset_cycle = line_cycle;
+        ring_idle(6);
+        ring_write(ADDR_SNAPSHOT, 32'h0);
+        poll_snapshot(data, 20);
+        if (data[1:0] != 2'b11) begin
+            fail($sformatf("snapshot during datapath reset gave %08h", data));
+        end
+        while (line_cycle < line_reset_cycle + 64 || sync_seen_cycle <= line_reset_cycle) begin
+            @(posedge clk_line);
+        end
+        #0.1;
+        rst_line_n = 1'b1;
+        wait_status_running();
+
+        // ring reset of minimum length at each phase of the handshake
+        for (real delay = 0.0; delay < handshake + 12.0; delay = delay + 2.3 * sweep_step) begin
+            ring_reset_during_snapshot(delay, 1'b0);
+            trials++;
+        end
+
+        // both resets together
+        for (real delay = 0.0; delay < handshake + 12.0; delay = delay + 4.7 * sweep_step) begin
+            ring_reset_during_snapshot(delay, 1'b1);
+            trials++;
+        end
+        $display("INFO %0d reset trials, %0d with the datapath reset checked strictly", trials, strict_trials);
+        required("strict datapath-reset trials", strict_trials, 3);
+    endtask
+
+    // a delay after the clk_ring edge that samples the request's second data flit
+    task automatic wait_until(int id, real delay);
+        real target;
+        @(negedge clk_ring);
+        while (!request_end_time.exists(id)) begin
+            @(negedge clk_ring);
+        end
+        target = request_end_time[id] + 3.0 + delay;
+        if (target > $realtime) begin
+            #(target - $realtime);
+        end
+    endtask
+
+    task automatic wait_status_running();
+        bit [31:0] data = 32'h4;
+        int guard = 0;
+        while (data[2] && guard < 50) begin
+            ring_read(ADDR_STATUS, data);
+            guard++;
+        end
+        if (data[2]) begin
+            fail("STATUS still shows the datapath in reset");
+        end
+    endtask
+
+    task automatic snapshot_after(string what);
+        bit [31:0] data;
+        bit [31:0] values[NUM_COUNTERS];
+        ring_write(ADDR_SNAPSHOT, 32'h0);
+        poll_snapshot(data, 100);
+        if (data[2:0] != 3'b001) begin
+            fail($sformatf("%s: next snapshot gave SNAPSHOT %08h", what, data));
+        end
+        read_counters(values);
+        check_zero_counts(values, what);
+    endtask
+
+    function automatic void check_zero_counts(bit [31:0] values[NUM_COUNTERS], string what);
+        for (int c = 0; c < NUM_COUNTERS; c++) begin
+            if (values[c] != 0) begin
+                fail($sformatf("%s: counter %0d reads %0d with no aligned pair", what, c, values[c]));
+            end
+        end
+    endfunction
+
+    task automatic ring_reset_during_snapshot(real delay, bit with_line);
+        bit [31:0] data;
+        int id = ring_send(1'b1, ring_id, ADDR_SNAPSHOT, 32'h0, PASS);
+        wait_until(id, delay);
+        rst_ring_n = 1'b0;
+        if (with_line) begin
+            rst_line_n = 1'b0;
+            line_reset_cycle = line_cycle;
+        end
+        repeat (4) begin
+            @(posedge clk_ring);
+        end
+        #1.0;
+        rst_ring_n = 1'b1;
+        ring_idle(6);
+        ring_read(ADDR_SNAPSHOT, data);
+        if (data[2:0] != 3'b000) begin
+            fail($sformatf("SNAPSHOT %08h after a ring reset %0.2f ns into the handshake", data, delay));
+        end
+        if (with_line) begin
+            while (line_cycle < line_reset_cycle + 64 || sync_seen_cycle <= line_reset_cycle) begin
+                @(posedge clk_line);
+            end
+            #0.1;
+            rst_line_n = 1'b1;
+            wait_status_running();
+        end
+        ring_idle(12);
+        ring_read(ADDR_SNAPSHOT, data);
+        if (data[2:0] != 3'b000) begin
+            fail($sformatf("stale handshake: SNAPSHOT %08h after a ring reset %0.2f ns into the handshake", data, delay));
+        end
+        snapshot_after($sformatf("ring reset %0.2f ns into the handshake", delay));
+    endtask
+
+    // datapath reset released in each line phase; the transmit lanes keep their timing
+    task automatic run_phases();
+        int target = pairs_option > 0 ? pairs_option : 30;
+        far_period = 8;
+        error_mode = 1;
+        arrange_lanes(SKEW_BITS, 1'b0);
+        bring_up(2, 8, 0);
+        wait_framed(far_period + 2, "after the first reset");
+        for (int phase = 1; phase < 4; phase++) begin
+            assert_line_reset();
+            release_line_reset(phase);
+            wait_framed(far_period + 2, $sformatf("reset released in phase %0d", phase));
+        end
+        assert_line_reset();
+        release_line_reset(0);
+        wait_aligned("phases");
+        wait_strict_pairs(target);
+        snapshot_and_check();
+        required("checked pairs", strict_pairs, target);
+        required("framed AM cadence checks", framed_cadence_checks, 4);
+    endtask
+
+    // sync pulse one cycle early: PHASE_SLIP, then a datapath reset recovers
+    task automatic run_slip();
+        int target = pairs_option > 0 ? pairs_option : 30;
+        bit [31:0] data;
+        far_period = 9;
+        error_mode = 1;
+        arrange_lanes(SKEW_BITS, 1'b0);
+        bring_up(9, 9, 0);
+        wait_aligned("slip");
+        wait_strict_pairs(target);
+        expect_read(ADDR_STATUS, 32'h0000_0002, 32'h0, "PHASE_SLIP before the slip");
+
+        disrupt = 1'b1;
+        timing_monitor = 1'b0;
+        @(negedge clk_line);
+        while (next_sync_edge - line_cycle < 8) begin
+            @(negedge clk_line);
+        end
+        next_sync_edge = next_sync_edge - 1;
+        $display("INFO %0.3f ns: sync pulse moved one cycle early", $realtime);
+        wait_lines(200);
+        expect_read(ADDR_STATUS, 32'h0000_0002, 32'h0000_0002, "PHASE_SLIP after the slip");
+        ring_idle(20);
+        expect_read(ADDR_STATUS, 32'h0000_0002, 32'h0000_0002, "PHASE_SLIP is sticky");
+
+        acquiring = 1'b1;
+        assert_line_reset();
+        release_line_reset(0);
+        timing_monitor_on_later();
+        ring_idle(10);
+        expect_read(ADDR_STATUS, 32'h0000_0002, 32'h0, "PHASE_SLIP after the datapath reset");
+        wait_aligned("after the slip");
+        wait_strict_pairs(target);
+        snapshot_and_check();
+        required("checked pairs", strict_pairs, 2 * target);
+    endtask
+
+    // minimum counts for a passing run
+    int shortfalls = 0;
+
+    function automatic void required(string what, int count, int minimum);
+        $display("COUNT %s: %0d (at least %0d)", what, count, minimum);
+        if (count < minimum) begin
+            shortfalls++;
+        end
+    endfunction
+
+    task automatic finish_bench();
+        $display("COUNT pairs checked %0d, clean %0d, uncorrectable %0d, framed %0d, marked while disrupted %0d, resyncs %0d",
+            strict_pairs, clean_pairs, uncorrectable_pairs, framed_pairs, marked_pairs, resyncs);
+        $display("FIGURE cycles %0d", line_cycle);
+        if (errors == 0 && shortfalls == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("BENCH FAIL (%0d errors, %0d counts short)", errors, shortfalls);
+        end
+        finished = 1'b1;
+        $finish;
+    endtask
+
+    // watchdog
+    initial begin
+        real limit_ns;
+        limit_ns = 60000.0;
+        void'($value$plusargs("watchdog_ns=%f", limit_ns));
+        #(limit_ns);
+        fail("watchdog expired");
+        finish_bench();
+    end
+
+    initial begin
+        void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("seed=%d", seed));
+        if ($value$plusargs("period_ns=%f", period_ns)) begin
+            half_period = period_ns / 2.0;
+        end
+        void'($value$plusargs("am_period=%d", am_period_option));
+        void'($value$plusargs("pairs=%d", pairs_option));
+        void'($value$plusargs("sweep_step=%d", sweep_step));
+        random_state = random_state ^ (longint'(seed) * 64'h0000_0100_0000_01B3);
+        for (int i = 0; i < 20; i++) begin
+            void'(random32());
+        end
+        ring_id = 2'(random32());
+        ring_offset = 0.7 + (random32() % 2600) / 1000.0;
+        rx_delay = 0.05 + (random32() % 1000) / 1000.0;
+        gf_setup();
+        marker_setup();
+        for (int p = 0; p < 16; p++) begin
+            lane_bad[p] = 1'b0;
+        end
+        clear_counts();
+        for (int c = 0; c < NUM_COUNTERS; c++) begin
+            last_snapshot[c] = 0;
+        end
+        $display("INFO test %s seed %0d clk_line %0.4f ns ring_id %0d ring offset %0.3f ns rx delay %0.3f ns",
+            test_name, seed, period_ns, ring_id, ring_offset, rx_delay);
+        case (test_name)
+            "workload": run_workload();
+            "errors": run_errors();
+            "markers": run_markers();
+            "skew": run_skew();
+            "lockloss": run_lockloss();
+            "resets": run_resets();
+            "snapreset": run_snapreset();
+            "phases": run_phases();
+            "slip": run_slip();
+            default: fail($sformatf("unknown test %s", test_name));
+        endcase
+        finish_bench();
+    end
+
+endmodule
