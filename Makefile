@@ -35,7 +35,7 @@ define timed
 	end=$$(date +%s); printf '%s\t%s s\n' $(1) $$((end - start)) | tee -a $(BUILD_DIR)/times.tsv
 endef
 
-.PHONY: all synth floorplan place picture check-floorplan clean FORCE
+.PHONY: all test synth floorplan place picture check-floorplan clean FORCE
 all: place
 
 synth: $(BUILD_DIR)/synth.v
@@ -67,6 +67,9 @@ picture: $(BUILD_DIR)/3_3_placed.odb
 
 check-floorplan: $(BUILD_DIR)/3_3_placed.odb
 	CHECK_DEF=$(BUILD_DIR)/3_3_placed.def $(VIEW_COMMAND) scripts/check_floorplan.tcl
+
+test:
+	SIM_COMMAND="$(SIM_COMMAND)" TEST_LOG_DIR=$(BUILD_DIR)/tests scripts/run_tests.sh
 
 clean:
 	rm -rf $(BUILD_DIR)

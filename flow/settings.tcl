@@ -48,6 +48,6 @@ set clock_layers M4-M7
 set place_density 0.70
 
 # scan
-set scan_chains 40
+set scan_chains 42
 set ring_scan_chains 1
 set scan_chain_limit 700

@@ -175,8 +175,8 @@ module tx_path_tb;
         end
     end
 
-    // Beat n enters framing at line phase (n + 3) mod 4, so that it reaches the
-    // striping five cycles later at phase n mod 4, in lane order.
+    // Beat n enters framing at line phase n mod 4, so that it reaches the striping
+    // four cycles later at the same phase, in lane order.
     integer edge_number = 0;
     integer beat_number;
     integer pair;
@@ -184,7 +184,7 @@ module tx_path_tb;
 
     always @(posedge clk_line) begin
         edge_number <= edge_number + 1;
-        line_phase <= edge_number % 4;
+        line_phase <= (edge_number + 1) % 4;
         if (edge_number == 20) begin
             rst_n <= 1'b1;
         end
