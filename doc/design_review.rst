@@ -3,7 +3,7 @@ Design review record
 
 The plan was reviewed before design work by reading it against the requirements and
 working concrete cases through it. A second review of the plan added cases R2-1 to
-R2-3. Each row gives the failing case, its severity, the fix that the specification
+R2-3, and rows OWN-1 to OWN-3 are faults found while building the block. Each row gives the failing case, its severity, the fix that the specification
 now carries, and the test or run that covers it. A run name such as ``test=skew`` is a
 run of the top-level testbench; the unit benches are under tests/unit.
 
@@ -131,3 +131,18 @@ run of the top-level testbench; the unit benches are under tests/unit.
      - serious
      - The ring end completes a pending snapshot with the in-reset bit when it sees the datapath in reset.
      - ``test=resets``: rst_line_n in every cycle of the handshake; the completion bit must come.
+   * - OWN-1
+     - The transmit path from the delay buffer to the striping was 9 cycles (corrector 4, framing 1, encoders 4), so the beat stream arrived one phase off the lane order and every lane of the clk_q word was rotated.
+     - serious
+     - The framing unit passes the beat without a register; the path is 8 cycles and the whole delay 128.
+     - tx path unit bench (listed as failing in signoff/pending until its phase alignment is redone); top-level runs.
+   * - OWN-2
+     - A ring write took effect one cycle after its last data flit, so a read right behind it returned the old value, and a SNAPSHOT write followed at once by a read reported no pending snapshot.
+     - minor
+     - The write takes effect with its second data flit.
+     - Ring unit bench.
+   * - OWN-3
+     - A ring reset cleared the lock-restart toggle, which the clk_q end took as a restart, reloading AM_PERIOD with its reset value and breaking DR-13 after an odd number of restarts.
+     - minor
+     - The clk_q end follows the toggle without a restart while it sees the ring reset, which it does before the toggle moves.
+     - Ring unit bench (ring reset after 13, 15 and 23 restarts).

@@ -427,8 +427,33 @@ Delay buffer
 
 The buffer holds 128 beats. The delay D must cover the time from a pair's first symbol
 until both decoders have decided it, because the marking reaches back to the pair's
-first block. D is stated by the decoder's latency budget below and checked by a
-testbench assertion.
+first block. Counting from the slice E in which a codeword's last symbol reaches the
+syndrome unit, the syndromes are done at E+9 (the ending codeword is rescaled in up to
+six steps of alpha^(-2j)), the solver takes 32 cycles (E+41), and the Chien search of
+34 cycles at 16 positions gives the decision from E+78. A codeword starts 38 or 39
+slices before E, so D must be at least 39 + 78 = 117. D is 120, the next multiple of
+four, which leaves three cycles. Error values come from one shared inverter, one root a
+cycle, and reach their bank at least ten cycles before their symbols leave the buffer,
+even for 15 roots at the end of a codeword. Two result banks suffice: a codeword's bank
+is last read at E+120 and is reused no earlier than E+126. The Chien unit bench asserts
+both conditions at the worst offset, and D = 116 fails it.
+
+From the buffer output to ``tx_stripe`` the corrector adds four cycles, ``tx_frame``
+none and the encoders four, so the whole delay from ``rx_interleave`` is 128 cycles and
+keeps the lane order.
+
+Size
+----
+
+Each unit was synthesized alone first. A decoder (syndrome, solver, Chien and Forney)
+is about 55,000 cells, and the block with two decoders synthesized to 185,889 cells,
+against the machine's sign-off capacity of about 110,000 cells in one level. The
+architects accept one decoder (a 200G flow on 8 lanes, about 40% fewer cells), and the
+sizing rule selects it at this count. That setting is not built yet: before it is, this
+specification must settle the 200G framing against IEEE 802.3 Clause 119 (whether it
+keeps the two-way interleave, its marker group and pad), and the syndrome, Chien and
+encoder units need a form that takes both codewords of a pair at 14 symbols a cycle.
+The RTL is the two-decoder block until then.
 
 Register ring
 -------------
