@@ -2,7 +2,6 @@
   "top": "rsfec",
   "files": [
     "rtl/clock_buffer.v",
-    "rtl/clock_mux.v",
     "rtl/clock_gate.v",
     "rtl/synchronizer.v",
     "rtl/reset_synchronizer.v",
@@ -30,27 +29,76 @@
     "rtl/regs.v",
     "rtl/rsfec.v"
   ],
-  "inc": ["rtl"],
-  "clocks": [
-    {"port": "clk_line", "period_ns": 0.6588, "target_ns": 0.6588},
-    {"port": "clk_ring", "period_ns": 4.0, "target_ns": 4.0}
+  "inc": [
+    "rtl"
   ],
-  "reset": {"port": "rst_line_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_ring_n", "active": "low", "sync": false}],
+  "clocks": [
+    {
+      "port": "clk_line",
+      "period_ns": 0.6588,
+      "target_ns": 0.6588
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
+  ],
+  "reset": {
+    "port": "rst_line_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "rsfec_tb",
-    "files": ["tb/rsfec_tb.sv"],
+    "files": [
+      "tb/rsfec_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "timescale": "1ps/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=errors +seed=2",
+      "+test=markers +seed=3",
+      "+test=skew +seed=4",
+      "+test=lockloss +seed=5",
+      "+test=resets +seed=6",
+      "+test=snapreset +seed=7",
+      "+test=phases +seed=8",
+      "+test=slip +seed=9"
+    ]
   },
   "spec": "doc/plan.rst",
-  "model": ["model/rs.py", "model/frame.py", "model/markers.py"],
-  "macros": ["fakeregfile_32x46", "fakeram7_64x256"],
+  "model": [
+    "model/rs.py",
+    "model/frame.py",
+    "model/markers.py"
+  ],
+  "macros": [
+    "fakeregfile_32x46",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/rsfec_func.sdc"]},
-  "goal": {"figure": "bench_throughput_gbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/rsfec_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_throughput_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

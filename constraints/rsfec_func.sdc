@@ -5,13 +5,13 @@ create_clock -name clk_line -period 658.8 [get_ports clk_line]
 set_clock_uncertainty -setup 20 [get_clocks clk_line]
 set_clock_uncertainty -hold 10 [get_clocks clk_line]
 
-# clk_h and clk_q, from the divider flops behind their buffers
-# The divider counts so that clk_q rises on the same clk_line edge as clk_h, and the edges
-# below describe exactly that waveform.
-create_generated_clock -name clk_h -source [get_ports clk_line] -edges {1 3 5} \
-    [get_pins u_clock_reset.u_h_buffer.u_cell/Y]
-create_generated_clock -name clk_q -source [get_ports clk_line] -edges {1 5 9} \
-    [get_pins u_clock_reset.u_q_buffer.u_cell/Y]
+# clk_h and clk_q, from the divider's clock gates
+# The gates pass every second and every fourth clk_line pulse, both on the edge where the
+# divider count wraps, so clk_q rises with clk_h; the edges below describe that waveform.
+create_generated_clock -name clk_h -source [get_ports clk_line] -edges {1 2 5} \
+    [get_pins u_clock_reset.u_h_gate.u_cell/GCLK]
+create_generated_clock -name clk_q -source [get_ports clk_line] -edges {1 2 9} \
+    [get_pins u_clock_reset.u_q_gate.u_cell/GCLK]
 set_clock_uncertainty -setup 40 [get_clocks clk_h]
 set_clock_uncertainty -hold 10 [get_clocks clk_h]
 set_clock_uncertainty -setup 80 [get_clocks clk_q]

@@ -12,6 +12,7 @@ module chien_forney_tb;
     reg          rst_n;
     reg          test_enable;
     reg          solver_done;
+    reg          solver_bank;
     reg  [159:0] lambda;
     reg  [149:0] omega;
     reg          release_boundary;
@@ -26,6 +27,7 @@ module chien_forney_tb;
         .rst_n                 (rst_n),
         .test_enable           (test_enable),
         .solver_done           (solver_done),
+        .solver_bank           (solver_bank),
         .lambda                (lambda),
         .omega                 (omega),
         .release_boundary      (release_boundary),
@@ -103,6 +105,7 @@ module chien_forney_tb;
         for (index = 0; index <= codewords; index = index + 1) begin
             if (cycle == start_cycle[index] + SOLVER_LATENCY) begin
                 solver_done = 1'b1;
+                solver_bank = index % 2;
                 lambda = solver_words[4*index+3];
                 omega = solver_words[4*index+4][149:0];
             end
@@ -162,6 +165,7 @@ module chien_forney_tb;
         rst_n = 1'b0;
         test_enable = 1'b0;
         solver_done = 1'b0;
+        solver_bank = 1'b0;
         release_boundary = 1'b0;
         release_half = 3'd0;
         lambda = 160'd0;
