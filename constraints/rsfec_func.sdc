@@ -23,7 +23,7 @@ set_clock_uncertainty -setup 120 [get_clocks clk_ring]
 set_clock_uncertainty -hold 10 [get_clocks clk_ring]
 
 # test controls
-# Functional mode holds the test clock muxes on the divided clocks, the reset bypass off and
+# Functional mode keeps the clock gates' test enables and the reset bypass off, and
 # every scan flop on its functional input.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
@@ -63,14 +63,14 @@ set_output_delay {*}$ring_clock -max 2000 [get_ports ring_out*]
 set_output_delay {*}$ring_clock -min 0 [get_ports ring_out*]
 
 # scan ports, idle in this mode
-# Chain 39 holds the ring domain's flops and the others shift on clk_line; a fifth of the
-# period keeps the idle wires short and their hold checked.
+# The last chain, 41, holds the ring domain's flops and the others shift on clk_line; a
+# fifth of the period keeps the idle wires short and their hold checked.
 set line_scan_in {}
 set line_scan_out {}
 set ring_scan_in {}
 set ring_scan_out {}
-for {set chain 0} {$chain < 40} {incr chain} {
-    if {$chain == 39} {
+for {set chain 0} {$chain < 42} {incr chain} {
+    if {$chain == 41} {
         lappend ring_scan_in "scan_in\[$chain\]"
         lappend ring_scan_out "scan_out\[$chain\]"
     } else {

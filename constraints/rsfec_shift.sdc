@@ -1,8 +1,8 @@
 # rsfec, scan shift mode (ps, fF)
 
 # shift clocks from the tester
-# In test mode the clock muxes hand clk_line to the clk_h and clk_q branches, so the block
-# has two shift clocks, clk_line and clk_ring.
+# In test mode the divided-clock gates pass every clk_line pulse to the clk_h and clk_q
+# branches, so the block has two shift clocks, clk_line and clk_ring.
 create_clock -name clk_line -period 10000 [get_ports clk_line]
 set_clock_uncertainty -setup 20 [get_clocks clk_line]
 set_clock_uncertainty -hold 10 [get_clocks clk_line]
@@ -33,13 +33,13 @@ set_timing_derate -late 1.10 -cell_delay -cell_check [get_lib_cells {*/fakeregfi
 source /opt/signoff/sdc.tcl
 
 # ports against the shift clock of their domain
-# Chain 39 holds the ring domain's flops; every other chain shifts on clk_line.
+# Chain 41, the last, holds the ring domain's flops; every other chain shifts on clk_line.
 set line_inputs [get_ports {sync_in rst_line_n pma_rx_data* test_mode scan_en}]
 set line_outputs [get_ports pma_tx_data*]
 set ring_inputs [get_ports {rst_ring_n ring_in* ring_id*}]
 set ring_outputs [get_ports ring_out*]
-for {set chain 0} {$chain < 40} {incr chain} {
-    if {$chain == 39} {
+for {set chain 0} {$chain < 42} {incr chain} {
+    if {$chain == 41} {
         lappend ring_inputs [get_ports "scan_in\[$chain\]"]
         lappend ring_outputs [get_ports "scan_out\[$chain\]"]
     } else {

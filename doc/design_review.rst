@@ -3,7 +3,7 @@ Design review record
 
 The plan was reviewed before design work by reading it against the requirements and
 working concrete cases through it. A second review of the plan added cases R2-1 to
-R2-3, and rows OWN-1 to OWN-3 are faults found while building the block. Each row gives the failing case, its severity, the fix that the specification
+R2-3, and rows OWN-1 to OWN-5 are faults found while building the block. Each row gives the failing case, its severity, the fix that the specification
 now carries, and the test or run that covers it. A run name such as ``test=skew`` is a
 run of the top-level testbench; the unit benches are under tests/unit.
 
@@ -49,8 +49,8 @@ run of the top-level testbench; the unit benches are under tests/unit.
    * - DR-7
      - With a binary count clk_q rises as clk_h falls, halving the receive crossing, while STA with aligned generated clocks passes it.
      - serious
-     - The divider makes clk_q rise with clk_h, and the generated clocks' edges describe that waveform.
-     - The func-mode timing report of the receive crossing (1,317.6 ps relation); the divider is checked in simulation by the receive path working at all offsets.
+     - The divider gates clk_q and clk_h on the same clk_line edge, and the generated clocks' edges describe that waveform.
+     - The func-mode timing report of the receive crossing (1,317.6 ps relation); the top-level runs check the lane order of the receive stream, which breaks if the phases disagree.
    * - DR-8
      - A codeword spans up to 40 slices, so a data-aligned Chien search and a slow syndrome put D at about 127 of 128 beats.
      - serious
@@ -99,8 +99,8 @@ run of the top-level testbench; the unit benches are under tests/unit.
    * - DR-17
      - With the test mux ahead of the root delay, clk_line sinks trail the divided clocks by about 80 ps in shift.
      - minor
-     - The test mux takes clk_line after the matching delay.
-     - Clock-tree report in shift mode.
+     - In test mode the divided-clock gates pass every clk_line pulse, and clk_line leaves through a buffer that matches a gate's delay.
+     - Clock-tree report in shift mode (not run yet).
    * - DR-18
      - ASAP7's asynchronous flop has no scan input, so the reset synchronizers' first stages cannot be in the chains.
      - minor
@@ -146,3 +146,13 @@ run of the top-level testbench; the unit benches are under tests/unit.
      - minor
      - The clk_q end follows the toggle without a restart while it sees the ring reset, which it does before the toggle moves.
      - Ring unit bench (ring reset after 13, 15 and 23 restarts).
+   * - OWN-4
+     - The divided clocks came from flops on clk_line, so in RTL simulation their edges fell after the clk_line flops had updated, unlike in silicon: the clk_h phase flag read the new divider count, the receive beat stream broke the lane order by 8 symbols, and every top-level run failed.
+     - serious
+     - clk_h and clk_q come from clock gates on clk_line enabled by the divider count.
+     - All nine top-level runs.
+   * - OWN-5
+     - The truncated pair at alignment made the solver restart and drop a result, after which the Chien unit's write banks stayed swapped against its release banks and most error values were never applied.
+     - serious
+     - A bank tag, the parity of each codeword's start boundary, travels from the syndrome unit through the solver to the Chien unit.
+     - ``test=workload`` and ``test=errors`` (every correctable pair compared with what was sent).

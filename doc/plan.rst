@@ -239,12 +239,16 @@ clk_q       divide by 4 of clk_line          2,635.2 ps  PMA ports, demux, marke
 clk_ring    port, from the control hub       4,000 ps    register ring, configuration, shadow reads     120 ps
 ==========  ===============================  ==========  =============================================  ===================
 
-One two-bit count on clk_line makes clk_h and clk_q. Both rise on the edge where the
-count wraps to 0, so every clk_q rising edge is also a clk_h rising edge. The divider
-flops feed a buffer each, where the generated clocks are defined with the edges of that
-waveform; a matching delay on the clk_line root stands for the divider's clock-to-output.
-Every path among clk_line, clk_h and clk_q is timed with no exception. clk_ring is
-asynchronous to the others.
+One two-bit count on clk_line enables two clock gates on clk_line: the clk_h gate
+passes every second pulse and the clk_q gate every fourth, both on the edge where the
+count wraps to 0, so every clk_q rising edge is also a clk_h rising edge. The generated
+clocks are defined on the gates' outputs with the edges of that waveform (a high phase
+of one clk_line pulse, then two or four clk_line periods), and clk_line leaves through a
+buffer of about a gate's delay. Because all three clocks leave the root through one
+cell each, a flop on any of them sees the same edge in simulation as in silicon; divided
+clocks taken from flop outputs would let an RTL simulation read data one cycle early
+across every crossing. Every path among clk_line, clk_h and clk_q is timed with no
+exception. clk_ring is asynchronous to the others.
 
 The datapath knows each cycle's place within clk_q from ``line_phase`` (clk_line: 0 in
 the cycle that begins at a clk_q rising edge, then 1, 2, 3) and ``h_phase`` (clk_h: 0 in
@@ -259,7 +263,8 @@ If the clk_line rising edge that samples it high is edge S, clk_q and clk_h rise
 S + 1, and the gearboxes' clk_q does the same, so that both ends see the same clk_q
 edges.
 
-The count is not reset by ``rst_line_n``. While the datapath is in reset a pulse loads
+A sync pulse holds the count by keeping both gates closed, so a held cycle simply
+passes no divided pulse. The count is not reset by ``rst_line_n``. While the datapath is in reset a pulse loads
 the count, so the phase is right from the first cycle after reset. Out of reset a pulse
 that finds the count out of phase holds it until the phases agree, which stretches
 clk_h and clk_q cycles by up to three clk_line cycles and never shortens them, and sets
@@ -270,10 +275,11 @@ sampled.
 Test mode
 ~~~~~~~~~
 
-With ``test_mode`` high a clock mux hands the delayed clk_line to the clk_h and clk_q
-branches, so every scan chain shifts at the tester's rate, and the reset synchronizers
-pass the reset ports straight through. The divider flops and the asynchronous first
-stages of the reset synchronizers are the only flops outside the chains.
+With ``test_mode`` high the clock gates' test enables pass every clk_line pulse to the
+clk_h and clk_q branches, so every scan chain shifts at the tester's rate, and the reset
+synchronizers pass the reset ports straight through. The divider flops and the
+asynchronous first stages of the reset synchronizers are the only flops outside the
+chains.
 
 Resets
 ------
@@ -369,7 +375,11 @@ slice symbol t being beat symbol 2t + d. A pair that starts at beat offset 4q st
 both codewords at slice position 2q. Each decoder is a ``syndrome`` unit, an ``ribm``
 solver and a ``chien_forney`` unit, all at fixed latency, so the decision and the error
 values of each codeword reach the corrector exactly when the codeword leaves the delay
-buffer.
+buffer. Each codeword carries a bank tag, the parity of its start boundary since reset,
+from the syndrome unit through the solver to the Chien unit, whose release side counts
+boundaries the same way in the delayed stream. A short codeword, such as the one that
+alignment cuts off, can make the solver drop a result, and the tag keeps the following
+codewords in their banks.
 
 =============  ====================================================================================
 Unit           Function
@@ -480,7 +490,7 @@ northwest quarter, east     decoder 0
 centre                      decoder 1
 south band, centre          the three delay macros, unrotated
 southeast quarter           corrector, framing, encoders, striping; transmit flops along the east edge
-notch inner corner          clock unit: divider, test mux, reset synchronizers; clock root
+notch inner corner          clock unit: divider, clock gates, reset synchronizers; clock root
 south edge                  ring and test pins, ring node
 ==========================  =====================================================================
 

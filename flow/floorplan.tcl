@@ -129,7 +129,7 @@ foreach layer [$tech getLayers] {
 }
 
 # clock unit at the notch's inner corner
-# The divider, test muxes and reset synchronizers are held to a small box at the corner,
+# The divider, clock gates and reset synchronizers are held to a small box at the corner,
 # where the clock unit's pins arrive and every tree starts.
 set clock_box 12.0
 set region [odb::dbRegion_create $block clock_unit]

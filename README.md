@@ -12,14 +12,14 @@ over a 16-bit register ring.
 ![Placed layout](doc/images/placed.png)
 
 **Status: not signed off.** The block is at its trial netlist: full RTL, unit benches,
-the top-level bench, constraints for both modes and placement on the L floorplan. The
-top-level bench does not pass on the RTL yet, and the two-decoder design is 1.7 times
-the machine's sign-off capacity (see What is open). Figures below come from commit
+the top-level bench, constraints for both modes and placement on the L floorplan. All
+nine runs of the top-level bench pass on the RTL, but the two-decoder design is 1.7
+times the machine's sign-off capacity (see What is open). Figures below come from commit
 the run place-2 unless a row says otherwise; runs/README.rst has each run.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput of the sustained workload | at least 420 Gb/s | not measured: the bench fails on the RTL | bench-1 |
+| Throughput of the sustained workload | at least 420 Gb/s | 425.02 Gb/s (two-state simulation) | bench-2 |
 | Setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 | -23.4 ps at placement, ideal clocks | place-2 |
 | Hold at SS and FF | slack >= 0 | +9.9 ps at SS at placement; FF not run | place-2 |
 | Insertion delay clk_line / clk_h, clk_q | 380 / 450 ps | no clock tree yet | |
@@ -32,9 +32,11 @@ the run place-2 unless a row says otherwise; runs/README.rst has each run.
 
 ## What is open
 
-- The top-level bench: all nine runs fail on the RTL because no aligned pair reaches
-  the transmit output (runs/README.rst, bench-1). The unit benches of every unit pass
-  except three whose checks predate interface changes (signoff/pending).
+- The top-level bench passes in two-state simulation only; in four-state simulation
+  the unknown symbols in flight at alignment keep the Chien unit's error slices unknown
+  (runs/README.rst, bench-2). The unit benches of every unit pass except three whose
+  checks predate interface changes (signoff/pending). Coverage and mutants have not
+  been run.
 - Size: the sizing rule selects one decoder (a 200G flow) at this count. That build
   needs the 200G framing settled against IEEE 802.3 Clause 119 first.
 - Equivalence of the full netlist with the RTL ends undecided.
