@@ -30,10 +30,12 @@ set_layout_estimate -figures {leak_price 0.25}
 
 # cells left out
 # The wrappers' RVT cells stay where the RTL places them.
+# FAx1's inverted sum output is slow (184 ps at SS on an encoder feedback path that
+# missed by 122 ps at placement), so XOR trees are built from XOR gates.
 # DFFHQx4 has no scan twin, and the falling-edge flops, latches, scan flops and clock gates
 # come only from the RTL's wrappers or from the scan swap after the floorplan. The tiny
 # cells stay out as in the kit's flow, to ease routing.
-set_dont_use {*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ* DHL* DLL* SDF* ICG*}
+set_dont_use {*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* FAx1_ASAP7* DFFHQx4_ASAP7* DFFLQ* DHL* DLL* SDF* ICG*}
 
 # registers as written
 # Registers keep their names and polarity, and constant or equal ones stay, so that the
