@@ -49,6 +49,16 @@ table.
      - not run
      - 185,889 synthesized, 203,974 placed
      - 33,008
+   * - place-3
+     - see record
+     - placement
+     - -48.7
+     - see record
+     - +10.0
+     - not run
+     - not run
+     - 191,736 synthesized
+     - see record
    * - equiv-1
      - 3fbb634
      - equivalence, full design
@@ -122,6 +132,18 @@ at SS is -23.4 ps and the worst hold slack +9.9 ps, with ideal clocks; utilizati
 the L is 67.4% (36,266 of 53,843 um2). That meets the trial-netlist aim of about -33 ps.
 The floorplan check failed only the scan chains (714 flops each in 39 line chains), so
 the flow now stitches 42 chains.
+
+place-3: placement with the clock gates and 42 chains
+------------------------------------------------------
+
+With the divided clocks on clock gates and the bank tag, placement first showed
+-1,232 ps: the SDCs still named chain 39 as the ring chain, which with 42 chains put a
+clk_line chain on clk_ring. With that fixed the worst path was -122.4 ps, an encoder
+feedback path through a full-adder cell whose inverted sum output took 184 ps at SS.
+Keeping that cell out of synthesis (commit after d31a129) gave 191,736 cells and, after
+placement, -48.7 ps setup (corrector lane error count, from a Chien error slice) and
++10.0 ps hold at SS with ideal clocks, 67.8% over the L. The floorplan and scan check
+passed: 42 of 42 chains whole, each under 700 flops.
 
 equiv-1: equivalence of the full design
 ---------------------------------------

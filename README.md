@@ -15,20 +15,20 @@ over a 16-bit register ring.
 the top-level bench, constraints for both modes and placement on the L floorplan. All
 nine runs of the top-level bench pass on the RTL, but the two-decoder design is 1.7
 times the machine's sign-off capacity (see What is open). Figures below come from commit
-the run place-2 unless a row says otherwise; runs/README.rst has each run.
+the run place-3 unless a row says otherwise; runs/README.rst has each run.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput of the sustained workload | at least 420 Gb/s | 425.02 Gb/s (two-state simulation) | bench-2 |
-| Setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 | -23.4 ps at placement, ideal clocks | place-2 |
-| Hold at SS and FF | slack >= 0 | +9.9 ps at SS at placement; FF not run | place-2 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 | -48.7 ps at placement, ideal clocks | place-3 |
+| Hold at SS and FF | slack >= 0 | +10.0 ps at SS at placement; FF not run | place-3 |
 | Insertion delay clk_line / clk_h, clk_q | 380 / 450 ps | no clock tree yet | |
 | Skew within a domain and at crossings | 60 ps | no clock tree yet | |
 | SLVT share | at most 25% of cells | 1.9% after synthesis | place-1 |
-| Starting utilization over the L | 62% | 62% floorplan, 67.4% after placement | place-2 |
+| Starting utilization over the L | 62% | 62% floorplan, 67.8% after placement | place-3 |
 | Static IR drop per rail | at most 3% | not run | |
-| Routing layers | signals M1 to M7, M8 and M9 power | grid built to M9; not routed | place-2 |
-| Sign-off capacity of the machine | about 110,000 synthesized cells | 185,889 | place-2 |
+| Routing layers | signals M1 to M7, M8 and M9 power | grid built to M9; not routed | place-3 |
+| Sign-off capacity of the machine | about 110,000 synthesized cells | 191,736 | place-3 |
 
 ## What is open
 
