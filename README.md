@@ -35,8 +35,10 @@ the run place-3 unless a row says otherwise; runs/README.rst has each run.
 - The top-level bench passes in two-state simulation only; in four-state simulation
   the unknown symbols in flight at alignment keep the Chien unit's error slices unknown
   (runs/README.rst, bench-2). The unit benches of every unit pass except three whose
-  checks predate interface changes (signoff/pending). Coverage and mutants have not
-  been run.
+  checks predate interface changes (signoff/pending). Coverage has not been run.
+  The sign-off mutants check could not run: its Verilog reader had not finished
+  rtl/syndrome.v after 15 minutes, which points at the elaboration-time constant
+  function that builds the syndrome unit's XOR masks.
 - Size: the sizing rule selects one decoder (a 200G flow) at this count. That build
   needs the 200G framing settled against IEEE 802.3 Clause 119 first.
 - Equivalence of the full netlist with the RTL ends undecided.
