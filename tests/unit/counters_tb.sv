@@ -165,7 +165,8 @@ module counters_tb;
         model_request <= model_request_meta;
         model_ring_meta <= ring_reset_n;
         model_ring <= model_ring_meta;
-        if (!rst_n || !model_ring)
+        // a datapath reset keeps the acknowledge, so a request in flight is answered after it
+        if (!model_ring)
             model_ack <= 1'b0;
         else if (model_snapshot)
             model_ack <= ~model_ack;
@@ -362,16 +363,20 @@ module counters_tb;
             verdict(!ring_waiting, $sformatf("request pending at a reset %0d cycles after it did not complete", delay));
         end
 
-        // Datapath reset in the cycle after an acknowledge, previous the ring sees it
+        // Datapath reset in the cycle after the acknowledge rises, before the ring sees it:
+        // the snapshot clears and the acknowledge keeps its level
         ring_auto = 1'b1;
         wait_ack_toggle();
+        if (snapshot_ack !== 1'b1)
+            wait_ack_toggle();
         ring_auto = 1'b0;
         line_reset(LINE_RESET_CYCLES);
         cleared_ok = 1'b1;
         for (index = 0; index < COUNTERS; index = index + 1)
             if (snapshot[32*index +: 32] !== 32'd0)
                 cleared_ok = 1'b0;
-        verdict(cleared_ok && snapshot_ack === 1'b0, "snapshot and acknowledge not cleared by the datapath reset");
+        verdict(cleared_ok, "snapshot not cleared by the datapath reset");
+        verdict(snapshot_ack === 1'b1, "acknowledge level 1 not kept through the datapath reset");
         line_cycles(120, 4);
 
         // Ring reset at several points: request in flight, acknowledge in flight, idle

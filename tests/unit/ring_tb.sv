@@ -240,6 +240,14 @@ module ring_tb;
         end
     end
 
+    // SNAPSHOT writes that find a snapshot pending at the ring end
+    int snapshot_writes_pending = 0;
+
+    always @(posedge clk_ring) begin
+        if (write_strobe === 1'b1 && write_address === ADDRESS_SNAPSHOT && u_regs.snapshot_pending === 1'b1)
+            snapshot_writes_pending = snapshot_writes_pending + 1;
+    end
+
     function automatic void push_flit(input logic [15:0] flit, input int tag, input int id);
         queue_flit.push_back(flit);
         queue_tag.push_back(tag);
@@ -327,7 +335,9 @@ module ring_tb;
     endtask
 
     // Line side: increments and the bench's own tally. The acknowledge toggles on the edge
-    // that takes a snapshot, and that edge's increments go to the new count.
+    // that takes a snapshot, and that edge's increments go to the new count. A datapath
+    // reset clears the live counts and the snapshot but keeps a request that is in flight,
+    // which the clk_line end answers after the reset.
     int          traffic = 0;
     longint      live_count [0:COUNTERS-1];
     longint      snapshot_count [0:COUNTERS-1];
@@ -377,9 +387,10 @@ module ring_tb;
         ack_now = snapshot_ack;
         changed = (ack_now !== ack_before) && (ack_now !== 1'bx) && (ack_before !== 1'bx);
         if (!reset_previous) begin
-            for (int c = 0; c < COUNTERS; c = c + 1)
+            for (int c = 0; c < COUNTERS; c = c + 1) begin
                 live_count[c] = 0;
-            snapshot_expected = 0;
+                snapshot_count[c] = 0;
+            end
         end else if (changed && (ack_now == 1'b1 || ring_quiet_previous >= 6)) begin
             snapshot_events = snapshot_events + 1;
             last_take_time = $realtime - LINE_PERIOD;
@@ -711,6 +722,7 @@ module ring_tb;
         #0.1;
         rst_line_n = 1'b1;
         am_in_use = am_ring_copy;
+        shadow_clear();
     endtask
 
     task automatic restart_lock();
@@ -857,6 +869,8 @@ module ring_tb;
         realtime     reference_time;
         realtime     reset_time;
         bit          took;
+        int          writes_pending;
+        logic        request_before;
 
         if (!$value$plusargs("seed=%d", seed))
             seed = 1;
@@ -1092,14 +1106,23 @@ module ring_tb;
         shadow_from_tally();
         check_counters("after reads while pending");
 
-        // a second write while pending is ignored
+        // A second write while pending is ignored. Back to back, the second write takes
+        // effect in the clk_ring cycle in which the first one's acknowledge completes it,
+        // which still finds it pending, so the read behind it sees the first snapshot
+        // pending or complete.
         events = snapshot_events;
+        writes_pending = snapshot_writes_pending;
         snapshot_expected = snapshot_expected + 1;
         id = push_write(ADDRESS_SNAPSHOT, 32'd0);
         id = push_write(ADDRESS_SNAPSHOT, 32'd0);
         id = push_read(ADDRESS_SNAPSHOT);
         wait_done(id);
-        check_read(id, ADDRESS_SNAPSHOT, 32'h4);
+        verdict(snapshot_writes_pending == writes_pending + 1,
+                $sformatf("%0d of two back-to-back SNAPSHOT writes found the snapshot pending, expected 1",
+                          snapshot_writes_pending - writes_pending));
+        verdict(result(id) === 32'h4 || result(id) === 32'h1,
+                $sformatf("SNAPSHOT read behind a second write at ring cycle %0d: expected 00000004 or 00000001, got %h",
+                          result_cycle[id % SLOTS], result(id)));
         poll_snapshot(100, status, polls);
         verdict(status === 3'b001, $sformatf("snapshot with a second write ended with status %b", status));
         ring_cycles(30);
@@ -1157,7 +1180,7 @@ module ring_tb;
         traffic = 1;
         expect_no_spurious("large counts");
 
-        // a complete snapshot survives a datapath reset
+        // a datapath reset clears the snapshot; SNAPSHOT keeps its complete bit
         phase = "datapath reset";
         snapshot_normal("before a datapath reset");
         line_reset(LINE_RESET_CYCLES);
@@ -1199,7 +1222,6 @@ module ring_tb;
             for (int level = 0; level < 2; level = level + 1) begin
                 string   label;
                 string   difference;
-                realtime complete_time;
                 label = $sformatf("rst_line_n %0d clk_line cycles after the SNAPSHOT write, acknowledge level %0d",
                                   offset, level);
                 if (snapshot_ack !== level[0])
@@ -1209,6 +1231,7 @@ module ring_tb;
                 cases = cases + 1;
                 events = snapshot_events;
                 snapshot_expected = snapshot_expected + 1;
+                request_before = snapshot_request;
                 @(negedge clk_ring);
                 id = push_write(ADDRESS_SNAPSHOT, 32'd0);
                 // the second data flit is sampled on the fourth edge from here
@@ -1226,7 +1249,6 @@ module ring_tb;
                     end
                     begin
                         poll_snapshot(100, status, polls);
-                        complete_time = $realtime;
                     end
                 join
                 ring_cycles(12);
@@ -1240,27 +1262,18 @@ module ring_tb;
                     sweep_check(status === 3'b001, "R2-3 acknowledge already in but bit 1 set",
                                 $sformatf("%s: acknowledge %0.1f ns before the reset, status %b, expected 001",
                                           label, reset_time - last_take_time, status));
+
+                // a request that crossed to the clk_line end is answered once, after the reset if need be
+                if (snapshot_request !== request_before)
+                    sweep_check(snapshot_events == events + 1, "R2-3 request sent but not answered once",
+                                $sformatf("%s: %0d snapshots taken", label, snapshot_events - events));
+
+                // the reset cleared the snapshot, so counters read 0 whatever the status
                 snapshot_status = status;
-                if (status === 3'b001 && took) begin
-                    shadow_from_tally();
-                    compare_counters(difference);
-                    if (complete_time < reset_time)
-                        sweep_check(difference == "", "R2-3 snapshot complete before the reset, counts lost in it",
-                                    {label, ": ", difference});
-                    else
-                        sweep_check(difference == "", "R2-3 completed without bit 1, counts wrong",
-                                    {label, ": ", difference});
-                end else if (status === 3'b011) begin
-                    // with bit 1 a zero or the snapshot that was taken is accepted
-                    shadow_clear();
-                    compare_counters(difference);
-                    if (difference != "" && took) begin
-                        shadow_from_tally();
-                        compare_counters(difference);
-                    end
-                    sweep_check(difference == "", "R2-3 completed with bit 1, counts neither 0 nor the snapshot",
-                                {label, ": ", difference});
-                end
+                shadow_clear();
+                compare_counters(difference);
+                sweep_check(difference == "", "R2-3 counters not 0 after the datapath reset",
+                            {label, ": ", difference});
                 sweep_check(spurious_snapshots == 0, "R2-3 snapshot taken with no request",
                             $sformatf("%s: %0d", label, spurious_snapshots));
                 spurious_snapshots = 0;

@@ -13,8 +13,16 @@ module tx_path_tb;
     localparam BEATS = (FIRST_PAIR + PAIRS * PAIR) / 28 + 8;
     localparam STREAM = 28 * BEATS;
     localparam WORDS = STREAM / 112;
-    localparam BASE = 39;
     localparam AM_EVERY = 4;
+
+    // Pipeline from the framing input to the striping input: framing 0, encoders 4. The
+    // clk_q word takes beats 4m to 4m+3 on the edge after the last one reaches the
+    // striping, and the multiplexer registers it one clk_q period (four edges) later.
+    localparam FRAME_TO_STRIPE = 4;
+    localparam FIRST_TO_PINS = 3 + FRAME_TO_STRIPE + 1 + 4;
+
+    // beat 0 enters at a phase-0 cycle (BASE a multiple of four)
+    localparam BASE = 40;
 
     // Clocks: clk_q rises with every fourth clk_line edge
     reg       clk_line;
@@ -175,8 +183,9 @@ module tx_path_tb;
         end
     end
 
-    // Beat n enters framing at line phase n mod 4, so that it reaches the striping
-    // four cycles later at the same phase, in lane order.
+    // The cycle after edge k has line_phase k mod 4, so it is 0 in every cycle that begins
+    // at a clk_q rising edge. Beat n enters framing at line phase n mod 4 and reaches the
+    // striping four cycles later at the same phase, in lane order.
     integer edge_number = 0;
     integer beat_number;
     integer pair;
@@ -184,7 +193,7 @@ module tx_path_tb;
 
     always @(posedge clk_line) begin
         edge_number <= edge_number + 1;
-        line_phase <= (edge_number + 1) % 4;
+        line_phase <= edge_number % 4;
         if (edge_number == 20) begin
             rst_n <= 1'b1;
         end
@@ -205,16 +214,28 @@ module tx_path_tb;
         end
     end
 
-    // Words at the pins: word m leaves the multiplexer 14 edges after its first beat
-    // entered framing, and is read one edge later.
+    // line_phase against clk_q: the cycle that ends at a clk_q rising edge is phase 3
+    integer phase_errors = 0;
+    integer phase_edges = 0;
+
+    always @(posedge clk_q) begin
+        phase_edges = phase_edges + 1;
+        if (phase_edges > 1 && line_phase !== 2'd3) begin
+            phase_errors = phase_errors + 1;
+        end
+    end
+
+    // Words at the pins: word m leaves the multiplexer FIRST_TO_PINS edges after its
+    // first beat entered framing, and is read one edge later.
     integer word;
     integer lane;
     integer position;
     integer bit_index;
 
     always @(posedge clk_line) begin
-        word = (edge_number - BASE - 14) / 4;
-        if (edge_number >= BASE + 14 && (edge_number - BASE - 14) % 4 == 0 && word < WORDS) begin
+        word = (edge_number - BASE - FIRST_TO_PINS - 1) / 4;
+        if (edge_number >= BASE + FIRST_TO_PINS + 1 && (edge_number - BASE - FIRST_TO_PINS - 1) % 4 == 0
+            && word < WORDS) begin
             for (lane = 0; lane < 16; lane = lane + 1) begin
                 for (position = 0; position < 7; position = position + 1) begin
                     for (bit_index = 0; bit_index < 10; bit_index = bit_index + 1) begin
@@ -252,7 +273,13 @@ module tx_path_tb;
     endtask
 
     initial begin
-        wait (edge_number == BASE + 14 + 4 * WORDS + 4);
+        wait (edge_number == BASE + FIRST_TO_PINS + 1 + 4 * WORDS + 4);
+        if (phase_errors == 0 && phase_edges > 100) begin
+            passed = passed + 1;
+        end else begin
+            failed = failed + 1;
+            $display("FAIL: line_phase not 3 before %0d of %0d clk_q edges", phase_errors, phase_edges);
+        end
         for (pair = 0; pair < CHECKED_PAIRS; pair = pair + 1) begin
             // markers
             if (pair % AM_EVERY == 1) begin
