@@ -1,0 +1,7 @@
+# Scan shift simulation of the placed netlist, in the simulator without timing
+SCAN_SIM_COMMAND = $(SIM_COMMAND) --threads 2 -nospecify
+
+.PHONY: scan-shift
+scan-shift: $(BUILD_DIR)/3_3_placed.odb
+	LAYOUT_COMMAND="$(LAYOUT_COMMAND)" SIM_COMMAND="$(SCAN_SIM_COMMAND)" \
+		scripts/scan_shift.sh $(BUILD_DIR)/3_3_placed.odb $(BUILD_DIR)/scan_chains.tsv $(BUILD_DIR)/scan_shift
