@@ -2,6 +2,7 @@
 # a stage's .hash file is rewritten only when the sum of its inputs differs, and the stage
 # depends on that file, not on the inputs' dates.
 include tools/tools.mk
+include tools/scan_shift.mk
 
 TOP          ?= rsfec
 DESIGN_JSON  ?= design.json
@@ -18,6 +19,8 @@ RTL_INCLUDES := $(call design_field,inc)
 FLOW_SCRIPTS := flow/settings.tcl flow/stage.tcl
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
 PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl
+CTS_SCRIPTS := flow/cts.tcl
+ROUTE_SCRIPTS := flow/route.tcl
 
 export PLATFORM_DIR TOP BUILD_DIR
 export FLOW_DIR := $(CURDIR)/flow
@@ -35,12 +38,15 @@ define timed
 	end=$$(date +%s); printf '%s\t%s s\n' $(1) $$((end - start)) | tee -a $(BUILD_DIR)/times.tsv
 endef
 
-.PHONY: all test synth floorplan place picture check-floorplan clean FORCE
+.PHONY: all test synth floorplan place cts route gds picture slvt-share utilization check-floorplan clean FORCE
 all: place
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 place: $(BUILD_DIR)/3_3_placed.odb
+cts: $(BUILD_DIR)/4_cts.odb
+route: $(BUILD_DIR)/6_final.odb
+gds: $(BUILD_DIR)/6_final.gds
 
 $(BUILD_DIR)/synth.hash: FORCE
 	$(call hash_inputs,$@,$(RTL_FILES) $(wildcard $(addsuffix /*.vh,$(RTL_INCLUDES))) tools/synth.tcl $(FUNC_SDC),$(TOP) $(RTL_INCLUDES) $(SYNTH_VERSION))
@@ -62,11 +68,40 @@ $(BUILD_DIR)/place.hash: $(BUILD_DIR)/2_floorplan.odb FORCE
 $(BUILD_DIR)/3_3_placed.odb: $(BUILD_DIR)/place.hash
 	$(call timed,place,STAGE=place SDC_FILE=$(FUNC_SDC) $(LAYOUT_COMMAND) flow/stage.tcl)
 
+$(BUILD_DIR)/cts.hash: $(BUILD_DIR)/3_3_placed.odb FORCE
+	$(call hash_inputs,$@,$(BUILD_DIR)/3_3_placed.odb $(FLOW_SCRIPTS) $(CTS_SCRIPTS) $(FUNC_SDC),$(LAYOUT_VERSION) $(THREADS))
+
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/cts.hash
+	$(call timed,cts,STAGE=cts SDC_FILE=$(FUNC_SDC) $(LAYOUT_COMMAND) flow/stage.tcl)
+
+$(BUILD_DIR)/route.hash: $(BUILD_DIR)/4_cts.odb FORCE
+	$(call hash_inputs,$@,$(BUILD_DIR)/4_cts.odb $(FLOW_SCRIPTS) $(ROUTE_SCRIPTS) $(FUNC_SDC),$(LAYOUT_VERSION) $(THREADS))
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/route.hash
+	$(call timed,route,STAGE=route SDC_FILE=$(FUNC_SDC) $(LAYOUT_COMMAND) flow/stage.tcl)
+
+# GDS: the routed DEF with the cells' own layouts; the SRAM abstracts have none
+CELL_GDS := $(foreach flavour,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+ALL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavour,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb scripts/gds_merge.py
+	$(call timed,gds,klayout -zz -r scripts/gds_merge.py -rd def=$(BUILD_DIR)/6_final.def -rd out=$@ \
+		-rd lefs="$(ALL_LEFS)" -rd gds="$(CELL_GDS)" -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd empty='fake.*')
+
 picture: $(BUILD_DIR)/3_3_placed.odb
 	PICTURE_DEF=$(BUILD_DIR)/3_3_placed.def PICTURE_FILE=$(BUILD_DIR)/3_3_placed.png $(VIEW_COMMAND) flow/picture.tcl
 
 check-floorplan: $(BUILD_DIR)/3_3_placed.odb
 	CHECK_DEF=$(BUILD_DIR)/3_3_placed.def $(VIEW_COMMAND) scripts/check_floorplan.tcl
+
+# own measurements: the SLVT share of the final cells and utilization over the L
+slvt-share: $(BUILD_DIR)/6_final.odb
+	SLVT_DEF=$(BUILD_DIR)/6_final.def $(VIEW_COMMAND) scripts/slvt_share.tcl
+
+utilization: $(BUILD_DIR)/2_floorplan.odb
+	UTILIZATION_LIMIT=62 UTILIZATION_DEF=$(BUILD_DIR)/2_floorplan.def $(VIEW_COMMAND) scripts/utilization.tcl
 
 test:
 	SIM_COMMAND="$(SIM_COMMAND)" TEST_LOG_DIR=$(BUILD_DIR)/tests scripts/run_tests.sh

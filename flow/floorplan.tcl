@@ -11,22 +11,31 @@ proc snap {value step} {
     expr {round($value / $step) * $step}
 }
 
-# size from the synthesized area
+# size from the synthesized area, with each flop counted as the scan flop that
+# replaces it after the floorplan
+set db [ord::get_db]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> size flavour]
+            && ![string match u_clock_reset.divider_* [$inst getName]]} {
+        set master [$db findMaster SDFHx${size}_ASAP7_75t_${flavour}]
+    }
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
+        set width [expr {double([$master getWidth]) / $dbu + 2 * $macro_halo}]
+        set height [expr {double([$master getHeight]) / $dbu + 2 * $macro_halo}]
+        set macro_area [expr {$macro_area + $width * $height}]
     } else {
         set cell_area [expr {$cell_area + $area}]
     }
 }
 
-# The L holds three quarters of its bounding rectangle, so the rectangle is sized for
-# 4/3 of the area that the cells and macros need at the starting utilization.
-set l_area [expr {($cell_area + $macro_area) / $utilization}]
+# The L holds three quarters of its bounding rectangle. Its core is sized so that the
+# standard cells, taps and end caps fill the starting utilization of what the macros and
+# their halos leave.
+set l_area [expr {$cell_area / ($utilization - $tap_share) + $macro_area}]
 set core_width [expr {sqrt($l_area / 0.75 / $aspect_ratio)}]
 set half_width [snap [expr {$core_width / 2}] [expr {10 * $site_width}]]
 set half_height [snap [expr {$core_width * $aspect_ratio / 2}] $row_height]
@@ -45,7 +54,7 @@ set die_polygon [list 0 0 $die_width 0 $die_width $notch_y $notch_x $notch_y $no
 set core_polygon [list $m $m [expr {$die_width - $m}] $m [expr {$die_width - $m}] $core_notch_y \
     $core_notch_x $core_notch_y $core_notch_x [expr {$die_height - $m}] $m [expr {$die_height - $m}]]
 
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, L %.1f um2 at %.0f%%" \
+puts [format "floorplan: cells %.1f um2, macros with halos %.1f um2, L %.1f um2 at %.0f%%" \
     $cell_area $macro_area $l_area [expr {100 * $utilization}]]
 puts [format "floorplan: die %.3f x %.3f um, notch from (%.3f, %.3f)" $die_width $die_height $notch_x $notch_y]
 

@@ -107,7 +107,7 @@ proc stitch_scan_chains {order} {
             }
             # A chain must not end on a synchronizer's first stage, whose output may feed
             # only the second stage.
-            if {[string match *.stage1 [lindex $members end 2]] && [llength $members] > 1} {
+            if {[string match {*.stage1[$]*} [lindex $members end 2]] && [llength $members] > 1} {
                 set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
             }
             set port [expr {[dict get $first_chain $domain] + $chain}]

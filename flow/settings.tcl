@@ -26,6 +26,7 @@ set dont_use_cells {*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ*
 # floorplan
 set site asap7sc7p5t
 set utilization 0.62
+set tap_share 0.005
 set aspect_ratio 0.93
 set core_margin 1.08
 set tap_cell TAPCELL_ASAP7_75t_L
@@ -46,6 +47,24 @@ set clock_layers M4-M7
 
 # placement
 set place_density 0.70
+
+# clock tree: clusters of about 20 sinks within 50 um, skew bounded well inside the
+# 60 ps limit to leave room for routing
+set cts_cluster_size 20
+set cts_cluster_diameter 50
+set cts_max_skew 40
+
+# repair: hold aims past the constraints' own 10 ps uncertainty
+set setup_margin 0
+set hold_margin 5
+set hold_pad_cell BUFx2_ASAP7_75t_L
+
+# routing
+set route_adjust_low 0.30
+set route_adjust_high 0.15
+set route_iterations 30
+set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+    DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # scan
 set scan_chains 42

@@ -28,7 +28,6 @@ proc report_timing_summary {name} {
         worst hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
 }
 
-# libraries at the slow corner
 read_lef $tech_lef
 foreach lef $cell_lefs {
     read_lef $lef
@@ -36,8 +35,21 @@ foreach lef $cell_lefs {
 foreach lef $macro_lefs {
     read_lef $lef
 }
-foreach lib [concat [corner_libs SS] $macro_libs] {
-    read_liberty $lib
+
+# libraries: the slow corner up to placement, slow and fast from the clock tree on,
+# where hold repair needs the fast one; the macros have one view for both
+if {$stage in {floorplan place}} {
+    foreach lib [concat [corner_libs SS] $macro_libs] {
+        read_liberty $lib
+    }
+} else {
+    define_corners ss ff
+    foreach lib [concat [corner_libs SS] $macro_libs] {
+        read_liberty -corner ss $lib
+    }
+    foreach lib [concat [corner_libs FF] $macro_libs] {
+        read_liberty -corner ff $lib
+    }
 }
 
 switch $stage {
@@ -47,6 +59,12 @@ switch $stage {
     }
     place {
         read_db $build/2_floorplan.odb
+    }
+    cts {
+        read_db $build/3_3_placed.odb
+    }
+    route {
+        read_db $build/4_cts.odb
     }
     default {
         error "stage: unknown stage $stage"
@@ -69,5 +87,11 @@ switch $stage {
     }
     place {
         source $flow_dir/place.tcl
+    }
+    cts {
+        source $flow_dir/cts.tcl
+    }
+    route {
+        source $flow_dir/route.tcl
     }
 }

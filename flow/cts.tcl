@@ -1,0 +1,48 @@
+# Clock trees: clk_line from its port at the notch's inner corner, with clk_h and clk_q
+# behind their clock gates balanced against it, and clk_ring alone. Then the port
+# budgets follow the tree, and setup and hold are repaired at both corners.
+set_wire_rc -clock -layer M5
+
+# tree cells
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL -buf_list $clock_buffers \
+    -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+    -max_skew $cts_max_skew -apply_ndr half
+save_stage 4_1_tree
+
+# port delays count from the mean register clock arrival once the tree stands
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -digits 1 > $build/cts.skew.rpt
+report_timing_summary cts_before_repair
+
+# sync_in capture
+# The divider and phase registers take sync_in, whose minimum delay is 0 at the clk_line
+# pin, at the end of the full tree, about 300 ps later. Their data inputs get delay cells
+# one at a time until hold is met. Repair alone would take that delay from the path that
+# the clock gates' enables share with them, which has no setup slack to give.
+set sync_pins [get_pins -hierarchical {u_clock_reset.divider_count*/D u_clock_reset.divider_reference*/D
+    u_clock_reset.line_phase*/D u_clock_reset.phase_slip*/D}]
+foreach pin $sync_pins {
+    set added 0
+    while {[get_property $pin slack_min] < $hold_margin && $added < 40} {
+        insert_buffer -buffer_cell $hold_pad_cell -load_pins [list $pin] \
+            -buffer_name sync_pad -net_name sync_pad
+        estimate_parasitics -placement
+        incr added
+    }
+    puts "sync_in capture [get_full_name $pin]: $added delay cells,\
+        hold slack [format %.1f [get_property $pin slack_min]] ps"
+}
+
+# repair at both corners; the fast corner brings the hold misses
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+save_stage 4_cts
+
+estimate_parasitics -placement
+report_timing_summary cts
