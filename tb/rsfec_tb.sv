@@ -542,7 +542,14 @@ module rsfec_tb;
     bit lane_bad[16];
     bit noise_input = 1'b0;
 
-    function automatic void arrange_lanes(int skew_bits, bit exact_skew);
+    // Lane placement. Runs about other subjects put every marker at one bit offset, the
+    // first that marker lock searches after a reset, so they acquire in about two periods;
+    // the skew run places one lane at each offset.
+    localparam int LANES_EXACT = 0;
+    localparam int LANES_ONE_OFFSET = 1;
+    localparam int FIRST_SEARCHED_OFFSET = 1;
+
+    function automatic void arrange_lanes(int skew_bits, int placement);
         int order[16];
         int swap;
         int base;
@@ -558,15 +565,19 @@ module rsfec_tb;
         for (int p = 0; p < 16; p++) begin
             lane_of_physical[p] = order[p];
         end
-        base = random_range(0, 69);
-        for (int lane = 0; lane < 16; lane++) begin
-            lane_delay[lane] = longint'(base) + longint'(random_range(0, skew_bits));
-        end
-        if (exact_skew) begin
+        if (placement == LANES_ONE_OFFSET) begin
+            base = 10 * random_range(0, 6) + FIRST_SEARCHED_OFFSET;
+            for (int lane = 0; lane < 16; lane++) begin
+                lane_delay[lane] = longint'(base) + longint'(10 * random_range(0, skew_bits / 10));
+            end
+        end else begin
             // the two extremes, then one lane at each residue modulo 10
-            int low_lane = random_range(0, 15);
-            int high_lane = (low_lane + random_range(1, 15)) % 16;
+            int low_lane;
+            int high_lane;
             int residue = 0;
+            base = random_range(0, 69);
+            low_lane = random_range(0, 15);
+            high_lane = (low_lane + random_range(1, 15)) % 16;
             for (int lane = 0; lane < 16; lane++) begin
                 if (lane != low_lane && lane != high_lane) begin
                     lane_delay[lane] = longint'(base) + longint'(10 * random_range(1, 99)) + longint'(residue);
@@ -682,6 +693,13 @@ module rsfec_tb;
         end
         sync_in <= #(0.3) (line_cycle + 1 == next_sync_edge);
         ->line_edge;
+    end
+
+    // scan outputs are tied low in the RTL
+    always @(posedge clk_ring) begin
+        if (scan_out !== '0) begin
+            fail($sformatf("scan_out is %h", scan_out));
+        end
     end
 
     // transmit sampling before each clk_q edge, and the output change window
@@ -1123,6 +1141,7 @@ module rsfec_tb;
 
     // counters against the tally: a snapshot cuts the pair list, and the pair at the cut may be split
     longint cumulative[NUM_COUNTERS];
+    int counter_checks = 0;
     bit [31:0] last_snapshot[NUM_COUNTERS];
     bit last_snapshot_known = 1'b1;
 
@@ -1377,20 +1396,21 @@ module rsfec_tb;
     endtask
 
     // snapshots and counters
+    function automatic bit [11:0] counter_address(int c);
+        if (c < 16) begin
+            return 12'(16 + c);
+        end else if (c < 19) begin
+            return 12'(32 + c - 16);
+        end else if (c < 35) begin
+            return 12'(48 + c - 19);
+        end
+        return 12'h040;
+    endfunction
+
     task automatic read_counters(output bit [31:0] values[NUM_COUNTERS]);
         int ids[NUM_COUNTERS];
-        bit [11:0] address;
         for (int c = 0; c < NUM_COUNTERS; c++) begin
-            if (c < 16) begin
-                address = 12'(16 + c);
-            end else if (c < 19) begin
-                address = 12'(32 + c - 16);
-            end else if (c < 35) begin
-                address = 12'(48 + c - 19);
-            end else begin
-                address = 12'h040;
-            end
-            ids[c] = ring_send(1'b0, ring_id, address, 32'h0, SERVE);
+            ids[c] = ring_send(1'b0, ring_id, counter_address(c), 32'h0, SERVE);
         end
         for (int c = 0; c < NUM_COUNTERS; c++) begin
             ring_wait(ids[c], values[c]);
@@ -1467,8 +1487,6 @@ module rsfec_tb;
         end
     endtask
 
-    int counter_checks = 0;
-
     function automatic void clear_counts();
         for (int c = 0; c < NUM_COUNTERS; c++) begin
             cumulative[c] = 0;
@@ -1477,6 +1495,12 @@ module rsfec_tb;
 
     // resets
     longint line_reset_cycle = 0;
+
+    // The minimum length, and at power-up one sync pulse, since the divider's count is
+    // unknown until the first pulse; later resets need no pulse, as the divider keeps its phase.
+    function automatic bit line_reset_done();
+        return line_cycle >= line_reset_cycle + 64 && sync_seen_cycle >= 0;
+    endfunction
 
     task automatic assert_line_reset();
         @(negedge clk_line);
@@ -1496,7 +1520,7 @@ module rsfec_tb;
     // release so that the first edge that samples it high has the given line phase
     task automatic release_line_reset(int phase);
         @(negedge clk_line);
-        while (line_cycle < line_reset_cycle + 64 || sync_seen_cycle <= line_reset_cycle || phase_next != phase) begin
+        while (!line_reset_done() || phase_next != phase) begin
             @(negedge clk_line);
         end
         rst_line_n = 1'b1;
@@ -1504,11 +1528,12 @@ module rsfec_tb;
         disrupt = 1'b0;
     endtask
 
-    // the far end changes its marker spacing at its next AM pair; wait until two new periods are sent
+    // The far end changes its marker spacing from its next AM pair on. Once that pair is sent,
+    // every lane is past the last marker at the old spacing.
     task automatic switch_period(int period);
         int switch_am = next_am;
         far_period = period;
-        while (pairs_made <= switch_am + period) begin
+        while (pairs_made <= switch_am) begin
             @(posedge clk_line);
         end
     endtask
@@ -1561,7 +1586,6 @@ module rsfec_tb;
     task automatic bring_up(int period_write, int period_use, int release_phase);
         bit [31:0] data;
         rst_line_n = 1'b0;
-        line_reset_cycle = 0;
         ring_idle(6);
         @(posedge clk_ring);
         #1.0;
@@ -1597,7 +1621,7 @@ module rsfec_tb;
         int target = pairs_option > 0 ? pairs_option : 110;
         far_period = am_period_option > 0 ? am_period_option : 9;
         error_mode = 2;
-        arrange_lanes(SKEW_BITS, 1'b0);
+        arrange_lanes(SKEW_BITS, LANES_ONE_OFFSET);
         bring_up(far_period, far_period, 0);
         wait_aligned("workload");
         check_status_aligned("STATUS while aligned");
@@ -1623,7 +1647,7 @@ module rsfec_tb;
         int target = pairs_option > 0 ? pairs_option : 90;
         far_period = am_period_option > 0 ? am_period_option : 9;
         error_mode = 3;
-        arrange_lanes(SKEW_BITS, 1'b0);
+        arrange_lanes(SKEW_BITS, LANES_ONE_OFFSET);
         bring_up(far_period, far_period, 1);
         wait_aligned("errors");
         wait_strict_pairs(target / 2);
@@ -1642,7 +1666,7 @@ module rsfec_tb;
         int target = pairs_option > 0 ? pairs_option : 60;
         far_period = am_period_option > 0 ? am_period_option : 9;
         error_mode = 4;
-        arrange_lanes(SKEW_BITS, 1'b0);
+        arrange_lanes(SKEW_BITS, LANES_ONE_OFFSET);
         bring_up(far_period, far_period, 2);
         wait_aligned("markers");
         wait_strict_pairs(target);
@@ -1659,10 +1683,10 @@ module rsfec_tb;
         for (int round = 0; round < 2; round++) begin
             if (round == 1) begin
                 acquiring = 1'b1;
-                far_period = 13;
+                far_period = 8;
                 assert_line_reset();
-                arrange_lanes(SKEW_BITS, 1'b1);
-                switch_period(13);
+                arrange_lanes(SKEW_BITS, LANES_EXACT);
+                switch_period(8);
                 ring_write(ADDR_AM_PERIOD, far_period);
                 ring_idle(12);
                 expect_read(ADDR_AM_PERIOD, 32'h0000_FFFF, far_period, "AM_PERIOD taken during datapath reset");
@@ -1671,7 +1695,7 @@ module rsfec_tb;
                 timing_monitor_on_later();
             end else begin
                 far_period = 9;
-                arrange_lanes(SKEW_BITS, 1'b1);
+                arrange_lanes(SKEW_BITS, LANES_EXACT);
                 bring_up(far_period, far_period, 3);
             end
             $display("INFO round %0d: lane delays %0d..%0d bits, period %0d", round, min_delay(), max_delay(), far_period);
@@ -1715,7 +1739,7 @@ module rsfec_tb;
         longint limit;
         far_period = 9;
         error_mode = 1;
-        arrange_lanes(SKEW_BITS, 1'b0);
+        arrange_lanes(SKEW_BITS, LANES_ONE_OFFSET);
         bring_up(9, 9, 0);
         wait_aligned("lockloss");
         wait_strict_pairs(target);
@@ -1746,6 +1770,11 @@ module rsfec_tb;
         lane_bad[bad] = 1'b0;
         ring_write(ADDR_AM_PERIOD, 13);
         expect_read(ADDR_AM_PERIOD, 32'h0000_FFFF, 9, "AM_PERIOD before the restart");
+        ring_write(ADDR_CONTROL, 32'hFFFF_FFFE);
+        ring_write(12'h101, 32'h1);
+        ring_write(12'h801, 32'h1);
+        ring_idle(12);
+        expect_read(ADDR_AM_PERIOD, 32'h0000_FFFF, 9, "AM_PERIOD after writes that are not a restart");
         switch_period(13);
         acquiring = 1'b1;
         need_framed = 1'b1;
@@ -1765,10 +1794,72 @@ module rsfec_tb;
         required("marked pairs while the lane was bad", marked_pairs - marked_before, 1);
     endtask
 
+    // unlisted addresses, some of them listed ones with upper address bits set
+    task automatic unlisted_reads();
+        bit [11:0] addresses[17] = '{12'h006, 12'h00F, 12'h023, 12'h02F, 12'h041, 12'h04F, 12'h050, 12'h0F0,
+            12'h100, 12'h110, 12'h120, 12'h130, 12'h140, 12'h402, 12'h803, 12'h804, 12'hFFF};
+        int ids[17];
+        bit [31:0] data;
+        for (int n = 0; n < 17; n++) begin
+            ids[n] = ring_send(1'b0, ring_id, addresses[n], 32'h0, SERVE);
+        end
+        for (int n = 0; n < 17; n++) begin
+            ring_wait(ids[n], data);
+            if (data != 0) begin
+                fail($sformatf("unlisted address %03h read %08h", addresses[n], data));
+            end
+        end
+    endtask
+
+    // Writes to read-only registers, to aliases of CONTROL and SNAPSHOT, and to CONTROL with
+    // bit 0 clear. Lock stays (strict checking goes on), and the held snapshot, STATUS and the
+    // value in use stay.
+    task automatic ignored_writes();
+        bit [11:0] addresses[8] = '{ADDR_STATUS, 12'h020, 12'h010, 12'h040, 12'h101, 12'h801, 12'h104, ADDR_CONTROL};
+        bit [31:0] values[8] = '{32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0000_0000, 32'h1234_5678, 32'h1, 32'h1, 32'h0,
+            32'hFFFF_FFFE};
+        for (int n = 0; n < 8; n++) begin
+            void'(ring_send(1'b1, ring_id, addresses[n], values[n], PASS));
+        end
+        ring_idle(40);
+        expect_read(ADDR_SNAPSHOT, 32'h0000_0007, 32'h1, "SNAPSHOT after writes to other addresses");
+        expect_read(12'h020, 32'hFFFF_FFFF, last_snapshot[CNT_PAIRS], "PAIRS after writes to other addresses");
+        expect_read(12'h010, 32'hFFFF_FFFF, last_snapshot[0], "LANE_ERRORS_0 after writes to other addresses");
+        expect_read(12'h040, 32'hFFFF_FFFF, last_snapshot[CNT_OVER], "ERRORS_OVER after writes to other addresses");
+        expect_read(ADDR_AM_PERIOD, 32'h0000_FFFF, 9, "AM_PERIOD after writes to other addresses");
+        check_status_aligned("STATUS after writes to other addresses");
+    endtask
+
+    // Ring reset of minimum length. Four idle flits follow the release, two for the
+    // synchronizer and two that the node waits for, and the read right behind them is served.
+    task automatic ring_reset_then_read();
+        bit [31:0] data;
+        int id;
+        while (ring_queue.size() > 0) begin
+            @(posedge clk_ring);
+        end
+        ring_idle(4);
+        #1.0;
+        rst_ring_n = 1'b0;
+        ring_idle(4);
+        #1.0;
+        rst_ring_n = 1'b1;
+        ring_idle(3);
+        @(negedge clk_ring);
+        id = ring_send(1'b0, ring_id, ADDR_ID, 32'h0, SERVE);
+        ring_wait(id, data);
+        if (data != ID_VALUE) begin
+            fail($sformatf("ID read %08h in the first request after a ring reset", data));
+        end
+        expect_read(ADDR_SNAPSHOT, 32'h0000_0007, 32'h0, "SNAPSHOT after a ring reset");
+        for (int c = 0; c < NUM_COUNTERS; c++) begin
+            last_snapshot[c] = 0;
+        end
+    endtask
+
     task automatic run_resets();
         int target = pairs_option > 0 ? pairs_option : 25;
         bit [31:0] data;
-        bit [31:0] kept[NUM_COUNTERS];
         int id;
         int other;
         int quiet_read;
@@ -1776,7 +1867,7 @@ module rsfec_tb;
         bit [1:0] other_block;
         far_period = 9;
         error_mode = 1;
-        arrange_lanes(SKEW_BITS, 1'b0);
+        arrange_lanes(SKEW_BITS, LANES_ONE_OFFSET);
         bring_up(9, 9, 1);
         wait_aligned("resets");
 
@@ -1793,6 +1884,11 @@ module rsfec_tb;
         for (int s = 0; s < 3; s++) begin
             snapshot_and_check();
         end
+
+        // with a snapshot held, unlisted addresses still read 0, and writes that must change nothing
+        unlisted_reads();
+        ignored_writes();
+        wait_strict_pairs(5);
 
         // ring reset alone in mid-traffic and in the middle of a request to another block
         other_block = ring_id + 2'd1;
@@ -1824,16 +1920,21 @@ module rsfec_tb;
         expect_read(ADDR_SNAPSHOT, 32'h0000_0007, 32'h0, "SNAPSHOT after ring reset");
         expect_read(ADDR_AM_PERIOD, 32'h0000_FFFF, 9, "AM_PERIOD after ring reset (value in use)");
         expect_read(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after ring reset");
-        for (int c = 0; c < NUM_COUNTERS; c++) begin
-            last_snapshot[c] = 0;
-        end
+        ring_reset_then_read();
         snapshot_and_check();
         wait_strict_pairs(10);
 
-        // datapath reset alone in mid-traffic, with a read in the first ring cycle after it
+        // a lock restart now takes the ring copy, which the ring reset returned to 4,096 and a
+        // write to an alias of AM_PERIOD leaves alone
+        ring_write(12'h102, 32'd23);
+        disrupt = 1'b1;
+        ring_write(ADDR_CONTROL, 32'h1);
+        ring_idle(12);
+        expect_read(ADDR_AM_PERIOD, 32'h0000_FFFF, 4096, "AM_PERIOD after a restart that follows a ring reset");
+
+        // datapath reset alone, with a read in the first ring cycle after it
         ring_write(ADDR_AM_PERIOD, 13);
-        expect_read(ADDR_AM_PERIOD, 32'h0000_FFFF, 9, "AM_PERIOD before the datapath reset");
-        kept = last_snapshot;
+        expect_read(ADDR_AM_PERIOD, 32'h0000_FFFF, 4096, "AM_PERIOD before the datapath reset");
         acquiring = 1'b1;
         assert_line_reset();
         wait_lines(20);
@@ -1843,19 +1944,25 @@ module rsfec_tb;
         period_in_use = 13;
         id = ring_send(1'b0, ring_id, 12'h020, 32'h0, SERVE);
         void'(ring_send(1'b0, ring_id, ADDR_AM_PERIOD, 32'h0, SERVE));
+        for (int c = 0; c < 4; c++) begin
+            void'(ring_send(1'b0, ring_id, counter_address(c * 11), 32'h0, SERVE));
+        end
         ring_wait(id, data);
-        // the specification leaves open whether a datapath reset clears the snapshot copy, so both are taken
-        if (data == 0 && kept[CNT_PAIRS] != 0) begin
-            $display("NOTE %0.3f ns: the datapath reset cleared the counter snapshot", $realtime);
-            for (int c = 0; c < NUM_COUNTERS; c++) begin
-                last_snapshot[c] = 0;
-            end
-        end else if (data != kept[CNT_PAIRS]) begin
-            fail($sformatf("PAIRS snapshot read %0d right after the datapath reset, kept value %0d", data, kept[CNT_PAIRS]));
+        if (data != 0) begin
+            fail($sformatf("PAIRS read %0d right after the datapath reset, which clears the snapshot", data));
         end
         ring_wait(id + 1, data);
         if (data[15:0] != 13) begin
             fail($sformatf("AM_PERIOD read %0d right after the datapath reset, expected 13", data[15:0]));
+        end
+        for (int c = 0; c < 4; c++) begin
+            ring_wait(id + 2 + c, data);
+            if (data != 0) begin
+                fail($sformatf("counter %0d read %0d after the datapath reset, which clears the snapshot", c * 11, data));
+            end
+        end
+        for (int c = 0; c < NUM_COUNTERS; c++) begin
+            last_snapshot[c] = 0;
         end
         wait_aligned("after datapath reset");
         wait_strict_pairs(target);
@@ -1936,7 +2043,7 @@ module rsfec_tb;
                 strict_trials++;
             end
             trials++;
-            while (line_cycle < line_reset_cycle + 64 || sync_seen_cycle <= line_reset_cycle) begin
+            while (!line_reset_done()) begin
                 @(posedge clk_line);
             end
             #0.1;
@@ -1956,12 +2063,25 @@ module rsfec_tb;
         if (data[1:0] != 2'b11) begin
             fail($sformatf("snapshot during datapath reset gave %08h", data));
         end
-        while (line_cycle < line_reset_cycle + 64 || sync_seen_cycle <= line_reset_cycle) begin
+
+        // AM_PERIOD settings, in use at once while the datapath is in reset
+        period_write(32'd65535, 65535);
+        period_write(32'd7, 8);
+        period_write(32'd0, 8);
+        period_write(32'hFFFF_000A, 10);
+        period_write(32'd9, 9);
+        while (!line_reset_done()) begin
             @(posedge clk_line);
         end
         #0.1;
         rst_line_n = 1'b1;
         wait_status_running();
+
+        // a write that meets the late answer to a request cut by a datapath reset
+        for (int trial = 0; trial < 2; trial++) begin
+            late_answer_trial();
+            trials++;
+        end
 
         // ring reset of minimum length at each phase of the handshake
         for (real delay = 0.0; delay < handshake + 12.0; delay = delay + 2.3 * sweep_step) begin
@@ -1976,6 +2096,72 @@ module rsfec_tb;
         end
         $display("INFO %0d reset trials, %0d with the datapath reset checked strictly", trials, strict_trials);
         required("strict datapath-reset trials", strict_trials, 3);
+    endtask
+
+    task automatic period_write(bit [31:0] value, int in_use);
+        ring_write(ADDR_AM_PERIOD, value);
+        ring_idle(8);
+        expect_read(ADDR_AM_PERIOD, 32'h0000_FFFF, 32'(in_use), $sformatf("AM_PERIOD in datapath reset after writing %08h", value));
+    endtask
+
+    // A SNAPSHOT write lands as a datapath reset starts, so the ring end completes it with
+    // bit 1 and the clk_line end answers it once the reset ends. The release is placed so
+    // that a second write is taken in the clk_ring cycle after the ring end sees the
+    // datapath running, ahead of that late answer. The second snapshot completes, and the
+    // handshake stays whole for the one after it.
+    task automatic late_answer_trial();
+        bit [31:0] data;
+        real now;
+        real first_sample;
+        real line_edge_before;
+        real release_time;
+        int first_write;
+        int second_write;
+        while (ring_queue.size() > 0) begin
+            @(posedge clk_ring);
+        end
+        ring_idle(4);
+        @(negedge clk_ring);
+        first_write = ring_send(1'b1, ring_id, ADDR_SNAPSHOT, 32'h0, PASS);
+        ring_idle(4);
+        #0.5;
+        rst_line_n = 1'b0;
+        line_reset_cycle = line_cycle;
+        poll_snapshot(data, 20);
+        if (data[2:0] != 3'b011) begin
+            fail($sformatf("snapshot written as the datapath reset starts gave SNAPSHOT %08h", data));
+        end
+        while (!line_reset_done()) begin
+            @(posedge clk_line);
+        end
+
+        // The second write's header leaves at the next clk_ring edge, and the write is taken
+        // two edges after first_sample, where the ring end's synchronizer first samples the
+        // released reset. That edge is aimed between the clk_line edge that ends the reset
+        // inside the block and the next one, which carries the late answer.
+        forever begin
+            @(posedge clk_ring);
+            now = $realtime;
+            first_sample = now + 12.0;
+            line_edge_before = half_period * (2.0 * $floor((first_sample / half_period - 1.0) / 2.0) + 1.0);
+            if (line_edge_before >= first_sample) begin
+                line_edge_before = line_edge_before - period_ns;
+            end
+            if (first_sample - line_edge_before > 0.1 && first_sample - line_edge_before < period_ns - 0.1) begin
+                break;
+            end
+        end
+        release_time = line_edge_before - 1.5 * period_ns;
+        @(negedge clk_ring);
+        second_write = ring_send(1'b1, ring_id, ADDR_SNAPSHOT, 32'h0, PASS);
+        #(release_time - $realtime);
+        rst_line_n = 1'b1;
+        ring_wait(second_write, data);
+        poll_snapshot(data, 20);
+        if (!data[0] || data[2]) begin
+            fail($sformatf("snapshot written as the datapath reset ends gave SNAPSHOT %08h", data));
+        end
+        snapshot_after("a write at the end of a datapath reset");
     endtask
 
     // a delay after the clk_ring edge that samples the request's second data flit
@@ -2003,16 +2189,27 @@ module rsfec_tb;
         end
     endtask
 
+    // the next snapshot after a trial, with four counters read in turn, so all are read in a sweep
+    int counter_turn = 0;
+
     task automatic snapshot_after(string what);
         bit [31:0] data;
-        bit [31:0] values[NUM_COUNTERS];
+        int ids[4];
         ring_write(ADDR_SNAPSHOT, 32'h0);
         poll_snapshot(data, 100);
         if (data[2:0] != 3'b001) begin
             fail($sformatf("%s: next snapshot gave SNAPSHOT %08h", what, data));
         end
-        read_counters(values);
-        check_zero_counts(values, what);
+        for (int n = 0; n < 4; n++) begin
+            ids[n] = ring_send(1'b0, ring_id, counter_address((counter_turn + n) % NUM_COUNTERS), 32'h0, SERVE);
+        end
+        for (int n = 0; n < 4; n++) begin
+            ring_wait(ids[n], data);
+            if (data != 0) begin
+                fail($sformatf("%s: counter %0d reads %0d with no aligned pair", what, (counter_turn + n) % NUM_COUNTERS, data));
+            end
+        end
+        counter_turn = (counter_turn + 4) % NUM_COUNTERS;
     endtask
 
     function automatic void check_zero_counts(bit [31:0] values[NUM_COUNTERS], string what);
@@ -2043,7 +2240,7 @@ module rsfec_tb;
             fail($sformatf("SNAPSHOT %08h after a ring reset %0.2f ns into the handshake", data, delay));
         end
         if (with_line) begin
-            while (line_cycle < line_reset_cycle + 64 || sync_seen_cycle <= line_reset_cycle) begin
+            while (!line_reset_done()) begin
                 @(posedge clk_line);
             end
             #0.1;
@@ -2058,12 +2255,37 @@ module rsfec_tb;
         snapshot_after($sformatf("ring reset %0.2f ns into the handshake", delay));
     endtask
 
+    // Test mode at power-up, as in scan capture: the ring works and STATUS follows rst_line_n.
+    task automatic test_mode_start();
+        test_mode = 1'b1;
+        ring_idle(4);
+        #1.0;
+        rst_ring_n = 1'b1;
+        ring_idle(4);
+        expect_read(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID in test mode");
+        expect_read(ADDR_STATUS, 32'h0000_0004, 32'h0000_0004, "STATUS in test mode with rst_line_n low");
+        @(negedge clk_line);
+        rst_line_n = 1'b1;
+        ring_idle(4);
+        expect_read(ADDR_STATUS, 32'h0000_0004, 32'h0, "STATUS in test mode with rst_line_n high");
+        @(negedge clk_line);
+        rst_line_n = 1'b0;
+        ring_idle(4);
+        expect_read(ADDR_STATUS, 32'h0000_0004, 32'h0000_0004, "STATUS in test mode after rst_line_n falls");
+        #1.0;
+        rst_ring_n = 1'b0;
+        ring_idle(2);
+        test_mode = 1'b0;
+        line_reset_cycle = line_cycle;
+    endtask
+
     // datapath reset released in each line phase; the transmit lanes keep their timing
     task automatic run_phases();
         int target = pairs_option > 0 ? pairs_option : 30;
         far_period = 8;
         error_mode = 1;
-        arrange_lanes(SKEW_BITS, 1'b0);
+        arrange_lanes(SKEW_BITS, LANES_ONE_OFFSET);
+        test_mode_start();
         bring_up(2, 8, 0);
         wait_framed(far_period + 2, "after the first reset");
         for (int phase = 1; phase < 4; phase++) begin
@@ -2086,7 +2308,7 @@ module rsfec_tb;
         bit [31:0] data;
         far_period = 9;
         error_mode = 1;
-        arrange_lanes(SKEW_BITS, 1'b0);
+        arrange_lanes(SKEW_BITS, LANES_ONE_OFFSET);
         bring_up(9, 9, 0);
         wait_aligned("slip");
         wait_strict_pairs(target);
