@@ -51,6 +51,10 @@ record docs $?
 # generated constants match their generator
 python3 model/gen_am_values.py > /dev/null && git diff --quiet -- rtl/am_values.vh
 record am_values $?
+python3 model/gen_power_masks.py > /dev/null && git diff --quiet -- rtl/power_masks.vh
+record power_masks $?
+python3 model/gen_encoder_rows.py > /dev/null && git diff --quiet -- rtl/encoder_rows.vh
+record encoder_rows $?
 
 # unit benches and the four-state run; a bench passes on exit 0 with no failed check
 for bench in tests/unit/*_tb.sv tests/top/four_state_tb.sv; do
