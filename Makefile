@@ -16,11 +16,13 @@ design_field = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 RTL_FILES    := $(call design_field,files)
 RTL_INCLUDES := $(call design_field,inc)
 
-FLOW_SCRIPTS := flow/settings.tcl flow/stage.tcl
+FLOW_SCRIPTS := flow/settings.tcl flow/stage.tcl $(LAYOUT_HOOKS)
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
 PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl
 CTS_SCRIPTS := flow/cts.tcl
 ROUTE_SCRIPTS := flow/route.tcl
+ECO_SCRIPTS := flow/eco.tcl $(LAYOUT_ECO)
+FINISH_SCRIPTS := flow/finish.tcl
 
 export PLATFORM_DIR TOP BUILD_DIR
 export FLOW_DIR := $(CURDIR)/flow
@@ -38,7 +40,7 @@ define timed
 	end=$$(date +%s); printf '%s\t%s s\n' $(1) $$((end - start)) | tee -a $(BUILD_DIR)/times.tsv
 endef
 
-.PHONY: all test synth floorplan place cts route gds picture slvt-share utilization check-floorplan clean FORCE
+.PHONY: all test synth floorplan place cts route eco gds picture picture-routed signoff slvt-share utilization check-route check-floorplan clean FORCE
 all: place
 
 synth: $(BUILD_DIR)/synth.v
@@ -46,6 +48,7 @@ floorplan: $(BUILD_DIR)/2_floorplan.odb
 place: $(BUILD_DIR)/3_3_placed.odb
 cts: $(BUILD_DIR)/4_cts.odb
 route: $(BUILD_DIR)/6_final.odb
+eco: $(BUILD_DIR)/5_3_eco.odb
 gds: $(BUILD_DIR)/6_final.gds
 
 $(BUILD_DIR)/synth.hash: FORCE
@@ -77,8 +80,20 @@ $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/cts.hash
 $(BUILD_DIR)/route.hash: $(BUILD_DIR)/4_cts.odb FORCE
 	$(call hash_inputs,$@,$(BUILD_DIR)/4_cts.odb $(FLOW_SCRIPTS) $(ROUTE_SCRIPTS) $(FUNC_SDC),$(LAYOUT_VERSION) $(THREADS))
 
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/route.hash
+$(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/route.hash
 	$(call timed,route,STAGE=route SDC_FILE=$(FUNC_SDC) $(LAYOUT_COMMAND) flow/stage.tcl)
+
+$(BUILD_DIR)/eco.hash: $(BUILD_DIR)/5_2_route.odb FORCE
+	$(call hash_inputs,$@,$(BUILD_DIR)/5_2_route.odb $(FLOW_SCRIPTS) $(ECO_SCRIPTS) $(FUNC_SDC),$(LAYOUT_VERSION) $(THREADS))
+
+$(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/eco.hash
+	$(call timed,eco,STAGE=eco SDC_FILE=$(FUNC_SDC) $(LAYOUT_COMMAND) flow/stage.tcl)
+
+$(BUILD_DIR)/finish.hash: $(BUILD_DIR)/5_3_eco.odb FORCE
+	$(call hash_inputs,$@,$(BUILD_DIR)/5_3_eco.odb $(FLOW_SCRIPTS) $(FINISH_SCRIPTS) $(FUNC_SDC),$(LAYOUT_VERSION) $(THREADS))
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/finish.hash
+	$(call timed,finish,STAGE=finish SDC_FILE=$(FUNC_SDC) $(LAYOUT_COMMAND) flow/stage.tcl)
 
 # GDS: the routed DEF with the cells' own layouts; the SRAM abstracts have none
 CELL_GDS := $(foreach flavour,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
@@ -93,8 +108,17 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb scripts/gds_merge.py
 picture: $(BUILD_DIR)/3_3_placed.odb
 	PICTURE_DEF=$(BUILD_DIR)/3_3_placed.def PICTURE_FILE=$(BUILD_DIR)/3_3_placed.png $(VIEW_COMMAND) flow/picture.tcl
 
+picture-routed: $(BUILD_DIR)/6_final.odb
+	PICTURE_DEF=$(BUILD_DIR)/6_final.def PICTURE_FILE=$(BUILD_DIR)/6_final.png $(VIEW_COMMAND) flow/picture.tcl
+
 check-floorplan: $(BUILD_DIR)/3_3_placed.odb
 	CHECK_DEF=$(BUILD_DIR)/3_3_placed.def $(VIEW_COMMAND) scripts/check_floorplan.tcl
+
+# routed design: wires, supplies, macros, router DRC and final slack against the pending list
+check-route: $(BUILD_DIR)/6_final.odb
+eco: $(BUILD_DIR)/5_3_eco.odb
+	ROUTE_DEF=$(BUILD_DIR)/6_final.def ROUTE_DRC=$(BUILD_DIR)/5_3_eco_drc.rpt \
+		ROUTE_TIMING=$(BUILD_DIR)/final.timing.rpt $(VIEW_COMMAND) scripts/check_route.tcl
 
 # own measurements: the SLVT share of the final cells and utilization over the L
 slvt-share: $(BUILD_DIR)/6_final.odb
@@ -102,6 +126,12 @@ slvt-share: $(BUILD_DIR)/6_final.odb
 
 utilization: $(BUILD_DIR)/2_floorplan.odb
 	UTILIZATION_LIMIT=62 UTILIZATION_DEF=$(BUILD_DIR)/2_floorplan.def $(VIEW_COMMAND) scripts/utilization.tcl
+
+# Whole sign-off of the level from this checkout: layout to GDS, the project's own
+# checks and reports, then the sign-off command. Outside CI; its misses are the next work.
+SIGNOFF_CORES ?= 4
+signoff: gds check-floorplan check-route scan-shift slvt-share utilization
+	signoff run signoff/rsfec.toml -j $(SIGNOFF_CORES)
 
 test:
 	SIM_COMMAND="$(SIM_COMMAND)" TEST_LOG_DIR=$(BUILD_DIR)/tests scripts/run_tests.sh

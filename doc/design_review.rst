@@ -3,7 +3,7 @@ Design review record
 
 The plan was reviewed before design work by reading it against the requirements and
 working concrete cases through it. A second review of the plan added cases R2-1 to
-R2-3, and rows OWN-1 to OWN-5 are faults found while building the block. Each row gives the failing case, its severity, the fix that the specification
+R2-3, and rows OWN-1 to OWN-8 are faults found while building the block. Each row gives the failing case, its severity, the fix that the specification
 now carries, and the test or run that covers it. A run name such as ``test=skew`` is a
 run of the top-level testbench; the unit benches are under tests/unit.
 
@@ -135,7 +135,7 @@ run of the top-level testbench; the unit benches are under tests/unit.
      - The transmit path from the delay buffer to the striping was 9 cycles (corrector 4, framing 1, encoders 4), so the beat stream arrived one phase off the lane order and every lane of the clk_q word was rotated.
      - serious
      - The framing unit passes the beat without a register; the path is 8 cycles and the whole delay 128.
-     - tx path unit bench (listed as failing in signoff/pending until its phase alignment is redone); top-level runs.
+     - tx path unit bench (27 checks pass); top-level runs.
    * - OWN-2
      - A ring write took effect one cycle after its last data flit, so a read right behind it returned the old value, and a SNAPSHOT write followed at once by a read reported no pending snapshot.
      - minor
@@ -156,3 +156,18 @@ run of the top-level testbench; the unit benches are under tests/unit.
      - serious
      - A bank tag, the parity of each codeword's start boundary, travels from the syndrome unit through the solver to the Chien unit.
      - ``test=workload`` and ``test=errors`` (every correctable pair compared with what was sent).
+   * - OWN-6
+     - A SNAPSHOT write in the first clk_ring cycle after the ring end sees a datapath reset end can meet the answer to a request sent before the reset. The write then sends no request and completes with that answer, whose copy is up to about three clk_ring cycles older than the write, where the interface specification said such an answer is not reported (found with a probe of 160 release phases, 6 of which hit the case).
+     - minor
+     - No count is lost and the copy follows the reset, so the behaviour stands; the interface specification (Snapshot) now states it.
+     - Ring unit bench covers the answer in flight (answered exactly once); the late-answer case itself has no check yet.
+   * - OWN-7
+     - The clock tree puts the sync_in capture registers (divider, line phase, slip flag) at the end of the full clk_line tree, about 300 ps after the clk_line pin, so sync_in, whose minimum delay is 0 at that pin, missed hold by 188 ps at SS, and repair could not pad the path that the clock gates' enables share.
+     - serious
+     - The clock-tree stage puts delay cells before those registers' data inputs until hold is met, before general repair.
+     - Clock-tree stage log (sync_in capture lines) and the final timing report.
+   * - OWN-8
+     - The outline was sized from the synthesized area before the scan swap, which made every flop larger, so the floorplan started at 64.8% of what the macros leave instead of 62%; and a chain could end on a synchronizer's first stage because the stitch's name test missed the register suffix.
+     - minor
+     - The floorplan counts each flop as its scan twin and the macros with their halos; the stitch matches the suffix.
+     - Utilization script on the floorplan; floorplan and scan check (chain ends).

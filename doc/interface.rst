@@ -114,11 +114,16 @@ complete is 1 and then reads the counters.
 Case                                                      Outcome
 ========================================================  ======================================================================
 counter reads while pending, or before any snapshot       0; a read latches all 32 bits at its header, so it never tears
-a second SNAPSHOT write while one is pending              ignored; one snapshot is taken
+a second SNAPSHOT write while one is pending              ignored; one snapshot is taken (this includes a write in the clk_ring
+                                                          cycle in which the previous snapshot completes)
 SNAPSHOT written while the datapath is in reset           completes at once with bit 1 set; counters read 0
 ``rst_line_n`` asserted while a snapshot is pending       the snapshot completes with bit 1 set as soon as the ring end sees the
                                                           reset, so polling always ends; the clk_line end still answers the
-                                                          request after the reset, and that answer is not reported
+                                                          request after the reset. If no write follows before that answer
+                                                          returns, it is not reported. A SNAPSHOT write that meets the answer
+                                                          still in flight sends no request of its own and completes with that
+                                                          answer, whose copy was taken after the reset ended but up to about
+                                                          three clk_ring cycles before the write
 ``rst_ring_n`` asserted while a snapshot is pending       pending and complete clear; the clk_line end clears its handshake, so
                                                           no stale request or acknowledge survives; the next write works
 counter increment in the snapshot cycle                   goes to the new count, not the snapshot

@@ -1,7 +1,6 @@
 # Clock trees: clk_line from its port at the notch's inner corner, with clk_h and clk_q
 # behind their clock gates balanced against it, and clk_ring alone. Then the port
 # budgets follow the tree, and setup and hold are repaired at both corners.
-set_wire_rc -clock -layer M5
 
 # tree cells
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}

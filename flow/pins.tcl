@@ -90,12 +90,15 @@ foreach name $south_ports {
     set x [expr {$x + $south_pitch}]
 }
 
-# clock unit ports, on the notch's lower edge next to its inner corner
+# clock unit ports, at the notch's lower edge next to its inner corner
+# The router takes the notch as an obstruction, and a pin that abuts it counts as a
+# short, so these pins stop a little short of the edge.
 set notch_x [expr {$core_notch_x + $core_margin}]
 set x [expr {$notch_x + 1.0}]
 foreach name {clk_line sync_in rst_line_n} {
     set x [track_position $clock_layer $x]
-    place_pin -pin_name $name -layer $clock_layer -location [list $x [expr {$notch_y - 0.1}]] -pin_size {0.024 0.2}
+    set y [expr {$notch_y - $notch_pin_inset - 0.1}]
+    place_pin -pin_name $name -layer $clock_layer -location [list $x $y] -pin_size {0.024 0.2}
     lappend pin_order [list $name notch $clock_layer [format %.3f $x] [format %.3f $notch_y]]
     set x [expr {$x + 0.96}]
 }

@@ -1,7 +1,6 @@
 # Placement: timing-driven global placement, scan chains by location, repair of slew,
 # capacitance and fan-out, then legal placement. Each step leaves a database and a DEF.
 source $::env(FLOW_DIR)/scan_stitch.tcl
-set_wire_rc -clock -layer M5
 
 # a buffer at each port; the test controls are under case analysis, which buffer_ports
 # passes over

@@ -1,6 +1,5 @@
 # Routing: global routes on M2 to M7 with the grid's M8 and M9 kept out, repair on the
-# global-route parasitics, then detailed routing and fill.
-set_wire_rc -clock -layer M5
+# global-route parasitics, then detailed routing.
 set_propagated_clock [all_clocks]
 
 # lower layers carry the cell pins and the grid's rails, so they give up more capacity
@@ -25,9 +24,3 @@ report_timing_summary groute
 detailed_route -output_drc $build/5_2_route_drc.rpt -output_maze $build/5_2_maze.log \
     -droute_end_iter $route_iterations -verbose 1
 save_stage 5_2_route
-
-# fill and the final database
-filler_placement $fill_cells
-global_connect
-check_placement
-save_stage 6_final

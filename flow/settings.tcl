@@ -40,6 +40,7 @@ set rx_layer M4
 set tx_layers {M4 M6}
 set south_layer M5
 set clock_layer M5
+set notch_pin_inset 0.1
 
 # routing layers: signals stay on M1 to M7, M8 and M9 carry the grid
 set signal_layers M2-M7
@@ -63,8 +64,13 @@ set hold_pad_cell BUFx2_ASAP7_75t_L
 set route_adjust_low 0.30
 set route_adjust_high 0.15
 set route_iterations 30
-set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-    DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fill in every flavour, since each flavour's cells need fill of their own implant beside them.
+set fill_cells {}
+foreach flavour {L SL R} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}
 
 # scan
 set scan_chains 42

@@ -66,13 +66,28 @@ switch $stage {
     route {
         read_db $build/4_cts.odb
     }
+    eco {
+        read_db $build/5_2_route.odb
+    }
+    finish {
+        read_db $build/5_3_eco.odb
+    }
     default {
         error "stage: unknown stage $stage"
     }
 }
 
+# port delays count from the mean register clock arrival once the tree stands
+if {$stage ni {floorplan place cts}} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
+
+# tool settings that OpenROAD's commands don't carry, from tools/
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+    source $::env(LAYOUT_HOOKS)
+}
 set_dont_use $dont_use_cells
 
 switch $stage {
@@ -93,5 +108,11 @@ switch $stage {
     }
     route {
         source $flow_dir/route.tcl
+    }
+    eco {
+        source $flow_dir/eco.tcl
+    }
+    finish {
+        source $flow_dir/finish.tcl
     }
 }
