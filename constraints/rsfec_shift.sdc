@@ -60,6 +60,12 @@ set_input_delay {*}$ring_clock -min 0 $ring_inputs
 set_output_delay {*}$ring_clock -max 2000 $ring_outputs
 set_output_delay {*}$ring_clock -min 0 $ring_outputs
 
+# ring reset
+# In shift mode rst_ring_n passes the test bypass and reaches the clk_line registers that
+# take the ring's reset state; the tester holds it for whole shift cycles, so it is bounded
+# by one shift period rather than by the ring crossing's tenth.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_ring_n]
+
 # ring crossings
 # The tester's two shift clocks stay unrelated inside the chip, and the functional paths
 # between them carry only synchronized or qualified bits, so each direction is bounded to a
