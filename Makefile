@@ -40,7 +40,7 @@ define timed
 	end=$$(date +%s); printf '%s\t%s s\n' $(1) $$((end - start)) | tee -a $(BUILD_DIR)/times.tsv
 endef
 
-.PHONY: all test synth floorplan place cts route eco gds picture picture-routed signoff slvt-share utilization check-route check-floorplan clean FORCE
+.PHONY: all test synth floorplan place cts route eco gds picture picture-routed signoff clock-tree-report crossing-report slvt-share utilization check-route check-floorplan clean FORCE
 all: place
 
 synth: $(BUILD_DIR)/synth.v
@@ -120,6 +120,14 @@ eco: $(BUILD_DIR)/5_3_eco.odb
 	ROUTE_DEF=$(BUILD_DIR)/6_final.def ROUTE_DRC=$(BUILD_DIR)/5_3_eco_drc.rpt \
 		ROUTE_TIMING=$(BUILD_DIR)/final.timing.rpt $(VIEW_COMMAND) scripts/check_route.tcl
 
+# clock-tree and crossing reports on the routed database, one corner a session
+clock-tree-report crossing-report: $(BUILD_DIR)/6_final.odb
+	for corner in SS FF; do \
+		REPORT_DEF=$(BUILD_DIR)/6_final.def REPORT_SPEF=$(BUILD_DIR)/6_final.spef REPORT_CORNER=$$corner \
+		$(VIEW_COMMAND) -threads $(THREADS) scripts/$(subst -,_,$@).tcl > $(BUILD_DIR)/$(subst -report,,$@)_$$corner.rpt \
+		|| { tail -20 $(BUILD_DIR)/$(subst -report,,$@)_$$corner.rpt; exit 1; }; \
+	done
+
 # own measurements: the SLVT share of the final cells and utilization over the L
 slvt-share: $(BUILD_DIR)/6_final.odb
 	SLVT_DEF=$(BUILD_DIR)/6_final.def $(VIEW_COMMAND) scripts/slvt_share.tcl
@@ -130,7 +138,7 @@ utilization: $(BUILD_DIR)/2_floorplan.odb
 # Whole sign-off of the level from this checkout: layout to GDS, the project's own
 # checks and reports, then the sign-off command. Outside CI; its misses are the next work.
 SIGNOFF_CORES ?= 4
-signoff: gds check-floorplan check-route scan-shift slvt-share utilization
+signoff: gds check-floorplan check-route scan-shift slvt-share utilization clock-tree-report crossing-report
 	signoff run signoff/rsfec.toml -j $(SIGNOFF_CORES)
 
 test:
