@@ -36,6 +36,25 @@ foreach pin $sync_pins {
         hold slack [format %.1f [get_property $pin slack_min]] ps"
 }
 
+# reset inputs in shift mode
+# In shift mode the tester's rst_line_n, with a minimum delay of 0 at the mean clock
+# arrival, reaches the first stages of the reset synchronizers, which sit at the late end
+# of the tree; removal there missed by 49 ps at SS and 39 ps at FF. The flow times only the
+# functional mode, where these inputs are not checked for hold, so each first stage's reset
+# pin gets a fixed chain of delay cells. Repair sees no use for them in the functional
+# mode, so they are kept from it.
+set reset_pads {}
+foreach pin [get_pins -hierarchical {u_clock_reset.u_line_reset.stage1*/RESETN
+        u_clock_reset.u_h_reset.stage1*/RESETN u_clock_reset.u_q_reset.stage1*/RESETN}] {
+    for {set added 0} {$added < $reset_pad_count} {incr added} {
+        lappend reset_pads [insert_buffer -buffer_cell $hold_pad_cell -load_pins [list $pin] \
+            -buffer_name reset_pad -net_name reset_pad]
+    }
+}
+set_dont_touch $reset_pads
+puts "reset pads: [llength $reset_pads] delay cells"
+estimate_parasitics -placement
+
 # repair at both corners; the fast corner brings the hold misses
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -59,6 +59,7 @@ set cts_max_skew 40
 set setup_margin 0
 set hold_margin 5
 set hold_pad_cell BUFx2_ASAP7_75t_L
+set reset_pad_count 6
 
 # routing
 set route_adjust_low 0.30
