@@ -9,9 +9,12 @@ when the netlist does.
 Outline and pins
 ----------------
 
-The die is a 282.96 x 262.98 um rectangle with its northeast quarter, from
-(142.56, 132.57) um to the top right corner, cut out for the clock unit. Rows, the grid
-and pins stay off the notch.
+The die is a 290.52 x 270.00 um rectangle with its northeast quarter, from
+(146.34, 136.08) um to the top right corner, cut out for the clock unit (route-2). Rows,
+the grid and pins stay off the notch. The three clock unit pins lie on the notch's lower
+edge but stop 0.1 um short of it, because the router counts the notch as an obstruction
+and a pin that abuts it as a short; the clock unit's wires must reach 0.1 um into the L
+to meet them.
 
 ==========================  ==========================  ======================  =======
 Ports                       Edge                        Layer                   Count

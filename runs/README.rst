@@ -69,6 +69,46 @@ table.
      -
      - 187,123
      -
+   * - route-1
+     - 9622d53
+     - final (first routed pass)
+     - -73.4 (own report)
+     - see record
+     - -53.2 (own report)
+     - 748 tracks at global route
+     - 12
+     - not counted
+     - 39,094 after the tree
+   * - route-2
+     - 5283a1a
+     - final, with the timing ECO
+     - +14.0 (sign-off, func SS)
+     - 0 (sign-off, func)
+     - +6.3 (sign-off, func FF)
+     - 424 tracks at global route
+     - 0
+     - 222,689 placed
+     - 39,496
+   * - route-3
+     - f03c005
+     - final (GDS see record)
+     - -39.0 (own report)
+     - see record
+     - -37.9 (own report)
+     - see record
+     - 0
+     - see record
+     - see record
+   * - so-slack-1
+     - 5283a1a (layout route-2)
+     - sign-off slack check only
+     - -1,618 (shift SS)
+     - see record
+     - -49.3 (shift SS)
+     -
+     -
+     -
+     -
 
 trial-units: unit synthesis and the decoder count
 -------------------------------------------------
@@ -167,3 +207,101 @@ lag by one lane row and 8 to 24 symbols read zero. The cause is not found yet. T
 same bench passes all nine runs against a behavioural stand-in of the block (not
 committed), and nine faults planted in that stand-in each fail a run. The RTL
 simulated at about 1,300 clk_line cycles a second before the syndrome rewrite.
+
+route-1: first pass through routing
+-----------------------------------
+
+The first run through the clock tree and routing (flow stages cts and route, eight
+threads) showed three faults, each fixed before route-2.
+
+The tree put the sync_in capture registers (divider, line phase, slip flag) at the end
+of the full clk_line tree, about 300 ps after the clk_line pin, while sync_in's minimum
+delay counts from that pin. Hold missed by 188.5 ps at SS after repair, which could not
+pad the path that the clock gates' enables share::
+
+    u_clock_reset.divider_count[0]$_DFF_P_/D   329.6  141.1  -188.5 (VIOLATED)
+    u_clock_reset.line_phase[0]$_DFF_P_/D      320.6  141.1  -179.5 (VIOLATED)
+
+The clock-tree stage now puts delay cells before those data inputs until hold is met
+(about 20 a register), ahead of general repair (OWN-7).
+
+Detailed routing left 12 markers, all on the clock unit's three pins at the notch's
+lower edge, which abutted the notch that the router counts as an obstruction
+(DRT-9950). The pins now stop 0.1 um short of the edge.
+
+With extraction, the tree was 207 ps deep where the estimate had said 300 ps, so the
+sync_in padding overshot setup by 73 ps (-73.4 ps, own report). The estimates now follow
+the kit's extraction rules (tools/layout_hooks.tcl), and an ECO stage repairs on
+extracted parasitics and routes the changes again.
+
+The floorplan had been sized before the scan swap and read 64.8% at the floorplan; it
+now counts the scan flops and the macro halos and reads 61.1% (utilization script on
+2_floorplan.def of route-2), and a chain no longer ends on a synchronizer's first
+stage (OWN-8).
+
+route-2: routed with the timing ECO
+-----------------------------------
+
+Synthesis gave 192,289 cells (33,702 um2). After the floorplan (die 290.52 x 270.00 um,
+notch from 146.34, 136.08), placement, the tree (11,459 hold buffers at the tree, most
+on scan-chain and PMA receive paths), global routing and the ECO, the final database has
+222,689 standard cells and 8,232 taps besides the 19 macros. Global routing ended with
+424 tracks of overflow on M3 in places, and detailed routing ended with no markers.
+
+The flow's own figures (estimates and extraction in one session with SS and FF loaded)
+were:
+
+=====================  =========  ========
+Stage                  Setup ps   Hold ps
+=====================  =========  ========
+clock tree, repaired   +6.2       +5.1
+global route           +5.5       +5.5
+ECO, router's view     +5.8       +7.0
+final, own report      -13.8      -43.0
+=====================  =========  ========
+
+The final own report disagrees with sign-off, which times one corner a session: its
+slack check on the same layout (so-slack-1) passes the functional mode at every corner.
+The route check therefore carries route_setup and route_hold in the pending list.
+
+The clock-tree report on this layout (SPEF from the finish stage) gave at SS an
+insertion of 262.9 to 298.9 ps on clk_line, 244.2 to 271.8 ps on clk_h and 241.8 to
+266.1 ps on clk_q, skews of 36.0, 27.7 and 24.3 ps, and 53.2 ps across the three at
+crossing registers; at FF the crossing spread was 38.5 ps. The crossing report gave
+hold of +11.4 ps or more in every functional direction at FF, and -0.3 ps on one
+scan-chain path from clk_q to clk_line at FF.
+
+so-slack-1: sign-off slack on route-2
+-------------------------------------
+
+``signoff run signoff/rsfec.toml --only slack -j 4`` on route-2 took 1,823 s; 39 of
+45 items passed:
+
+==============  =========  ========
+Mode, corner    Setup ns   Hold ns
+==============  =========  ========
+func SS         +0.0140    +0.0205
+func TT         +0.1465    +0.0140
+func FF         +0.1904    +0.0063
+shift SS        -1.6183    -0.0493
+shift TT        -1.4456    -0.0444
+shift FF        -1.3488    -0.0386
+==============  =========  ========
+
+Both shift misses are on the resets. rst_ring_n reaches clk_line registers through the
+test bypass, and the shift constraints' ring-crossing bound of 1 ns also caught the port
+with its 2 ns input delay; the port is now bounded by the shift period. rst_line_n
+reaches the first stages of the line, h and q reset synchronizers at the late end of
+the tree, where removal missed by up to 49 ps; the clock-tree stage now gives each of
+those reset pins six delay cells. Neither fix has been through sign-off yet.
+
+route-3: the shift-mode fixes in the layout
+-------------------------------------------
+
+The flow of commit f03c005 (ring reset bound in the shift constraints, six delay cells
+on each first-stage reset pin) routed with no DRC markers. The flow's own final report
+read -39.0 ps setup and -37.9 ps hold, with the same two-corner pessimism as route-2
+(the router's own extracted view before its repair read +8.6 ps and +2.7 ps). The
+SLVT script counted 6.56% of the 223,089 standard cells as SLVT. This layout has not
+been through sign-off.
+

@@ -1,7 +1,8 @@
 # Streams the final DEF to GDS with the cells' own layouts. Run as
 #   klayout -zz -r scripts/gds_merge.py -rd def=D -rd out=G -rd lefs="A B" -rd gds="X Y" -rd lyt=T -rd empty=REGEX
 # Cells without a layout (the fakeram abstracts) are kept as their LEF view only where
-# their names match 'empty'; any other cell without a layout stops the merge.
+# their names match 'empty'; any other cell without a layout stops the merge. The DEF's
+# vias come with their own shapes.
 import re
 import sys
 
@@ -32,6 +33,8 @@ library_cells = {cell.name: cell for cell in library.each_cell()}
 
 missing = []
 for name in sorted(abstracts):
+    if name.startswith("VIA_"):
+        continue
     if name in library_cells:
         target = layout.cell(name)
         target.clear()

@@ -9,43 +9,56 @@ parity, reinserts markers and sends the flow out on four PMA lanes. It is one fl
 ASAP7 level with 19 SRAM macros and a 1.518 GHz main clock, and its registers are read
 over a 16-bit register ring.
 
-![Placed layout](doc/images/placed.png)
+![Routed layout](doc/images/routed.png)
 
-**Status: not signed off.** The block is at its trial netlist: full RTL, unit benches,
-the top-level bench, constraints for both modes and placement on the L floorplan. All
-nine runs of the top-level bench pass on the RTL, but the two-decoder design is 1.7
-times the machine's sign-off capacity (see What is open). Figures below come from commit
-the run place-3 unless a row says otherwise; runs/README.rst has each run.
+**Status: not signed off.** The block has been taken through clock trees, routing, a
+timing ECO and fill at full size (run route-2 in runs/README.rst, commit 5283a1a, with
+the RTL of fcd83bb). Sign-off's slack check on that layout passes the functional mode
+at SS, TT and FF; the shift mode missed on its two reset inputs, which later commits
+address but which have not been through sign-off again. The whole sign-off run has not
+been made: the level has 222,689 placed cells, twice the machine's sign-off capacity.
+The block is flat, so flat timing across a hierarchy does not apply.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput of the sustained workload | at least 420 Gb/s | 425.02 Gb/s (two-state simulation) | bench-2 |
-| Setup at SS, 0.63 V, 100 C, 5% OCV | slack >= 0 | -48.7 ps at placement, ideal clocks | place-3 |
-| Hold at SS and FF | slack >= 0 | +10.0 ps at SS at placement; FF not run | place-3 |
-| Insertion delay clk_line / clk_h, clk_q | 380 / 450 ps | no clock tree yet | |
-| Skew within a domain and at crossings | 60 ps | no clock tree yet | |
-| SLVT share | at most 25% of cells | 1.9% after synthesis | place-1 |
-| Starting utilization over the L | 62% | 62% floorplan, 67.8% after placement | place-3 |
+| Setup at SS, 5% OCV, func | slack >= 0 | +14.0 ps (sign-off) | so-slack-1 |
+| Hold at SS and FF, func | slack >= 0 | +20.5 ps SS, +6.3 ps FF (sign-off) | so-slack-1 |
+| Setup and hold, shift | slack >= 0 | -1,618 ps setup, -49.3 ps removal at SS on the resets; fixes not re-run | so-slack-1 |
+| Insertion delay clk_line / clk_h / clk_q | 380 / 450 / 450 ps | 298.9 / 271.8 / 266.1 ps at SS | route-2 (clock-tree report) |
+| Skew within a domain | 60 ps | 36.0 / 27.7 / 24.3 ps at SS | route-2 (clock-tree report) |
+| Skew at crossing registers | 60 ps | 53.2 ps at SS, 38.5 ps at FF | route-2 (clock-tree report) |
+| SLVT share | at most 25% of cells | 6.56% of final cells | route-3 (slvt_share script) |
+| Starting utilization over the L | 62% | 61.06% at the floorplan | route-2 (utilization script) |
+| Router DRC | none | 0 markers | route-2 |
 | Static IR drop per rail | at most 3% | not run | |
-| Routing layers | signals M1 to M7, M8 and M9 power | grid built to M9; not routed | place-3 |
-| Sign-off capacity of the machine | about 110,000 synthesized cells | 191,736 | place-3 |
+| Routing layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7, grid to M9 | route-2 |
+| Coverage of the top-level bench | 90% of lines and branches | 99.8% lines, 99.8% branches | sign-off coverage check |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 16 of 20 | sign-off mutants check |
+| Sign-off capacity of the machine | about 110,000 synthesized cells | 192,289 synthesized | route-2 |
 
 ## What is open
 
+- Size: the two-decoder design is 192,289 synthesized cells, against the requirements'
+  estimate of 86,000 placed cells and the machine's capacity of about 110,000. The
+  sizing rule selects one decoder (a 200G flow), which needs the 200G framing settled
+  against IEEE 802.3 Clause 119 first and is not built. Because of the size, the whole
+  sign-off run (DRC, LVS, IR drop, power and the rest) has not been made; only its
+  slack check has (so-slack-1, 30 minutes).
+- Shift mode: the two reset misses of so-slack-1 have fixes in the flow and the shift
+  constraints that have not been through sign-off yet.
+- The flow's own final timing report, with both corners in one session, reads worse
+  than sign-off (route_setup and route_hold in signoff/pending).
 - The top-level bench passes in two-state simulation only; in four-state simulation
   the unknown symbols in flight at alignment keep the Chien unit's error slices unknown
-  (runs/README.rst, bench-2). The unit benches of every unit pass except three whose
-  checks predate interface changes (signoff/pending). Coverage has not been run.
-  The sign-off mutants check could not run: its Verilog reader had not finished
-  rtl/syndrome.v after 15 minutes, which points at the elaboration-time constant
-  function that builds the syndrome unit's XOR masks.
-- Size: the sizing rule selects one decoder (a 200G flow) at this count. That build
-  needs the 200G framing settled against IEEE 802.3 Clause 119 first.
+  (bench-2). The Poppy four-state run of the top, with no unknown output after reset,
+  passes.
 - Equivalence of the full netlist with the RTL ends undecided.
-- Clock trees, routing, the fast corner, IR drop, DRC and LVS, and the whole sign-off
-  run have not been done. The block is flat, so flat timing across a hierarchy does not
-  apply.
+- Four mutants in control logic and two others survive (lock loss on one lane, the
+  divider's hold arm, the corrector's start offset, two in the Chien unit); better
+  tests for them are in progress.
 - The lane-specific marker bytes are placeholders until checked against Clause 119.
+- The RTL is not frozen yet.
 
 ## Using the repository
 
@@ -54,9 +67,13 @@ The test command is
     make test
 
 It runs the model self-tests, the unit benches and a four-state run of the top, and
-fails on any failure that signoff/pending does not list. Other targets: `make synth`,
-`make floorplan`, `make place`, `make picture`, `make check-floorplan`,
-`make equivalence`. Build outputs go to build/ (make a link to a folder under
+fails on any failure that signoff/pending does not list. The flow's targets, in order,
+are `make synth`, `floorplan`, `place`, `cts`, `route` (global and detailed routing,
+the timing ECO and fill) and `gds`; `make check-floorplan`, `check-route`,
+`scan-shift`, `utilization`, `slvt-share`, `clock-tree-report` and `crossing-report`
+are the project's own checks, and `make signoff` builds everything to GDS, runs those
+checks and then the whole sign-off (outside CI). `make equivalence` proves the last
+netlist of the flow against the RTL. Build outputs go to build/ (make a link to a folder under
 /var/cache first if you like). The landing check is .ci/run.
 
 The project needs the machine's `signoff` command (the project's sign-off; it is
@@ -75,9 +92,9 @@ $FLOW_HOME.
 | tb/ | top-level testbench |
 | tests/ | unit benches, the four-state run, generated test vectors (tests/cases) |
 | constraints/ | SDC for the func and shift modes |
-| flow/ | floorplan, pins, power grid, scan, placement scripts |
+| flow/ | floorplan, pins, power grid, scan, placement, clock tree, routing, ECO and fill scripts |
 | tools/ | the tool-specific make include, synthesis and equivalence scripts |
-| scripts/ | own checks: floorplan and scan targets, the test runner |
+| scripts/ | own checks and reports: floorplan and scan targets, route check, scan shift, utilization, SLVT share, clock tree, crossings, GDS merge, the test runner |
 | signoff/ | sign-off configuration, locked limits, pending list |
 | doc/ | specification, interface, design review record |
 | runs/ | run table and records |
