@@ -58,7 +58,13 @@ The block is flat, so flat timing across a hierarchy does not apply.
   divider's hold arm, the corrector's start offset, two in the Chien unit); better
   tests for them are in progress.
 - The lane-specific marker bytes are placeholders until checked against Clause 119.
-- The RTL is not frozen yet.
+
+## RTL freeze
+
+The RTL is frozen at commit fcd83bb, where the top-level bench reaches 99.8% of lines
+and 99.8% of branches (sign-off coverage check) and the mutants check passes. A later
+RTL change needs a reason from a report, a review or a failing test, named in its
+commit; the open size decision and the four-state failure above are such reasons.
 
 ## Using the repository
 
