@@ -23,8 +23,8 @@ Port                        Dir    Width   Clock        Use
 ``ring_id``                 in     2       static       this block's number on the ring (strap)
 ``test_mode``               in     1       static       1 in scan test
 ``scan_en``                 in     1       shift clock  1 while the chains shift
-``scan_in``                 in     40      shift clock  chain inputs (chains are inserted in layout)
-``scan_out``                out    40      shift clock  chain outputs; tied low in the RTL
+``scan_in``                 in     42      shift clock  chain inputs (chains are inserted in layout)
+``scan_out``                out    42      shift clock  chain outputs; tied low in the RTL
 ==========================  =====  ======  ===========  ===============================================================
 
 The PMA receive inputs are sampled, and the transmit outputs launched, on the rising

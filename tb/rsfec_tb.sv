@@ -9,7 +9,7 @@
 
 module rsfec_tb;
 
-    localparam int SCAN_CHAINS = 40;
+    localparam int SCAN_CHAINS = 42;
 
     // register map
     localparam bit [11:0] ADDR_ID = 12'h000;
@@ -289,6 +289,24 @@ module rsfec_tb;
     int gen_marker_errors;
     int gen_parity_errors;
 
+    // Marker-loss sweep: the physical lane in place i of the sweep gets a bad marker in the
+    // sweep's AM pairs i, i+1, i+3, i+4 and i+5 and a good one in i+2, and random errors keep
+    // off the markers meanwhile.
+    localparam bit [5:0] SWEEP_PATTERN = 6'b111011;
+    bit sweep_on = 1'b0;
+    int sweep_first = -1;
+    int sweep_spacing = 9;
+    int sweep_place[16];
+
+    function automatic bit sweep_bad(int physical, int pair_index);
+        int step;
+        if (!sweep_on || sweep_first < 0 || pair_index < sweep_first || (pair_index - sweep_first) % sweep_spacing != 0) begin
+            return 1'b0;
+        end
+        step = (pair_index - sweep_first) / sweep_spacing - sweep_place[physical];
+        return step >= 0 && step < 6 && SWEEP_PATTERN[step];
+    endfunction
+
     // error plans: 0 none, 1 light, 2 workload, 3 uncorrectable mix, 4 markers and parity
     int error_mode = 0;
     bit acquiring = 1'b1;
@@ -391,6 +409,9 @@ module rsfec_tb;
             return 1'b1;
         end
         marker_symbol = k / 16;
+        if (sweep_on) begin
+            return 1'b0;
+        end
         if (acquiring && marker_symbol > 5) begin
             return 1'b0;
         end
@@ -511,6 +532,18 @@ module rsfec_tb;
             end
         end
 
+        // the sweep's bad markers: one bit in CM0 and one in CM4, so neither half matches
+        if (gen_am) begin
+            for (int p = 0; p < 16; p++) begin
+                if (sweep_bad(p, gen_index)) begin
+                    int lane = lane_of_physical[p];
+                    gen_received[lane] = gen_received[lane] ^ 10'(1 << random_range(0, 7));
+                    gen_received[lane + 64] = gen_received[lane + 64] ^ 10'(1 << random_range(0, 7));
+                    gen_marker_errors = gen_marker_errors + 2;
+                end
+            end
+        end
+
         // a position is counted once even if two plans hit it
         for (int cw = 0; cw < 2; cw++) begin
             count[cw] = 0;
@@ -615,6 +648,7 @@ module rsfec_tb;
                     end
                 end
             end else begin
+                note_marker_end(p, position);
                 pair_index = int'(position / longint'(LANE_PAIR_BITS));
                 symbol = int'(position % longint'(LANE_PAIR_BITS)) / 10;
                 bit_in_symbol = int'(position % 10);
@@ -639,6 +673,24 @@ module rsfec_tb;
         end
         rx_word++;
         return word;
+    endfunction
+
+    // Time at which the word holding the last bit of a pair's marker position reaches the
+    // physical lane's input, for every pair.
+    real marker_time[16][PAIR_SLOTS];
+    int marker_pair[16][PAIR_SLOTS];
+
+    function automatic void note_marker_end(int physical, longint position);
+        longint last = position + 69;
+        longint pair_index;
+        if (last < 119) begin
+            return;
+        end
+        pair_index = (last - 119) / longint'(LANE_PAIR_BITS);
+        if (pair_index * longint'(LANE_PAIR_BITS) + 119 >= position) begin
+            marker_time[physical][int'(pair_index % longint'(PAIR_SLOTS))] = $realtime + rx_delay;
+            marker_pair[physical][int'(pair_index % longint'(PAIR_SLOTS))] = int'(pair_index);
+        end
     endfunction
 
     function automatic bit lane_bit(int lane, longint position);
@@ -719,6 +771,45 @@ module rsfec_tb;
             || (now >= window_previous - 0.0001 && now <= window_previous + 1.05);
         if (timing_monitor && !in_window) begin
             fail($sformatf("pma_tx_data changed %0.3f ns after a clk_q edge", now - (now >= window_open ? window_open : window_previous)));
+        end
+    end
+
+    // clk_q edges as seen at the transmit port, where every word of data traffic differs from
+    // the one before: four clk_line cycles apart, and across a moved sync pulse at edge S one
+    // cycle stretched to five to seven, ending on edge S + 1 + 4n
+    bit edge_watch = 1'b0;
+    longint tx_change_edge = -1;
+    longint moved_sync_edge = -1;
+    int stretches_checked = 0;
+
+    function automatic longint line_edge_at(real time_ns);
+        return longint'($floor((time_ns - half_period) / period_ns + 0.5)) + 1;
+    endfunction
+
+    always @(pma_tx_data) begin
+        longint edge_now;
+        longint gap;
+        if (edge_watch) begin
+            edge_now = line_edge_at($realtime);
+            gap = edge_now - tx_change_edge;
+            if (tx_change_edge >= 0 && gap > 0) begin
+                if (moved_sync_edge >= 0 && edge_now > moved_sync_edge) begin
+                    if (gap < 4 || gap > 7) begin
+                        fail($sformatf("clk_q cycle of %0d clk_line cycles across the sync pulse at edge %0d", gap, moved_sync_edge));
+                    end else if ((edge_now - moved_sync_edge - 1) % 4 != 0) begin
+                        fail($sformatf("clk_q rose %0d clk_line cycles after the sync pulse", edge_now - moved_sync_edge));
+                    end else begin
+                        stretches_checked++;
+                        $display("INFO clk_q cycle of %0d clk_line cycles across the sync pulse", gap);
+                    end
+                    moved_sync_edge = -1;
+                end else if (gap != 4) begin
+                    fail($sformatf("clk_q cycle of %0d clk_line cycles", gap));
+                end
+            end
+            if (gap != 0) begin
+                tx_change_edge = edge_now;
+            end
         end
     end
 
@@ -827,7 +918,45 @@ module rsfec_tb;
         return 1'b0;
     endfunction
 
+    // The framed pair that alignment cuts short: its message bits up to the first aligned pair
+    // are zeros, apart from the marked headers and its own markers.
+    bit framed_grid = 1'b0;
+    longint truncated_start = -1;
+    bit truncated_am = 1'b0;
+    int truncated_checked = 0;
+
+    function automatic void check_truncated(longint first_aligned);
+        int base = int'(truncated_start % longint'(BUFFER_BITS));
+        int length = int'(first_aligned - truncated_start);
+        int first_block = truncated_am ? 8 : 0;
+        int ones = 0;
+        int first_one = -1;
+        for (int lane = 0; lane < 16; lane++) begin
+            for (int position = 0; position < length; position++) begin
+                int k = 16 * (position / 10) + lane;
+                int n = 10 * k + position % 10;
+                if (k >= 1028 || (truncated_am && n < 1920) || is_header_bit(n, first_block)) begin
+                    continue;
+                end
+                if (out_bits[lane][(base + position) & (BUFFER_BITS - 1)]) begin
+                    ones++;
+                    if (first_one < 0 || n < first_one) begin
+                        first_one = n;
+                    end
+                end
+            end
+        end
+        truncated_checked++;
+        $display("INFO %0.3f ns: framed pair cut after %0d lane bits, first aligned pair at bit %0d of the clk_q word",
+            $realtime, length, int'(first_aligned % 70));
+        if (ones > 0) begin
+            fail($sformatf("framed pair cut short by alignment has %0d message bits set, the first at bit %0d", ones, first_one));
+        end
+    endfunction
+
     function automatic void lose_grid(string reason);
+        framed_grid = 1'b0;
+        truncated_start = -1;
         if (!strict() && notes < 20) begin
             notes++;
             $display("NOTE %0.3f ns: grid at lane bit %0d dropped: %s (parity %s)", $realtime, grid_start, reason,
@@ -938,6 +1067,8 @@ module rsfec_tb;
             if (framed_valid(am_here, first_block)) begin
                 framed_pairs++;
                 need_framed = 1'b0;
+                framed_grid = 1'b1;
+                truncated_start = -1;
                 if (am_here) begin
                     if (cadence_grace > 0) begin
                         cadence_grace--;
@@ -956,7 +1087,9 @@ module rsfec_tb;
                 grid_start = grid_start + longint'(LANE_PAIR_BITS);
                 return;
             end
+            cut_framed_pair(am_here);
             lose_grid("framed pair invalid");
+            remember_cut();
             unclassified++;
             return;
         end
@@ -972,7 +1105,24 @@ module rsfec_tb;
             end
         end
         unclassified++;
+        cut_framed_pair(am_here);
         lose_grid("unknown content");
+        remember_cut();
+    endfunction
+
+    // a pair that breaks a run of framed pairs may be cut short by alignment
+    longint cut_start = -1;
+    bit cut_am = 1'b0;
+
+    function automatic void cut_framed_pair(bit am_here);
+        cut_start = framed_grid ? grid_start : -1;
+        cut_am = am_here;
+    endfunction
+
+    function automatic void remember_cut();
+        truncated_start = cut_start;
+        truncated_am = cut_am;
+        cut_start = -1;
     endfunction
 
     function automatic int match_count(PairRecord record);
@@ -1058,6 +1208,8 @@ module rsfec_tb;
             // while disrupted, a pair that the retimer marked as an error pair is fine
             if (!was_strict && out_parity_valid() && bad_header_block(first_block) < 0) begin
                 marked_pairs++;
+                truncated_start = -1;
+                framed_grid = 1'b0;
                 tally_valid = 1'b0;
                 data_synced = 1'b1;
                 expected_index = record.index + 1;
@@ -1082,6 +1234,11 @@ module rsfec_tb;
         end
 
         // accepted
+        if (truncated_start >= 0 && grid_start > truncated_start && grid_start < truncated_start + longint'(LANE_PAIR_BITS)) begin
+            check_truncated(grid_start);
+        end
+        truncated_start = -1;
+        framed_grid = 1'b0;
         if (!data_synced && tally_open) begin
             if (tally.size() == 0 && record.am) begin
                 tally_valid = 1'b1;
@@ -1275,6 +1432,7 @@ module rsfec_tb;
     bit [31:0] response[int];
     bit response_done[int];
     real request_end_time[int];
+    real request_start_time[int];
     bit header_filler = 1'b0;
 
     always @(posedge clk_ring) begin
@@ -1291,6 +1449,9 @@ module rsfec_tb;
         flit_before = flit_now;
         flit_now = next;
         ring_cycle++;
+        if (next.kind == 1) begin
+            request_start_time[next.request] = $realtime + 1.0;
+        end
         if (next.kind == 3) begin
             request_end_time[next.request] = $realtime + 1.0;
         end
@@ -1509,6 +1670,8 @@ module rsfec_tb;
         disrupt = 1'b1;
         data_synced = 1'b0;
         synced = 1'b0;
+        framed_grid = 1'b0;
+        truncated_start = -1;
         scan_position = out_count;
         need_framed = 1'b1;
         tally.delete();
@@ -1730,6 +1893,120 @@ module rsfec_tb;
         return value;
     endfunction
 
+    // STATUS reads with the times of their header and of their last flit
+    typedef struct {
+        real start;
+        real finish;
+        bit [31:0] value;
+    } status_read_t;
+
+    status_read_t status_log[$];
+
+    task automatic logged_status_read(output bit [31:0] data);
+        int id = ring_send(1'b0, ring_id, ADDR_STATUS, 32'h0, SERVE);
+        status_read_t entry;
+        ring_wait(id, data);
+        entry.start = request_start_time[id];
+        entry.finish = $realtime;
+        entry.value = data;
+        status_log.push_back(entry);
+    endtask
+
+    // Every physical lane loses lock once through bad markers, and STATUS is read back to
+    // back meanwhile. A lane must read locked in every read that ends before its third bad
+    // marker in a row has arrived, and unlocked from shortly after that marker until the
+    // second marker after it, the earliest that can confirm a new lock. The lock status
+    // reaches STATUS through the lane pipeline and the ring synchronizer within the latency.
+    localparam real LOCK_LATENCY_NS = 60.0;
+
+    task automatic marker_loss_sweep();
+        int order[16];
+        int swap;
+        int last_pair;
+        int place;
+        int lanes_checked = 0;
+        real marker_at[8];
+        bit [31:0] data;
+        longint limit;
+        for (int p = 0; p < 16; p++) begin
+            order[p] = p;
+        end
+        for (int p = 15; p > 0; p--) begin
+            int other = random_range(0, p);
+            swap = order[p];
+            order[p] = order[other];
+            order[other] = swap;
+        end
+        for (int i = 0; i < 16; i++) begin
+            sweep_place[order[i]] = i;
+        end
+        sweep_spacing = far_period;
+        sweep_first = next_am + far_period;
+        sweep_on = 1'b1;
+        disrupt = 1'b1;
+        need_framed = 1'b1;
+        $display("INFO %0.3f ns: marker-loss sweep from pair %0d, physical lanes %p", $realtime, sweep_first, order);
+
+        // reads until the last lane's second marker after its loss has arrived
+        status_log.delete();
+        last_pair = sweep_first + (15 + 7) * sweep_spacing;
+        while (marker_pair[order[15]][last_pair % PAIR_SLOTS] != last_pair
+               || $realtime < marker_time[order[15]][last_pair % PAIR_SLOTS] + 20.0) begin
+            logged_status_read(data);
+        end
+
+        for (int p = 0; p < 16; p++) begin
+            int before_loss = 0;
+            int after_loss = 0;
+            place = sweep_place[p];
+            for (int k = 0; k < 8; k++) begin
+                int index = sweep_first + (place + k) * sweep_spacing;
+                if (marker_pair[p][index % PAIR_SLOTS] != index) begin
+                    fail($sformatf("no arrival time for the marker of pair %0d on physical lane %0d", index, p));
+                end
+                marker_at[k] = marker_time[p][index % PAIR_SLOTS];
+            end
+            foreach (status_log[r]) begin
+                bit locked = status_log[r].value[16 + p];
+                if (status_log[r].finish < marker_at[5] - 6.0 && !locked) begin
+                    fail($sformatf("physical lane %0d read unlocked at %0.1f ns, before its third bad marker in a row (%0.1f ns)",
+                        p, status_log[r].finish, marker_at[5]));
+                    break;
+                end
+                if (status_log[r].start > marker_at[5] + LOCK_LATENCY_NS && status_log[r].finish < marker_at[7] && locked) begin
+                    fail($sformatf("physical lane %0d read locked at %0.1f ns, after its third bad marker in a row (%0.1f ns)",
+                        p, status_log[r].start, marker_at[5]));
+                    break;
+                end
+                if (status_log[r].start > marker_at[4] + LOCK_LATENCY_NS && status_log[r].finish < marker_at[5] - 6.0) begin
+                    before_loss++;
+                end
+                if (status_log[r].start > marker_at[5] + LOCK_LATENCY_NS && status_log[r].finish < marker_at[7]) begin
+                    after_loss++;
+                end
+            end
+            if (before_loss > 0 && after_loss > 0) begin
+                lanes_checked++;
+            end
+        end
+        required("lanes read locked after two bad markers and unlocked after three", lanes_checked, 16);
+
+        // every lane locks again and the receive side aligns
+        acquiring = 1'b1;
+        limit = line_cycle + longint'(40 * 14 * far_period);
+        data = 32'h0;
+        while (line_cycle < limit && data[31:16] != 16'hFFFF) begin
+            ring_idle(20);
+            ring_read(ADDR_STATUS, data);
+        end
+        if (data[31:16] != 16'hFFFF) begin
+            fail($sformatf("lanes not locked again after the marker-loss sweep, STATUS %08h", data));
+        end
+        disrupt = 1'b0;
+        wait_aligned("after the marker-loss sweep");
+        sweep_on = 1'b0;
+    endtask
+
     task automatic run_lockloss();
         int target = pairs_option > 0 ? pairs_option : 30;
         int bad = random_range(0, 15);
@@ -1744,6 +2021,8 @@ module rsfec_tb;
         wait_aligned("lockloss");
         wait_strict_pairs(target);
         snapshot_and_check();
+        marker_loss_sweep();
+        wait_strict_pairs(10);
 
         // lane goes bad: error pairs, then lock lost and framed error pairs
         disrupt = 1'b1;
@@ -1789,7 +2068,8 @@ module rsfec_tb;
         wait_aligned("after lock restart");
         wait_strict_pairs(target);
         check_status_aligned("STATUS after the restart");
-        required("checked pairs", strict_pairs, 2 * target);
+        required("checked pairs", strict_pairs, 2 * target + 10);
+        required("framed pairs cut short by alignment and checked", truncated_checked, 2);
         required("framed error pairs", framed_pairs - framed_before, 3);
         required("marked pairs while the lane was bad", marked_pairs - marked_before, 1);
     endtask
@@ -2302,41 +2582,60 @@ module rsfec_tb;
         required("framed AM cadence checks", framed_cadence_checks, 4);
     endtask
 
-    // sync pulse one cycle early: PHASE_SLIP, then a datapath reset recovers
+    // Sync pulses one, two and three cycles early, in turn, so that each finds the divider at
+    // another count out of phase. Each sets PHASE_SLIP and only stretches clk_q, and a datapath
+    // reset recovers.
     task automatic run_slip();
         int target = pairs_option > 0 ? pairs_option : 30;
-        bit [31:0] data;
+        int early;
+        longint slip_edge;
         far_period = 9;
         error_mode = 1;
         arrange_lanes(SKEW_BITS, LANES_ONE_OFFSET);
         bring_up(9, 9, 0);
         wait_aligned("slip");
-        wait_strict_pairs(target);
-        expect_read(ADDR_STATUS, 32'h0000_0002, 32'h0, "PHASE_SLIP before the slip");
-
-        disrupt = 1'b1;
-        timing_monitor = 1'b0;
-        @(negedge clk_line);
-        while (next_sync_edge - line_cycle < 8) begin
+        wait_strict_pairs(10);
+        for (int round = 0; round < 3; round++) begin
+            early = 1 + (round + seed) % 3;
+            expect_read(ADDR_STATUS, 32'h0000_0002, 32'h0, "PHASE_SLIP before the slip");
+            disrupt = 1'b1;
+            timing_monitor = 1'b0;
             @(negedge clk_line);
-        end
-        next_sync_edge = next_sync_edge - 1;
-        $display("INFO %0.3f ns: sync pulse moved one cycle early", $realtime);
-        wait_lines(200);
-        expect_read(ADDR_STATUS, 32'h0000_0002, 32'h0000_0002, "PHASE_SLIP after the slip");
-        ring_idle(20);
-        expect_read(ADDR_STATUS, 32'h0000_0002, 32'h0000_0002, "PHASE_SLIP is sticky");
+            while (next_sync_edge - line_cycle < 40) begin
+                @(negedge clk_line);
+            end
+            tx_change_edge = -1;
+            edge_watch = 1'b1;
+            next_sync_edge = next_sync_edge - longint'(early);
+            slip_edge = next_sync_edge;
+            moved_sync_edge = slip_edge;
+            $display("INFO %0.3f ns: sync pulse moved to edge %0d, %0d early", $realtime, slip_edge, early);
+            while (line_cycle < slip_edge + 40) begin
+                @(negedge clk_line);
+            end
+            edge_watch = 1'b0;
+            if (moved_sync_edge >= 0) begin
+                fail("no clk_q edge seen after the moved sync pulse");
+                moved_sync_edge = -1;
+            end
+            wait_lines(100);
+            expect_read(ADDR_STATUS, 32'h0000_0002, 32'h0000_0002, "PHASE_SLIP after the slip");
+            ring_idle(20);
+            expect_read(ADDR_STATUS, 32'h0000_0002, 32'h0000_0002, "PHASE_SLIP is sticky");
 
-        acquiring = 1'b1;
-        assert_line_reset();
-        release_line_reset(0);
-        timing_monitor_on_later();
-        ring_idle(10);
-        expect_read(ADDR_STATUS, 32'h0000_0002, 32'h0, "PHASE_SLIP after the datapath reset");
-        wait_aligned("after the slip");
-        wait_strict_pairs(target);
+            acquiring = 1'b1;
+            assert_line_reset();
+            release_line_reset(0);
+            timing_monitor_on_later();
+            ring_idle(10);
+            expect_read(ADDR_STATUS, 32'h0000_0002, 32'h0, "PHASE_SLIP after the datapath reset");
+            wait_aligned("after the slip");
+            wait_strict_pairs(round == 2 ? target : 10);
+        end
         snapshot_and_check();
-        required("checked pairs", strict_pairs, 2 * target);
+        required("checked pairs", strict_pairs, 30 + target);
+        required("clk_q cycles checked across a moved sync pulse", stretches_checked, 3);
+        required("framed pairs cut short by alignment and checked", truncated_checked, 3);
     endtask
 
     // minimum counts for a passing run
