@@ -2,7 +2,6 @@
 # a stage's .hash file is rewritten only when the sum of its inputs differs, and the stage
 # depends on that file, not on the inputs' dates.
 include tools/tools.mk
-include tools/scan_shift.mk
 
 TOP          ?= rsfec
 DESIGN_JSON  ?= design.json
@@ -116,7 +115,6 @@ check-floorplan: $(BUILD_DIR)/3_3_placed.odb
 
 # routed design: wires, supplies, macros, router DRC and final slack against the pending list
 check-route: $(BUILD_DIR)/6_final.odb
-eco: $(BUILD_DIR)/5_3_eco.odb
 	ROUTE_DEF=$(BUILD_DIR)/6_final.def ROUTE_DRC=$(BUILD_DIR)/5_3_eco_drc.rpt \
 		ROUTE_TIMING=$(BUILD_DIR)/final.timing.rpt $(VIEW_COMMAND) scripts/check_route.tcl
 
@@ -148,3 +146,6 @@ clean:
 	rm -rf $(BUILD_DIR)
 
 FORCE:
+
+# scan shift target, after the variables it names
+include tools/scan_shift.mk
