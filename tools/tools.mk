@@ -11,7 +11,7 @@ VIEW_COMMAND   = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 include tools/equivalence.mk
 
 # layout settings that only this layout tool takes, sourced by the flow's stage script
-LAYOUT_HOOKS := $(CURDIR)/tools/layout_hooks.tcl
+LAYOUT_HOOKS := tools/layout_hooks.tcl
 export LAYOUT_HOOKS
-LAYOUT_ECO := $(CURDIR)/tools/layout_eco.tcl
+LAYOUT_ECO := tools/layout_eco.tcl
 export LAYOUT_ECO
