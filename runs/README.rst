@@ -264,7 +264,8 @@ The final own report disagrees with sign-off, which times one corner a session: 
 slack check on the same layout (so-slack-1) passes the functional mode at every corner.
 The route check therefore carries route_setup and route_hold in the pending list.
 
-The clock-tree report on this layout (SPEF from the finish stage) gave at SS an
+The clock-tree report on the layout of 16:12, an intermediate run between route-1 and
+route-2 with the pins already moved (its SPEF), gave at SS an
 insertion of 262.9 to 298.9 ps on clk_line, 244.2 to 271.8 ps on clk_h and 241.8 to
 266.1 ps on clk_q, skews of 36.0, 27.7 and 24.3 ps, and 53.2 ps across the three at
 crossing registers; at FF the crossing spread was 38.5 ps. The crossing report gave
@@ -302,6 +303,18 @@ The flow of commit f03c005 (ring reset bound in the shift constraints, six delay
 on each first-stage reset pin) routed with no DRC markers. The flow's own final report
 read -39.0 ps setup and -37.9 ps hold, with the same two-corner pessimism as route-2
 (the router's own extracted view before its repair read +8.6 ps and +2.7 ps). The
-SLVT script counted 6.56% of the 223,089 standard cells as SLVT. This layout has not
-been through sign-off.
+SLVT script counted 6.56% of the 223,089 standard cells as SLVT, and the GDS merge
+wrote the GDS in 323 s. The route check passed (no unrouted net, no open supply pin,
+no DRC marker; both slack rows listed), and failed as it should on a DRC report with one
+marker. The scan shift passed on all 42 chains of the routed netlist (27,997 flops on
+chains, 8 off them: the divider and the asynchronous first stages) in 19 s.
+
+The clock-tree and crossing reports on its SPEF (excerpts in runs/excerpts) met every
+limit: at SS clk_line 269.6 to 296.9 ps with 27.3 ps of skew, clk_h up to 265.0 ps
+with 44.7 ps, clk_q up to 262.5 ps with 15.2 ps, and 53.1 ps across the three at
+crossing registers (37.5 ps at FF); the worst crossing hold was +38.4 ps at SS and
++11.8 ps at FF.
+
+Sign-off's structure, placement, grid and macros checks passed on this layout
+(antenna is N/A on this kit); its slack check has not been run on it.
 

@@ -12,8 +12,9 @@ over a 16-bit register ring.
 ![Routed layout](doc/images/routed.png)
 
 **Status: not signed off.** The block has been taken through clock trees, routing, a
-timing ECO and fill at full size (run route-2 in runs/README.rst, commit 5283a1a, with
-the RTL of fcd83bb). Sign-off's slack check on that layout passes the functional mode
+timing ECO, fill and GDS at full size (runs route-2, commit 5283a1a, and route-3,
+commit f03c005, in runs/README.rst; RTL of fcd83bb). Short report excerpts are in
+runs/excerpts. Sign-off's slack check on that layout passes the functional mode
 at SS, TT and FF; the shift mode missed on its two reset inputs, which later commits
 address but which have not been through sign-off again. The whole sign-off run has not
 been made: the level has 222,689 placed cells, twice the machine's sign-off capacity.
@@ -25,9 +26,10 @@ The block is flat, so flat timing across a hierarchy does not apply.
 | Setup at SS, 5% OCV, func | slack >= 0 | +14.0 ps (sign-off) | so-slack-1 |
 | Hold at SS and FF, func | slack >= 0 | +20.5 ps SS, +6.3 ps FF (sign-off) | so-slack-1 |
 | Setup and hold, shift | slack >= 0 | -1,618 ps setup, -49.3 ps removal at SS on the resets; fixes not re-run | so-slack-1 |
-| Insertion delay clk_line / clk_h / clk_q | 380 / 450 / 450 ps | 298.9 / 271.8 / 266.1 ps at SS | route-2 (clock-tree report) |
-| Skew within a domain | 60 ps | 36.0 / 27.7 / 24.3 ps at SS | route-2 (clock-tree report) |
-| Skew at crossing registers | 60 ps | 53.2 ps at SS, 38.5 ps at FF | route-2 (clock-tree report) |
+| Insertion delay clk_line / clk_h / clk_q | 380 / 450 / 450 ps | 296.9 / 265.0 / 262.5 ps at SS | route-3 (clock-tree report) |
+| Skew within a domain | 60 ps | 27.3 / 44.7 / 15.2 ps at SS | route-3 (clock-tree report) |
+| Skew at crossing registers | 60 ps | 53.1 ps at SS, 37.5 ps at FF | route-3 (clock-tree report) |
+| Crossings among clk_line, clk_h, clk_q | slack >= 0 | worst hold +38.4 ps at SS, +11.8 ps at FF | route-3 (crossing report) |
 | SLVT share | at most 25% of cells | 6.56% of final cells | route-3 (slvt_share script) |
 | Starting utilization over the L | 62% | 61.06% at the floorplan | route-2 (utilization script) |
 | Router DRC | none | 0 markers | route-2 |
