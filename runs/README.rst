@@ -99,6 +99,16 @@ table.
      - 0
      - see record
      - see record
+   * - so-phys-1
+     - f03c005 (layout route-3)
+     - sign-off structure, placement, grid, macros, electrical
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - so-slack-1
      - 5283a1a (layout route-2)
      - sign-off slack check only
@@ -315,6 +325,16 @@ with 44.7 ps, clk_q up to 262.5 ps with 15.2 ps, and 53.1 ps across the three at
 crossing registers (37.5 ps at FF); the worst crossing hold was +38.4 ps at SS and
 +11.8 ps at FF.
 
-Sign-off's structure, placement, grid and macros checks passed on this layout
-(antenna is N/A on this kit); its slack check has not been run on it.
+so-phys-1, ``signoff run signoff/rsfec.toml --only placement,macros,grid,routing,antenna,
+structure,clocks,electrical,sdc,constrained,exceptions -j 2`` on this layout, passed
+structure (219 s), placement (461 s), grid (514 s) and macros (2,342 s); antenna is N/A
+on this kit. Electrical failed one item of 13 after 3,550 s::
+
+    fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_out[1]
+
+The chains are stitched after placement, behind the port buffers, so the stitch joins a
+scan output straight to its chain's last flop; the scan outputs need a buffer after
+stitching (listed). The routing, clocks, sdc, constrained and exceptions checks had not
+finished when this record was written, and the slack check has not been run on this
+layout.
 
