@@ -36,7 +36,7 @@ The block is flat, so flat timing across a hierarchy does not apply.
 | Static IR drop per rail | at most 3% | not run | |
 | Routing layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7, grid to M9 | route-2 |
 | Coverage of the top-level bench | 90% of lines and branches | 99.8% lines, 99.8% branches | sign-off coverage check |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 16 of 20 | sign-off mutants check |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | sign-off mutants check (CI of 7cace8c) |
 | Sign-off capacity of the machine | about 110,000 synthesized cells | 192,289 synthesized | route-2 |
 
 ## What is open
@@ -56,9 +56,12 @@ The block is flat, so flat timing across a hierarchy does not apply.
   (bench-2). The Poppy four-state run of the top, with no unknown output after reset,
   passes.
 - Equivalence of the full netlist with the RTL ends undecided.
-- Four mutants in control logic and two others survive (lock loss on one lane, the
-  divider's hold arm, the corrector's start offset, two in the Chien unit); better
-  tests for them are in progress.
+- Three mutants survive: the corrector's start offset for pairs that begin at beat
+  offset 5 or 6, and two in the Chien unit (a degree register a cycle late, a bank
+  flag stuck active). The bench's author found no legal traffic that reaches them: an
+  aligned pair starts at offset 1 or 3, and results come at least 38 cycles apart.
+- Sign-off's electrical check fails on one scan output without a port buffer (the
+  chains are stitched after the port buffers; so-phys-1), listed.
 - The lane-specific marker bytes are placeholders until checked against Clause 119.
 
 ## RTL freeze
