@@ -14,6 +14,7 @@ save_stage 3_1_global
 
 # chains follow the placement, so each one shifts through one area
 stitch_scan_chains location
+buffer_scan_ports BUFx2_ASAP7_75t_L
 estimate_parasitics -placement
 repair_design
 save_stage 3_2_repaired

@@ -140,3 +140,60 @@ proc stitch_scan_chains {order} {
     close $file
     puts "scan stitch ($order): [dict size $domains] domains, [llength $report] chains, [llength [dict get $domains line]] line and [llength [dict get $domains ring]] ring flops"
 }
+
+# After stitching, each scan port meets a chain's first or last flop directly. Put a
+# buffer of its own between each scan port and the chain, placed at the port, as every
+# other port has one from buffer_ports.
+proc buffer_scan_ports {master_name} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "scan port buffers: no master $master_name"
+    }
+    set core [$block getCoreArea]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set added 0
+    foreach bterm [$block getBTerms] {
+        if {![regexp {^scan_(in|out)\[([0-9]+)\]$} [$bterm getName] -> direction index]} {
+            continue
+        }
+        set net [$bterm getNet]
+        if {$net eq "NULL"} {
+            error "scan port buffers: [$bterm getName] has no net"
+        }
+        set iterms [$net getITerms]
+        if {[llength $iterms] == 1} {
+            set inst [[lindex $iterms 0] getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                # already a lone buffer at the port; it must drive or be driven by the chain
+                set other [[$inst findITerm [expr {$direction eq "in" ? "Y" : "A"}]] getNet]
+                if {$other ne "NULL" && [llength [$other getITerms]] > 1} {
+                    continue
+                }
+            }
+        }
+        # the port's net keeps the port's name, as the netlist readers expect
+        if {[$net getName] eq [$bterm getName]} {
+            $net rename "scan_${direction}_${index}_chain"
+        }
+        set port_net [odb::dbNet_create $block [$bterm getName]]
+        $bterm connect $port_net
+        set buffer [odb::dbInst_create $block $master "scan_${direction}_${index}_port_buffer"]
+        if {$direction eq "in"} {
+            [$buffer findITerm A] connect $port_net
+            [$buffer findITerm Y] connect $net
+        } else {
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $port_net
+        }
+        # at the port, inside the core; legalization moves it to a free site
+        set box [$bterm getBBox]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2 - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2 - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr added
+    }
+    puts "scan port buffers: $added added"
+}
