@@ -39,7 +39,7 @@ define timed
 	end=$$(date +%s); printf '%s\t%s s\n' $(1) $$((end - start)) | tee -a $(BUILD_DIR)/times.tsv
 endef
 
-.PHONY: all test synth floorplan place cts route eco gds picture picture-routed signoff clock-tree-report crossing-report slvt-share utilization check-route check-floorplan clean FORCE
+.PHONY: all test synth floorplan place cts route eco gds picture picture-routed signoff clock-tree-report crossing-report slvt-share utilization check-route check-floorplan final-timing clean FORCE
 all: place
 
 synth: $(BUILD_DIR)/synth.v
@@ -114,9 +114,19 @@ check-floorplan: $(BUILD_DIR)/3_3_placed.odb
 	CHECK_DEF=$(BUILD_DIR)/3_3_placed.def $(VIEW_COMMAND) scripts/check_floorplan.tcl
 
 # routed design: wires, supplies, macros, router DRC and final slack against the pending list
-check-route: $(BUILD_DIR)/6_final.odb
+check-route: final-timing
 	ROUTE_DEF=$(BUILD_DIR)/6_final.def ROUTE_DRC=$(BUILD_DIR)/5_3_eco_drc.rpt \
-		ROUTE_TIMING=$(BUILD_DIR)/final.timing.rpt $(VIEW_COMMAND) scripts/check_route.tcl
+		ROUTE_TIMING="$(foreach corner,SS FF,$(BUILD_DIR)/final_$(corner).timing.rpt)" \
+		$(VIEW_COMMAND) scripts/check_route.tcl
+
+# final timing on the extracted parasitics, one corner a session as sign-off does
+final-timing: $(BUILD_DIR)/6_final.odb
+	for corner in SS FF; do \
+		REPORT_DEF=$(BUILD_DIR)/6_final.def REPORT_SPEF=$(BUILD_DIR)/6_final.spef REPORT_CORNER=$$corner \
+		REPORT_FILE=$(BUILD_DIR)/final_$$corner.timing.rpt $(LAYOUT_COMMAND) scripts/final_timing.tcl \
+		> $(BUILD_DIR)/final_$$corner.log 2>&1 || { tail -20 $(BUILD_DIR)/final_$$corner.log; exit 1; }; \
+		grep '^final timing' $(BUILD_DIR)/final_$$corner.log; \
+	done
 
 # clock-tree and crossing reports on the routed database, one corner a session
 clock-tree-report crossing-report: $(BUILD_DIR)/6_final.odb

@@ -91,20 +91,31 @@ if {![file exists $drc_file]} {
     judge route_drc $violations [expr {$violations > 0}] "$violations router DRC violations"
 }
 
-# final slack, from the route stage's report on extracted parasitics
-set timing_file $::env(ROUTE_TIMING)
+# final slack, the worst of the per-corner reports on extracted parasitics
 set setup ""
 set hold ""
-if {[file exists $timing_file]} {
-    set report [open $timing_file]
-    set text [read $report]
-    close $report
-    regexp -line {^worst slack max (\S+)} $text -> setup
-    regexp -line {^worst slack min (\S+)} $text -> hold
+foreach timing_file $::env(ROUTE_TIMING) {
+    set file_setup ""
+    set file_hold ""
+    if {[file exists $timing_file]} {
+        set report [open $timing_file]
+        set text [read $report]
+        close $report
+        regexp -line {^worst slack max (\S+)} $text -> file_setup
+        regexp -line {^worst slack min (\S+)} $text -> file_hold
+    }
+    if {$file_setup eq "" || $file_hold eq ""} {
+        lappend faults "no worst slack in $timing_file"
+        continue
+    }
+    if {$setup eq "" || $file_setup < $setup} {
+        set setup $file_setup
+    }
+    if {$hold eq "" || $file_hold < $hold} {
+        set hold $file_hold
+    }
 }
-if {$setup eq "" || $hold eq ""} {
-    lappend faults "no worst slack in $timing_file"
-} else {
+if {$setup ne "" && $hold ne ""} {
     judge route_setup $setup [expr {$setup < 0}] "worst setup slack $setup ps"
     judge route_hold $hold [expr {$hold < 0}] "worst hold slack $hold ps"
 }

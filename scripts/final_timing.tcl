@@ -1,0 +1,23 @@
+# Final timing of the routed level at one corner, on the finish stage's extracted
+# parasitics. One corner a session, as sign-off times it: with both corners loaded the
+# divided clocks take the slow corner's latency at the fast one too.
+# port budgets count from the built tree's mean arrival
+set ::clock_tree_built 1
+source [file dirname [info script]]/report_common.tcl
+
+set file [require_env REPORT_FILE]
+set digits 1
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits $digits > $file
+report_checks -path_delay max -group_path_count 5 -format end -digits $digits >> $file
+report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits $digits >> $file
+report_checks -path_delay min -group_path_count 5 -format end -digits $digits >> $file
+report_tns -digits $digits >> $file
+report_worst_slack -max -digits $digits >> $file
+report_worst_slack -min -digits $digits >> $file
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+
+set setup [ps [sta::worst_slack_cmd max]]
+set hold [ps [sta::worst_slack_cmd min]]
+figure final_setup_$corner $setup
+figure final_hold_$corner $hold
+puts "final timing $corner: worst setup [format %.1f $setup] ps, worst hold [format %.1f $hold] ps"
