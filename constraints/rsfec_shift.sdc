@@ -66,6 +66,12 @@ set_output_delay {*}$ring_clock -min 0 $ring_outputs
 # by one shift period rather than by the ring crossing's tenth.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_ring_n]
 
+# line reset into the ring domain
+# Likewise rst_line_n passes the test bypass to the ring domain's datapath reset
+# synchronizer, and the tester holds it for whole shift cycles, so that crossing is bounded
+# by one shift period too.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_line_n] -to [get_clocks clk_ring]
+
 # ring crossings
 # The tester's two shift clocks stay unrelated inside the chip, and the functional paths
 # between them carry only synchronized or qualified bits, so each direction is bounded to a
