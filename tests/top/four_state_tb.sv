@@ -6,6 +6,7 @@ module four_state_tb;
     localparam integer LINE_PS = 659;
     localparam integer FILL_CYCLES = 1200;
     localparam integer RUN_CYCLES = 2400;
+    localparam integer SCAN_CHAINS = 42;
 
     reg          clk_line = 1'b0;
     reg          clk_ring = 1'b0;
@@ -16,7 +17,7 @@ module four_state_tb;
     reg [15:0]   ring_in = 16'd0;
     wire [1119:0] pma_tx_data;
     wire [15:0]  ring_out;
-    wire [39:0]  scan_out;
+    wire [SCAN_CHAINS-1:0] scan_out;
 
     rsfec dut (
         .clk_line    (clk_line),
@@ -31,7 +32,7 @@ module four_state_tb;
         .ring_id     (2'd1),
         .test_mode   (1'b0),
         .scan_en     (1'b0),
-        .scan_in     (40'd0),
+        .scan_in     ({SCAN_CHAINS{1'b0}}),
         .scan_out    (scan_out)
     );
 
