@@ -17,6 +17,10 @@ stitch_scan_chains location
 buffer_scan_ports BUFx2_ASAP7_75t_L
 estimate_parasitics -placement
 repair_design
+
+# Setup repair on the placement estimate, so that the tree starts from a placement near
+# timing; the encoders' parity networks missed by 100 ps here without it.
+repair_timing -setup -setup_margin $setup_margin
 save_stage 3_2_repaired
 
 set_placement_padding -global -left 1 -right 1
