@@ -81,8 +81,8 @@ scheme = "qualified"
 from = ["u_regs.period_setting*"]
 reason = "marker period from the ring, taken in clk_q only while the datapath reset is held or on a synchronized lock restart, with the setting static since the write"
 
-# bump stand-ins: points on the M9 straps of the full-size L (die 280.8 x 261.36 um, notch
-# from 141.48, 131.76), 60 um apart across the straps and along them below the notch
+# bump stand-ins: points on the M9 straps of the full-size L (die 290.52 x 270.0 um, notch
+# from 146.34, 136.08), 60 um apart across the straps and along them below the notch
 [power]
 sources.VDD = [["M9", 9.28, 10.0], ["M9", 9.28, 70.0], ["M9", 9.28, 130.0], ["M9", 9.28, 190.0],
                ["M9", 69.28, 10.0], ["M9", 69.28, 70.0], ["M9", 69.28, 130.0], ["M9", 69.28, 190.0],
