@@ -132,7 +132,7 @@ final-timing: $(BUILD_DIR)/6_final.odb
 clock-tree-report crossing-report: $(BUILD_DIR)/6_final.odb
 	for corner in SS FF; do \
 		REPORT_DEF=$(BUILD_DIR)/6_final.def REPORT_SPEF=$(BUILD_DIR)/6_final.spef REPORT_CORNER=$$corner \
-		$(VIEW_COMMAND) -threads $(THREADS) scripts/$(subst -,_,$@).tcl > $(BUILD_DIR)/$(subst -report,,$@)_$$corner.rpt \
+		$(LAYOUT_COMMAND) scripts/$(subst -,_,$@).tcl > $(BUILD_DIR)/$(subst -report,,$@)_$$corner.rpt \
 		|| { tail -20 $(BUILD_DIR)/$(subst -report,,$@)_$$corner.rpt; exit 1; }; \
 	done
 
