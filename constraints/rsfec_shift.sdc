@@ -78,5 +78,7 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_line_n] -to [get_
 # tenth of the shift period and hold is not checked.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_line]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_line] -to [get_clocks clk_ring]
+# no hold check from the ring's shift clock, which has no common edge with clk_line
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_line]
+# no hold check into the ring's shift clock, for the same reason
 set_false_path -hold -from [get_clocks clk_line] -to [get_clocks clk_ring]
