@@ -3,7 +3,7 @@ Design review record
 
 The plan was reviewed before design work by reading it against the requirements and
 working concrete cases through it. A second review of the plan added cases R2-1 to
-R2-3, and rows OWN-1 to OWN-8 are faults found while building the block. Each row gives the failing case, its severity, the fix that the specification
+R2-3, and rows OWN-1 to OWN-9 are faults found while building the block. Each row gives the failing case, its severity, the fix that the specification
 now carries, and the test or run that covers it. A run name such as ``test=skew`` is a
 run of the top-level testbench; the unit benches are under tests/unit.
 
@@ -171,3 +171,8 @@ run of the top-level testbench; the unit benches are under tests/unit.
      - minor
      - The floorplan counts each flop as its scan twin and the macros with their halos; the stitch matches the suffix.
      - Utilization script on the floorplan; floorplan and scan check (chain ends).
+   * - OWN-9
+     - The Chien unit's root queue had 8 entries. A codeword with errors at positions 530 to 543 and 0, followed by the same decoder's next codeword with 15 errors at 0, 16, ..., 224, both correctable, filled it to 9 entries, and error values were lost. The worst case with legal traffic is 11 entries: 15 roots in a codeword's last search cycle, then a codeword 38 slices later with a root in each of its first search cycles. The Chien unit bench with both cases failed 23 of 2,312 checks.
+     - serious
+     - A queue of 16 entries, from the bound of 11 (specification, Delay buffer), which also covers solver results 34 cycles apart. The value and bank timing still hold in the worst case.
+     - Chien unit bench: both cases, and a check that the queue peaks at exactly 11 entries (2,313 checks pass).

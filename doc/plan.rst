@@ -443,10 +443,16 @@ six steps of alpha^(-2j)), the solver takes 32 cycles (E+41), and the Chien sear
 34 cycles at 16 positions gives the decision from E+78. A codeword starts 38 or 39
 slices before E, so D must be at least 39 + 78 = 117. D is 120, the next multiple of
 four, which leaves three cycles. Error values come from one shared inverter, one root a
-cycle, and reach their bank at least ten cycles before their symbols leave the buffer,
-even for 15 roots at the end of a codeword. Two result banks suffice: a codeword's bank
-is last read at E+120 and is reused no earlier than E+126. The Chien unit bench asserts
-both conditions at the worst offset, and D = 116 fails it.
+cycle, and the search cycles that hold roots wait for it in a queue. The queue is longest
+when a codeword has 15 roots in its last search cycle, which hold the inverter for 15
+cycles while the next codeword, 38 slices later, adds a root in each of its first ten
+search cycles. That makes 11 entries. The queue has 16, which also covers solver results
+as close together as the 34-cycle search. The values reach their bank at least ten
+cycles before their symbols leave the buffer, even for 15 roots at the end of a codeword
+and for the roots of the next codeword that wait behind them. Two result banks suffice:
+a codeword's bank is last read at E+120 and is reused no earlier than E+126. The Chien
+unit bench asserts both conditions at the worst offset and at the longest queue, and
+D = 116 fails it.
 
 From the buffer output to ``tx_stripe`` the corrector adds four cycles, ``tx_frame``
 none and the encoders four, so the whole delay from ``rx_interleave`` is 128 cycles and

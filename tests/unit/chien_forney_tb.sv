@@ -148,6 +148,14 @@ module chien_forney_tb;
         end
     end
 
+    // Root queue peak; the vectors reach the worst case of 11 entries
+    integer queue_peak = 0;
+
+    always @(posedge clk) begin
+        if (dut.queue_used > queue_peak)
+            queue_peak = dut.queue_used;
+    end
+
     initial begin
         if (!$value$plusargs("delay=%d", delay))
             delay = 120;
@@ -174,7 +182,8 @@ module chien_forney_tb;
         rst_n = 1'b1;
 
         wait (cycle > start_cycle[codewords-1] + delay + 4);
-        $display("delay %0d, %0d codewords", delay, codewords - 1);
+        $display("delay %0d, %0d codewords, root queue peak %0d", delay, codewords - 1, queue_peak);
+        check(queue_peak == 11, $sformatf("root queue peak %0d, expected 11", queue_peak));
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0)
             $fatal(1, "chien_forney_tb failed");

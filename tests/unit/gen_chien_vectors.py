@@ -3,9 +3,16 @@
 
 Codewords follow one another as in a decoder's slice stream (start offsets falling by 2
 modulo 14, 38 or 39 slices apart). The first line is a partial codeword whose release is
-never checked. Error counts run from 0 to 15, with some of 16 and more, and the codeword
-that starts at b = 12 has 15 errors in its last 15 positions after a codeword whose last
-positions are in error too, which is the latest case for both the decision and the values.
+never checked. Error counts run from 0 to 15, with some of 16 and more.
+
+The codewords at b = 2, 0 and 12 follow one of three cases in turn. In the first, the
+codeword at b = 12 has 15 errors in its last 15 positions after a codeword whose last
+positions are in error too, which is the latest case for both the decision and the
+values. In the second, a codeword with errors at 530 to 543 and 0 is followed by one with
+an error in each of its first 15 search cycles. In the third, the codeword at b = 2 has
+15 roots in its last search cycle, and the next one, only 38 slices later, has a root in
+each of its first 15 search cycles, which fills the root queue to its worst case of
+11 entries.
 """
 
 import os
@@ -42,15 +49,29 @@ def main():
     field = rs.Field()
     start = 2 * rng.randrange(7)
     counts = [15, 0, 1, 2, 3, 5, 8, 11, 13, 14, 15, 16, 17, 20, 30]
+    spread = [16 * cycle for cycle in range(15)]
     solver_lines = []
     expected_lines = []
+    turn = 0
+    cases = set()
     for index in range(-1, CODEWORDS):
         half = (start % 14) // 2
         span = (start + 544) // 14 - start // 14
         message = [rng.randrange(rs.FIELD_SIZE) for _ in range(rs.K)]
         codeword = rs.encode(message, field)
         following_half = ((start + 544) % 14) // 2
-        if half == 6:
+        if half == 1:
+            turn += 1
+        case = turn % 3
+        if index >= 0 and half in (1, 0, 6):
+            cases.add(case)
+        if case == 2 and half == 1:
+            positions = list(range(rs.N - 15, rs.N))
+        elif case == 2 and half == 0:
+            positions = spread
+        elif case == 1 and half == 6:
+            positions = spread
+        elif half == 6:
             positions = list(range(rs.N - 15, rs.N))
         elif following_half == 6:
             positions = list(range(rs.N - 14, rs.N)) + [0]
@@ -71,6 +92,8 @@ def main():
         expected_lines.append("%01x %01x %080x" % (int(uncorrectable), count, entry_word))
         start += 544
 
+    if cases != {0, 1, 2}:
+        sys.exit("cases %s only; more codewords are needed" % sorted(cases))
     with open(SOLVER, "w") as out:
         out.write(HEADER)
         out.write("// First word: line count. Per codeword: b/2, slices to the next start, lambda, omega.\n")
