@@ -3,7 +3,7 @@ Design review record
 
 The plan was reviewed before design work by reading it against the requirements and
 working concrete cases through it. A second review of the plan added cases R2-1 to
-R2-3, and rows OWN-1 to OWN-9 are faults found while building the block. Each row gives the failing case, its severity, the fix that the specification
+R2-3, and rows OWN-1 to OWN-10 are faults found while building the block. Each row gives the failing case, its severity, the fix that the specification
 now carries, and the test or run that covers it. A run name such as ``test=skew`` is a
 run of the top-level testbench; the unit benches are under tests/unit.
 
@@ -176,3 +176,8 @@ run of the top-level testbench; the unit benches are under tests/unit.
      - serious
      - A queue of 16 entries, from the bound of 11 (specification, Delay buffer), which also covers solver results 34 cycles apart. The value and bank timing still hold in the worst case.
      - Chien unit bench: both cases, and a check that the queue peaks at exactly 11 entries (2,313 checks pass).
+   * - OWN-10
+     - In four-state simulation every top-level run failed while two-state runs passed (bench-2 in runs/). Unknown symbols of the cut-off codeword before alignment reached the new codeword's syndromes through the boundary sum, and an unknown root push made the Chien unit's queue count unknown, so its error slices stayed unknown. The hardware is not affected.
+     - minor
+     - The syndrome unit opens a new codeword from that codeword's own pairs (the suffix of the boundary half) instead of the full slice minus the prefix, and the queue count changes under the pointers' own conditions. Neither changes the function.
+     - All nine top-level runs in four-state simulation, seeds 1 to 9 and 11 to 19; unit benches; sign-off bench check.
