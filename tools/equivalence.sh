@@ -55,11 +55,17 @@ gatesyn ref "${ref_options[@]}" "${sources[@]}" > "$run/ref.log" 2>&1 || {
     exit 1
 }
 
-# An x in the reference is taken as free (golden_x: free), so the netlist must match every
-# value it could hold; findings of x or unset cases would make that fail, so they are shown.
-if grep -Eq '^(x|undriven|full_case|parallel_case|latch|stop)\b' "$run/in/ref.findings"; then
-    echo "equivalence: reference findings that bear on the proof:"
-    grep -E '^(x|undriven|full_case|parallel_case|latch|stop)\b' "$run/in/ref.findings" | head -20
+# Values that the RTL leaves open (an x that it assigns, an undriven net, a read past the end
+# of a vector) are don't-care in the reference (golden_x: dont_care), as they are to
+# synthesis, so the netlist may hold any value there. Under golden_x: free the netlist had to
+# match every value of each x, also in states that the design never reaches: the encoders
+# read their windows past the end at grid 7, which no codeword start gives, and the check
+# found no register relation that rules that state out, so it never decided.
+# Every run lists the places where the reference holds such values.
+open_values='^(x|z|undriven|full_case|parallel_case|latch|stop)\b|can pass the end'
+if grep -Eq "$open_values" "$run/in/ref.findings"; then
+    echo "equivalence: reference findings, where x is don't-care:"
+    grep -E "$open_values" "$run/in/ref.findings" | cut -c1-160 | head -20
 fi
 
 # netlist: as written by synthesis, or from a layout database without its scan outputs
@@ -109,7 +115,7 @@ done
     echo "verilog_design2_top: '$EQUIV_TOP'"
     echo "liberty_files: $(quoted_list "${liberty[@]}")"
     echo "mode: replace"
-    echo "golden_x: free"
+    echo "golden_x: dont_care"
     echo "coarse_cells: true"
     echo "clock: $(quoted_list $EQUIV_CLOCKS)"
     # Several clocks: glitches on clocks and resets and the crossings between clocks are
