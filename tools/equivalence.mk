@@ -14,8 +14,11 @@ EQUIV_LIBS = $(foreach flavour,LVT SLVT RVT,$(foreach group,INVBUF SIMPLE AO OA,
 	$(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 EQUIV_CLOCKS = clk_line clk_ring
 
-# Both designs start from the resets, held for 16 ticks: the clk_q reset synchronizer
-# needs three clk_q cycles, twelve of clk_line, before the control registers are set.
+# Both designs start from the resets. With two clocks eqcheck counts none of the 16 ticks
+# (reset_cycles counts only where one clock drives every register, and the pass line says
+# "no tick of any clock counted"), so the proof does not rest on what the synchronized
+# resets set. Where ticks are counted, 16 cover the clk_q reset synchronizer, which needs
+# three clk_q cycles (twelve of clk_line).
 EQUIV_RESETS = rst_line_n=0 rst_ring_n=0
 EQUIV_RESET_CYCLES = 16
 
