@@ -1,5 +1,5 @@
-# Power grid over the whole L: M1 and M2 rails, M5 and M6 straps, M8 and M9 meshes that the
-# chip's bumps feed from above, and M5 straps onto the macros' M4 supply pins.
+# Power grid over the whole L: M1 and M2 rails, M5, M6 and M7 straps, M8 and M9 meshes that
+# the chip's bumps feed from above, and M5 straps onto the macros' M4 supply pins.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -11,14 +11,17 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
+# M6 and M8 both run across, so M7 straps join them
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.056 -pitch 20.0 -offset 5.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 5.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# The V6 cuts that pdngen packs by default stand closer than the spacing rule allows, and
-# V8 arrays break the GDS check, so both connections get a wider cut pitch.
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch {0.078 0.078}
+# The wide-strap V6 cuts that pdngen packs by default stand 34 nm apart, under the 45 nm
+# spacing rule, and V8 arrays break the GDS check, so both connections get a wider pitch.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # macro grid

@@ -1,8 +1,9 @@
 # Streams the final DEF to GDS with the cells' own layouts. Run as
 #   klayout -zz -r scripts/gds_merge.py -rd def=D -rd out=G -rd lefs="A B" -rd gds="X Y" -rd lyt=T -rd empty=REGEX
-# Cells without a layout (the fakeram abstracts) are kept as their LEF view only where
-# their names match 'empty'; any other cell without a layout stops the merge. The DEF's
-# vias come with their own shapes.
+# Cells without a layout (the fakeram abstracts) are left empty where their names match
+# 'empty'; any other cell without a layout stops the merge. Their LEF views would leave each
+# unused pin as a lone 24 nm square, under the width rule. The DEF's vias come with their
+# own shapes.
 import re
 import sys
 
@@ -39,7 +40,9 @@ for name in sorted(abstracts):
         target = layout.cell(name)
         target.clear()
         target.copy_tree(library_cells[name])
-    elif not allow_empty.match(name):
+    elif allow_empty.match(name):
+        layout.cell(name).clear()
+    else:
         missing.append(name)
 if missing:
     print("gds_merge: no layout for " + " ".join(missing[:20]))
