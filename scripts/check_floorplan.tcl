@@ -287,7 +287,7 @@ if {[llength $plain]} {
     fault "scan: [llength $plain] flops are not scan flops, such as [lindex $plain 0]"
 }
 proc follow_buffers {net} {
-    # the scan flop inputs on a net, through buffers that repair may have put in
+    # the scan flop inputs on a net, through buffers and inverters that repair may have put in
     set found {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
@@ -295,7 +295,7 @@ proc follow_buffers {net} {
         set master [[$inst getMaster] getName]
         if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
             lappend found $inst
-        } elseif {[regexp {^(BUF|HB)} $master]} {
+        } elseif {[regexp {^(BUF|HB|INV)} $master]} {
             lappend found {*}[follow_buffers [[$inst findITerm Y] getNet]]
         }
     }
@@ -305,7 +305,7 @@ proc reaches_port {net port} {
     if {[lsearch -exact [lmap bterm [$net getBTerms] { $bterm getName }] $port] >= 0} { return 1 }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
             if {[reaches_port [[$inst findITerm Y] getNet] $port]} { return 1 }
         }
     }
