@@ -119,6 +119,66 @@ table.
      -
      -
      -
+   * - route-4
+     - adf8b46
+     - final, GDS
+     - +7.7 (own, SS)
+     - 0 (own)
+     - +8.5 (own, FF)
+     - 877 tracks at global route
+     - 0
+     - 192,289 synthesized
+     - see record
+   * - timing-1
+     - adf8b46 (layout route-4)
+     - sign-off timing group
+     - +111.3 func SS; -1,465 shift SS
+     - see record
+     - +9.4 func FF; +3.9 shift FF
+     -
+     -
+     -
+     -
+   * - decks-1
+     - adf8b46 (layout route-4)
+     - sign-off DRC and LVS
+     -
+     -
+     -
+     -
+     - 6,667 markers in 162 windows
+     -
+     -
+   * - bench-3
+     - 4c57ae0, 5924405
+     - unit and top-level benches
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - route-5
+     - 4e89c84 (RTL of 5924405)
+     - final, GDS
+     - +2.6 (own, SS)
+     - 0 (own)
+     - +7.9 (own, FF)
+     - 182 tracks at global route
+     - 0
+     - 195,227 synthesized, 228,405 placed
+     - see record
+   * - equiv-2
+     - 0418161 (netlists of route-5)
+     - equivalence, full design
+     - proved
+     -
+     -
+     -
+     -
+     - 195,227
+     -
 
 trial-units: unit synthesis and the decoder count
 -------------------------------------------------
@@ -338,3 +398,119 @@ stitching (listed). The routing, clocks, sdc, constrained and exceptions checks 
 finished when this record was written, and the slack check has not been run on this
 layout.
 
+route-4: the layout rebuilt, scan port buffers and per-corner final timing
+--------------------------------------------------------------------------
+
+The flow of commit adf8b46 puts a buffer of its own at each of the 84 scan ports after
+stitching. It routed with no DRC marker and 877 tracks of global-route overflow, all on
+edges with free tracks. The finish stage's own report, with SS and FF loaded in one
+session, read -66.2 ps setup and -29.6 ps hold. Its worst setup path was sync_in into
+phase_slip, whose hold at FF the tree stage pads with 19 delay cells, and the hold
+repair had added ten more on the same path. With both corners loaded, a divided clock
+takes the slow corner's latency at the fast one too. So the route check now reads
+``make final-timing``, which times the routed level one corner a session on the finish
+stage's SPEF: +7.7 ps setup at SS and +8.5 ps hold at FF, with +28.0 ps hold at SS.
+
+timing-1: sign-off's timing group on route-4
+--------------------------------------------
+
+``signoff run signoff/rsfec.toml --only timing -j 4`` took 4,286 s (excerpt in
+runs/excerpts/timing-1.txt). The functional mode met setup and hold at every corner:
+setup +111.3 ps at SS, hold +27.6 ps at SS, +16.9 ps at TT and +9.4 ps at FF. The scan
+output buffers passed the electrical check, and the delay cells on the reset
+synchronizers' first stages passed removal in shift mode. Clocks, sdc, constrained,
+parasitics and corners passed.
+
+Two items failed. In shift mode rst_line_n reaches the ring domain's datapath reset
+synchronizer through the test bypass, under the 1 ns bound of the ring crossing
+(-1,465 ps at SS). The tester holds its resets for whole shift cycles, so 4bdc6c9
+bounds that crossing by the shift period, as for rst_ring_n. The exceptions check found
+no reason right next to the two hold false paths between the shift clocks, and 8777105
+puts one above each. Neither fix has been through sign-off yet.
+
+decks-1: sign-off's DRC and LVS on route-4
+------------------------------------------
+
+LVS passed (394 s). DRC, on 162 of the 810 windows, failed on three rules
+(runs/excerpts/decks-1.txt):
+
+===============  =======  ======================================================
+Rule             Markers  Cause
+===============  =======  ======================================================
+V6.S.1-2-3       6,240    grid: M6 and M8 straps both run across; pdngen joined
+                          them only where they lay on top of each other, by via
+                          stacks 288 um long with wide-strap cuts 34 nm apart
+M7.W.2           11       the M7 landing shapes of those same stacks
+M4.W.5           446      432 at unused SRAM pins, which the GDS merge copied from
+                          the LEF views as lone 24 nm squares; 14 at router
+                          patches beside a via's landing
+===============  =======  ======================================================
+
+The grid got M7 straps of 0.544 um under the M9 straps, with V6 cuts at a 0.34 by
+0.08 um pitch, and the GDS merge now leaves the SRAM abstracts empty (4e89c84). The
+router patches were not diagnosed further.
+
+bench-3: the Chien unit's root queue and the four-state bench
+-------------------------------------------------------------
+
+The top-level bench passed in two-state simulation but failed eight of nine runs in
+four-state simulation. Unknown symbols read before alignment made the Chien unit's
+queue count unknown, since it was written as one sum of push and pop, and the count
+then stayed unknown, so no result was stored. At alignment the syndrome unit opened a
+new codeword as the old part added to the whole slice, and an unknown added to itself
+stays unknown. Neither happens in hardware. 5924405 counts the queue under the pointers'
+own conditions and opens the new codeword from its own pairs, with no change of
+function, and all nine runs then pass in four states (seeds 1 to 9 and 11 to 19).
+
+The same work found a real fault. The Chien unit's root queue of eight entries
+overflowed when a codeword with 15 roots in its last search cycle was followed 38
+slices later by a codeword with roots in each of its first ten search cycles. The
+worst occupancy is 11. With the new generator cases the Chien unit bench failed 23 of
+2,312 checks. 4c57ae0 makes the queue 16 entries deep, and the bench now checks a peak
+of exactly 11. The sign-off function checks then passed: 425.02 Gb/s, coverage 99.8%
+of lines and branches, and the same three mutant survivors as before.
+
+route-5: the grid with M7 straps and setup repair at placement
+--------------------------------------------------------------
+
+This layout is commit 4e89c84 with the RTL of 5924405. Setup repair after placement
+(5b61725) took the placed WNS from -99.7 ps to +3.8 ps at SS, so the placed timing now
+meets the aim of -33 ps. Global-route overflow fell to 182 tracks, and the router left
+no DRC marker. Final timing, one corner a session, read +2.6 ps setup at SS and +7.9 ps
+hold at FF. In the floorplan, utilization over the L is 61.23% (62.98% with the macros).
+SLVT cells are 7.09% of the final cells. There are 228,405 placed standard cells, 8,267
+taps and 19 macros.
+
+The scan shift passed all 42 chains (28,531 flops on chains, eight off them). The
+floorplan check had stopped at the inverter pairs that placement repair puts on the
+scan paths, and it follows them since dfedab5. The clock-tree report (excerpt in
+runs/excerpts/route-5-clock-tree.txt) gives these figures at SS:
+
+=========  ================  =========  =========
+Clock      Insertion (ps)    Limit      Skew (ps)
+=========  ================  =========  =========
+clk_line   282.2 to 310.3    380        28.2
+clk_h      255.4 to 276.4    450        21.0
+clk_q      256.9 to 273.4    450        16.5
+=========  ================  =========  =========
+
+The spread across the three clocks at crossing registers is 52.0 ps at SS and 35.1 ps
+at FF, against a limit of 60. In the crossing report, every direction meets, with a
+worst hold of +32.5 ps at SS and +14.2 ps at FF.
+
+equiv-2: equivalence decided
+----------------------------
+
+equiv-1 stayed undecided because the reference holds unknown values from reads past the
+end of a vector in rs_encoder, at a window index of 7 that no codeword start reaches.
+With those values free, the proof had to match every one of them in that unreachable
+state. Taken as don't-care, as synthesis treats them (6f3d435), both the synthesized
+and the routed netlist of route-5 prove equal to the RTL, in 50.3 s and 50.8 s at a
+peak of 4.2 GB.
+
+The claim is weaker in three ways. Where the RTL leaves a value open, the netlist may
+hold any value. With two clocks, control_rule is off, so glitches and crossings are not
+judged. The reset ticks are not counted. Three planted faults each failed the check:
+an inverter made a buffer before ring_out[0] gave "not equivalent" in 208 s, while an
+XOR made XNOR in the encoder and an OR4 made AND4 before pma_tx_data[5] ended
+undecided (exit 2), which the script also fails.
