@@ -24,7 +24,7 @@ Port                        Dir    Width   Clock        Use
 ``test_mode``               in     1       static       1 in scan test
 ``scan_en``                 in     1       shift clock  1 while the chains shift
 ``scan_in``                 in     42      shift clock  chain inputs (chains are inserted in layout)
-``scan_out``                out    42      shift clock  chain outputs; tied low in the RTL
+``scan_out``                out    42      shift clock  chain outputs; undefined in functional mode (low in the RTL)
 ==========================  =====  ======  ===========  ===============================================================
 
 The PMA receive inputs are sampled, and the transmit outputs launched, on the rising

@@ -747,9 +747,10 @@ module rsfec_tb;
         ->line_edge;
     end
 
-    // scan outputs are tied low in the RTL
+    // Scan outputs are tied low in the RTL but carry the chains' last flops in a netlist,
+    // so only an unknown or floating value fails.
     always @(posedge clk_ring) begin
-        if (scan_out !== '0) begin
+        if ($isunknown(scan_out)) begin
             fail($sformatf("scan_out is %h", scan_out));
         end
     end
