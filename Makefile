@@ -39,7 +39,7 @@ define timed
 	end=$$(date +%s); printf '%s\t%s s\n' $(1) $$((end - start)) | tee -a $(BUILD_DIR)/times.tsv
 endef
 
-.PHONY: all test synth floorplan place cts route eco gds picture picture-routed signoff clock-tree-report crossing-report slvt-share utilization check-route check-floorplan final-timing clean FORCE
+.PHONY: all test synth floorplan place cts route eco gds picture picture-routed signoff clock-tree-report crossing-report slvt-share utilization check-route check-floorplan final-timing views clean FORCE
 all: place
 
 synth: $(BUILD_DIR)/synth.v
@@ -103,6 +103,16 @@ ALL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb scripts/gds_merge.py
 	$(call timed,gds,klayout -zz -r scripts/gds_merge.py -rd def=$(BUILD_DIR)/6_final.def -rd out=$@ \
 		-rd lefs="$(ALL_LEFS)" -rd gds="$(CELL_GDS)" -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd empty='fake.*')
+
+# hand-off views: abstract LEF, Liberty at SS and FF (one corner a session), netlist,
+# SPEF and the constraints of both modes, in build/rsfec/views
+views: $(BUILD_DIR)/6_final.gds
+	for corner in SS FF; do \
+		VIEW_CORNER=$$corner SDC_FILE=$(FUNC_SDC) $(LAYOUT_COMMAND) flow/views.tcl > $(BUILD_DIR)/views_$$corner.log 2>&1 \
+		|| { tail -20 $(BUILD_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/views/rsfec.gds
+	ls $(BUILD_DIR)/views
 
 picture: $(BUILD_DIR)/3_3_placed.odb
 	PICTURE_DEF=$(BUILD_DIR)/3_3_placed.def PICTURE_FILE=$(BUILD_DIR)/3_3_placed.png $(VIEW_COMMAND) flow/picture.tcl

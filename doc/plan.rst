@@ -462,8 +462,9 @@ Size
 ----
 
 Each unit was synthesized alone first. A decoder (syndrome, solver, Chien and Forney)
-is about 55,000 cells, and the block with two decoders synthesized to 185,889 cells,
-against the machine's sign-off capacity of about 110,000 cells in one level. The
+is about 55,000 cells, and the block with two decoders synthesizes to 195,227 cells
+(228,405 placed, run route-5), against the machine's sign-off capacity of about 110,000
+cells in one level. The
 architects accept one decoder (a 200G flow on 8 lanes, about 40% fewer cells), and the
 sizing rule selects it at this count. That setting is not built yet: before it is, this
 specification must settle the 200G framing against IEEE 802.3 Clause 119 (whether it
