@@ -138,7 +138,9 @@ the value in use, so a read after a write and before the restart returns the old
 The lower bound of 8 pairs keeps marker groups unambiguous against 38 ns of skew, which
 is under two pairs on a lane. Software must not write AM_PERIOD in the same request
 sequence as the restart that should take it: a write followed by a restart in the next
-request is enough, because each request takes three clk_ring cycles.
+request is enough, because each request takes three clk_ring cycles. AM_PERIOD is read
+straight from the datapath's copy, so software must not read it while the datapath is in
+reset, when the copy may change under the read.
 
 ========================================================  ======================================================================
 Case                                                      Outcome

@@ -81,6 +81,13 @@ scheme = "qualified"
 from = ["u_regs.period_setting*"]
 reason = "marker period from the ring, taken in clk_q only while the datapath reset is held or on a synchronized lock restart, with the setting static since the write"
 
+# the marker period in use, read back over the ring
+[[crossing]]
+scheme = "static"
+from = ["u_regs.am_period*"]
+to = ["u_ring_node.read_latch*"]
+reason = "the period in use changes only under a datapath reset or on a lock restart that the ring requests, and takes effect within four clk_q cycles (10.5 ns) of the request, before the next ring request (three clk_ring cycles, 12 ns) can read it; software does not read AM_PERIOD while the datapath is in reset"
+
 # bump stand-ins: points on the M9 straps of the full-size L (die 290.52 x 270.0 um, notch
 # from 146.34, 136.08), 60 um apart across the straps and along them below the notch
 [power]
