@@ -179,6 +179,26 @@ table.
      -
      - 195,227
      -
+   * - whole-2
+     - cfee336 (layout route-5)
+     - whole sign-off, stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - route-6
+     - 6d4548b
+     - final, GDS, views
+     - +6.8 (own, SS)
+     - 0 (own)
+     - +8.1 (own, FF)
+     - 153 tracks at global route
+     - 0
+     - 197,103 synthesized, 228,900 placed
+     - see record
 
 trial-units: unit synthesis and the decoder count
 -------------------------------------------------
@@ -514,3 +534,47 @@ judged. The reset ticks are not counted. Three planted faults each failed the ch
 an inverter made a buffer before ring_out[0] gave "not equivalent" in 208 s, while an
 XOR made XNOR in the encoder and an OR4 made AND4 before pma_tx_data[5] ended
 undecided (exit 2), which the script also fails.
+
+whole-2: the first whole sign-off run, stopped at the crossings
+---------------------------------------------------------------
+
+A whole run on route-5 with the bench fix of cfee336 (an earlier start, whole-1, had
+shown that the bench required zero on the scan outputs, which only the RTL gives).
+After 576 s, lock, size, design, structure, placement and grid had passed, and
+crossings had failed on two items:
+
+* 16 crossings from u_regs.am_period, the marker period in use, into the ring node's
+  read latch had no entry. They are now listed as static, with their reason.
+* In functional mode the raw rst_line_n reached 1,508 clock-gate enables and flops. Synthesis
+  had built each reset synchronizer's test bypass with the mux's consensus term,
+  (test_mode | stage2) & (!test_mode | reset) & (reset | stage2), so case analysis
+  could not cut the port from the logic. The bypass is now an AO22 and an inverter
+  of the kit (6d4548b).
+
+The run was stopped there, and the layout was rebuilt as route-6.
+
+route-6: the layout of the reset bypass fix
+-------------------------------------------
+
+This layout is commit 6d4548b, and its RTL is the final one. Synthesis gave 197,103
+cells. The placed WNS was +31.7 ps at SS, and global-route overflow was 153 tracks. The
+router left no DRC marker. Final timing, one corner a session, read +6.8 ps setup and
++23.7 ps hold at SS, and +8.1 ps hold at FF. In the floorplan, utilization over the L is
+61.09%. SLVT cells are 5.62% of the final cells. There are 228,900 placed standard
+cells, 8,280 taps and 19 macros.
+
+All 42 chains shifted (28,531 flops), and the floorplan and route checks passed. The
+clock-tree report (runs/excerpts/route-6-clock-tree.txt) gives these figures at SS:
+
+=========  ================  =========  =========
+Clock      Insertion (ps)    Limit      Skew (ps)
+=========  ================  =========  =========
+clk_line   265.2 to 303.3    380        38.1
+clk_h      233.7 to 273.0    450        39.3
+clk_q      255.5 to 274.6    450        19.1
+=========  ================  =========  =========
+
+The spread across the three clocks at crossing registers is 46.4 ps at SS and 28.7 ps
+at FF. The crossing report (runs/excerpts/route-6-crossings.txt) meets every
+direction: the worst setup is +157.6 ps, from clk_line to clk_q, and the worst hold is
++45.1 ps at SS and +13.1 ps at FF. ``make views`` wrote the hand-off views in 205 s.
