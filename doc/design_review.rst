@@ -3,7 +3,7 @@ Design review record
 
 The plan was reviewed before design work by reading it against the requirements and
 working concrete cases through it. A second review of the plan added cases R2-1 to
-R2-3, and rows OWN-1 to OWN-10 are faults found while building the block. Each row gives the failing case, its severity, the fix that the specification
+R2-3, and rows OWN-1 to OWN-14 are faults found while building the block. Each row gives the failing case, its severity, the fix that the specification
 now carries, and the test or run that covers it. A run name such as ``test=skew`` is a
 run of the top-level testbench; the unit benches are under tests/unit.
 
@@ -177,7 +177,27 @@ run of the top-level testbench; the unit benches are under tests/unit.
      - A queue of 16 entries, from the bound of 11 (specification, Delay buffer), which also covers solver results 34 cycles apart. The value and bank timing still hold in the worst case.
      - Chien unit bench: both cases, and a check that the queue peaks at exactly 11 entries (2,313 checks pass).
    * - OWN-10
-     - In four-state simulation every top-level run failed while two-state runs passed (bench-2 in runs/). Unknown symbols of the cut-off codeword before alignment reached the new codeword's syndromes through the boundary sum, and an unknown root push made the Chien unit's queue count unknown, so its error slices stayed unknown. The hardware is not affected.
+     - In four-state simulation every top-level run failed while two-state runs passed (bench-3 in runs/). Unknown symbols of the cut-off codeword before alignment reached the new codeword's syndromes through the boundary sum, and an unknown root push made the Chien unit's queue count unknown, so its error slices stayed unknown. The hardware is not affected.
      - minor
      - The syndrome unit opens a new codeword from that codeword's own pairs (the suffix of the boundary half) instead of the full slice minus the prefix, and the queue count changes under the pointers' own conditions. Neither changes the function.
      - All nine top-level runs in four-state simulation, seeds 1 to 9 and 11 to 19; unit benches; sign-off bench check.
+   * - OWN-11
+     - In functional mode the raw rst_line_n reached 1,508 clock-gate enables and flops past the reset synchronizers (sign-off crossings check, whole-2). Synthesis had built each synchronizer's test bypass with the mux's consensus term, so the port stayed on a path that case analysis can't cut. The function was not affected.
+     - minor
+     - The bypass is an AO22 and an inverter of the kit, which synthesis keeps; with test_mode at 0 the reset's AND term is constant.
+     - Sign-off crossings check (whole-3).
+   * - OWN-12
+     - The top-level bench required zero on the scan outputs, which only the RTL ties low. On the routed netlist every run failed at once, so the workload for power and IR drop could not run (whole-1).
+     - serious
+     - The bench fails only on an unknown or floating scan output. The interface specification calls the scan outputs undefined in functional mode.
+     - Sign-off bench, gatesim and power checks (whole-3).
+   * - OWN-13
+     - The power grid had M6 and M8 straps that both run across and no M7 straps, so the grid joined them only where straps lay on top of each other, through via stacks 288 um long with cuts 34 nm apart (6,240 V6 spacing and 11 M7 width markers in sign-off's DRC, decks-1). The M8 and M9 meshes reached the standard-cell grid at only 11 places.
+     - serious
+     - M7 straps of 0.544 um under the M9 straps join M6 to M8 at every crossing, with V6 cuts at a 0.34 by 0.08 um pitch.
+     - Sign-off DRC, grid and IR-drop checks (whole-3).
+   * - OWN-14
+     - The GDS merge kept the SRAM abstracts' LEF views, whose unused pins stood alone as 24 nm squares of M4, under the 44 nm width rule (432 markers, decks-1).
+     - minor
+     - The merge leaves cells without a layout empty. LVS takes the macros as black boxes at their LEF pins.
+     - Sign-off DRC and LVS (whole-3).
