@@ -199,6 +199,16 @@ table.
      - 0
      - 197,103 synthesized, 228,900 placed
      - see record
+   * - whole-3
+     - 4acfe32 (layout route-6)
+     - whole sign-off
+     - +14.0 func SS (sign-off)
+     - 0
+     - +7.8 func FF (sign-off)
+     -
+     - DRC and LVS pass
+     - 228,900 placed
+     -
 
 trial-units: unit synthesis and the decoder count
 -------------------------------------------------
@@ -578,3 +588,34 @@ The spread across the three clocks at crossing registers is 46.4 ps at SS and 28
 at FF. The crossing report (runs/excerpts/route-6-crossings.txt) meets every
 direction: the worst setup is +157.6 ps, from clk_line to clk_q, and the worst hold is
 +45.1 ps at SS and +13.1 ps at FF. ``make views`` wrote the hand-off views in 205 s.
+
+whole-3: the whole sign-off run on route-6
+------------------------------------------
+
+``signoff run signoff/rsfec.toml -j 4`` on route-6, with the configuration of 4acfe32
+(excerpt in runs/excerpts/whole-3.txt). The memory in use on the 48 GB machine stayed under about 25 GB,
+so the two-decoder level fits a whole run here at four jobs. After 5,741 s every check
+but the routing trace had reported:
+
+* Passed: lock, size, design, bench (425.02 Gb/s), coverage (99.8% of lines and
+  branches), mutants (three survivors, as before), gatesim (the bench on the
+  synthesized and the routed netlist, 18 of 18), equiv, rtl (2,583 of 89,245 compare
+  points on 20,000 random cycles), structure, crossings, placement, grid, macros,
+  power (0.251 W at TT), DRC (168 of 840 windows), LVS (macros as black boxes),
+  corners, parasitics, clocks, sdc, constrained and exceptions. Antenna, rebuilt and
+  frozen are N/A.
+* Slack: setup and hold pass in both modes at SS, TT and FF. In functional mode setup
+  is +14.0 ps at SS, and hold is +25.0 ps at SS, +16.0 ps at TT and +7.8 ps at FF. In
+  shift mode setup is +496.9 ps at SS. The only failing item was the stale pending
+  row of the shift reset, now removed.
+* Electrical failed on slew at two scan-enable pins: 0.341 ns at SS against 0.32 ns.
+  The scan_en tree is buffered at placement only, under case analysis, and later
+  stages do not repair it.
+* IR drop failed: 12.1% on VDD and 21.5% on VSS against 3%. The worst point is at the
+  top of the west deskew column, above the highest bump stand-in (y = 190 um). On VDD,
+  the drop under the bump columns is 9 to 25 mV and rises to 76 mV at the top. VSS
+  reads 60 to 140 mV across the whole die, with no dip under its bumps, and that cause
+  has not been found. The M8 and M9 straps are 1.6 um wide at a 20 um pitch,
+  about 8% of each layer per net at 0.4 ohm a square, against about 4 W/mm2.
+
+The routing trace had not reported when this record was written.

@@ -11,65 +11,84 @@ over a 16-bit register ring.
 
 ![Routed layout](doc/images/routed.png)
 
-**Status: not signed off.** The block has been taken through clock trees, routing, a
-timing ECO, fill and GDS at full size (runs route-2, commit 5283a1a, and route-3,
-commit f03c005, in runs/README.rst; RTL of fcd83bb). Short report excerpts are in
-runs/excerpts. Sign-off's slack check on that layout passes the functional mode
-at SS, TT and FF; the shift mode missed on its two reset inputs, which later commits
-address but which have not been through sign-off again. The whole sign-off run has not
-been made: the level has 222,689 placed cells, twice the machine's sign-off capacity.
-The block is flat, so flat timing across a hierarchy does not apply.
+*Routed layout of run route-6 (commit 6d4548b), drawn by `make picture-routed` and
+scaled down. The notch at the top right holds the neighbouring clock unit.*
+
+**Status: not signed off.** The level is built from this checkout through
+synthesis, scan, floorplan, placement, clock trees, routing, a timing ECO, fill, GDS
+and the hand-off views (`make views`). The figures below come from run route-6
+(commit 6d4548b, RTL of that commit) unless the table says otherwise. The whole sign-off
+run on that layout (whole-3, four jobs) passed DRC, LVS, equivalence, the
+RTL match, the bench on the RTL and both netlists, coverage, mutants, crossings,
+structure, placement, grid, macros, power and every timing check of both modes at SS,
+TT and FF but two: slew on two scan-enable pins and static IR drop (listed in
+signoff/pending, see below). Its routing trace had not reported when this was written.
+The block is flat, so flat timing across a hierarchy does not apply. Short report
+excerpts are in runs/excerpts.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput of the sustained workload | at least 420 Gb/s | 425.02 Gb/s (two-state simulation) | bench-2 |
-| Setup at SS, 5% OCV, func | slack >= 0 | +14.0 ps (sign-off) | so-slack-1 |
-| Hold at SS and FF, func | slack >= 0 | +20.5 ps SS, +6.3 ps FF (sign-off) | so-slack-1 |
-| Setup and hold, shift | slack >= 0 | -1,618 ps setup, -49.3 ps removal at SS on the resets; fixes not re-run | so-slack-1 |
-| Insertion delay clk_line / clk_h / clk_q | 380 / 450 / 450 ps | 296.9 / 265.0 / 262.5 ps at SS | route-3 (clock-tree report) |
-| Skew within a domain | 60 ps | 27.3 / 44.7 / 15.2 ps at SS | route-3 (clock-tree report) |
-| Skew at crossing registers | 60 ps | 53.1 ps at SS, 37.5 ps at FF | route-3 (clock-tree report) |
-| Crossings among clk_line, clk_h, clk_q | slack >= 0 | worst hold +38.4 ps at SS, +11.8 ps at FF | route-3 (crossing report) |
-| SLVT share | at most 25% of cells | 6.56% of final cells | route-3 (slvt_share script) |
-| Starting utilization over the L | 62% | 61.06% at the floorplan | route-2 (utilization script) |
-| Router DRC | none | 0 markers | route-2 |
-| Static IR drop per rail | at most 3% | not run | |
-| Routing layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7, grid to M9 | route-2 |
+| Throughput of the sustained workload | at least 420 Gb/s | 425.02 Gb/s | sign-off bench check (whole-3) |
+| Setup at SS, 5% OCV, func | slack >= 0 | +14.0 ps at SS, +135.0 ps at TT, +194.8 ps at FF | whole-3 |
+| Hold at SS and FF, func | slack >= 0 | +25.0 ps at SS, +16.0 ps at TT, +7.8 ps at FF | whole-3 |
+| Setup and hold, shift | slack >= 0 | setup +496.9 ps at SS; hold +25.0 ps at SS, +7.8 ps at FF | whole-3 |
+| Insertion delay clk_line / clk_h / clk_q | 380 / 450 / 450 ps | at most 303.3 / 273.0 / 274.6 ps at SS | route-6 (clock-tree report) |
+| Skew within a domain | 60 ps | 38.1 / 39.3 / 19.1 ps at SS | route-6 (clock-tree report) |
+| Skew at crossing registers | 60 ps | 46.4 ps at SS, 28.7 ps at FF | route-6 (clock-tree report) |
+| Crossings among clk_line, clk_h, clk_q | slack >= 0 | worst setup +157.6 ps, worst hold +45.1 ps at SS, +13.1 ps at FF | route-6 (crossing report) |
+| SLVT share | at most 25% of cells | 5.62% of final cells | route-6 (slvt_share script) |
+| Starting utilization over the L | 62% | 61.09% at the floorplan | route-6 (utilization script) |
+| Placed timing at SS, ideal clocks | about -33 ps | +31.7 ps | route-6 (placement report) |
+| Router DRC | none | 0 markers | route-6 |
+| Sign-off DRC and LVS | clean | DRC passes on 168 of 840 windows; LVS passes (macros as black boxes) | whole-3 |
+| Static IR drop per rail | at most 3% | 12.1% on VDD, 21.5% on VSS (listed) | whole-3 |
+| Routing layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7, grid to M9 | route-6 |
+| Scan | every flop but the divider's on a chain | 28,531 flops on 42 chains; the divider and the four asynchronous first stages off them | route-6 (scan shift) |
+| Equivalence with the RTL | proved | synthesized and routed netlists proved (unknown RTL values taken as don't-care) | equiv-2, CI |
 | Coverage of the top-level bench | 90% of lines and branches | 99.8% lines, 99.8% branches | sign-off coverage check |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | sign-off mutants check (CI of 7cace8c) |
-| Sign-off capacity of the machine | about 110,000 synthesized cells | 192,289 synthesized | route-2 |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | sign-off mutants check |
+| Cells | about 86,000 placed (estimate) | 197,103 synthesized, 228,900 placed, 19 macros | route-6 |
 
 ## What is open
 
-- Size: the two-decoder design is 192,289 synthesized cells, against the requirements'
+- Static IR drop: 12.1% on VDD and 21.5% on VSS against 3% (whole-3). The M8 and M9
+  straps (1.6 um at a 20 um pitch) are too thin for about 4 W/mm2 at the kit's
+  0.4 ohm a square, and the bump stand-ins leave the west quarter above y = 190 um
+  unfed. VSS reads two to four times VDD's drop for a cause not yet found. The next
+  grid needs wider, denser top straps (up to the 2 um width limit), M7 straps at a
+  10 um pitch and bump points over the whole L.
+- Slew: two scan-enable pins reach 0.341 ns against 0.32 at SS (whole-3). The scan
+  enable tree is buffered at placement only, where case analysis holds it constant.
+- DRC ran on a sample of 168 of the 840 windows, as sign-off draws them.
+- Size: the two-decoder design is 197,103 synthesized cells, against the requirements'
   estimate of 86,000 placed cells and the machine's capacity of about 110,000. The
   sizing rule selects one decoder (a 200G flow), which needs the 200G framing settled
-  against IEEE 802.3 Clause 119 first and is not built. Because of the size, the whole
-  sign-off run (DRC, LVS, IR drop, power and the rest) has not been made; only its
-  slack check has (so-slack-1, 30 minutes).
-- Shift mode: the two reset misses of so-slack-1 have fixes in the flow and the shift
-  constraints that have not been through sign-off yet.
-- The flow's own final timing report, with both corners in one session, reads worse
-  than sign-off (route_setup and route_hold in signoff/pending).
-- The top-level bench passes in two-state simulation only; in four-state simulation
-  the unknown symbols in flight at alignment keep the Chien unit's error slices unknown
-  (bench-2). The Poppy four-state run of the top, with no unknown output after reset,
-  passes.
-- Equivalence of the full netlist with the RTL ends undecided.
+  against IEEE 802.3 Clause 119 first. The standard's text is not on this machine, so
+  that setting is not built (row size in signoff/pending).
 - Three mutants survive: the corrector's start offset for pairs that begin at beat
   offset 5 or 6, and two in the Chien unit (a degree register a cycle late, a bank
-  flag stuck active). The bench's author found no legal traffic that reaches them: an
-  aligned pair starts at offset 1 or 3, and results come at least 38 cycles apart.
-- Sign-off's electrical check fails on one scan output without a port buffer (the
-  chains are stitched after the port buffers; so-phys-1), listed.
+  flag stuck active). No legal traffic that reaches them has been found: an aligned
+  pair starts at offset 1 or 3, and results come at least 38 cycles apart.
 - The lane-specific marker bytes are placeholders until checked against Clause 119.
+- The equivalence proof takes values that the RTL leaves open as don't-care, and does
+  not judge glitches or clock crossings (tools/README.rst).
+- The flow repairs hold after the tree in one session with both corners, where a
+  divided clock takes the slow corner's latency at the fast one too, so some paths get
+  more hold padding than a single corner would ask for.
 
 ## RTL freeze
 
-The RTL is frozen at commit fcd83bb, where the top-level bench reaches 99.8% of lines
-and 99.8% of branches (sign-off coverage check) and the mutants check passes. A later
+The RTL was frozen at commit fcd83bb, where the top-level bench reached 99.8% of lines
+and 99.8% of branches (sign-off coverage check) and the mutants check passed. A later
 RTL change needs a reason from a report, a review or a failing test, named in its
-commit; the open size decision and the four-state failure above are such reasons.
+commit. Since the freeze, three changes were made for such reasons:
+
+- 4c57ae0: the Chien unit's root queue holds 16 entries, not 8. A failing unit-bench
+  case with legal traffic showed an overflow (bench-3).
+- 5924405: the syndrome and Chien units avoid X-pessimism, which had failed the
+  top-level bench in four-state simulation (bench-3). There is no change of function.
+- 6d4548b: the reset synchronizers' test bypass is built from kit cells, after sign-off's
+  crossings check failed on the raw reset (whole-2).
 
 ## Using the repository
 
@@ -81,9 +100,11 @@ It runs the model self-tests, the unit benches and a four-state run of the top, 
 fails on any failure that signoff/pending does not list. The flow's targets, in order,
 are `make synth`, `floorplan`, `place`, `cts`, `route` (global and detailed routing,
 the timing ECO and fill) and `gds`; `make check-floorplan`, `check-route`,
-`scan-shift`, `utilization`, `slvt-share`, `clock-tree-report` and `crossing-report`
-are the project's own checks, and `make signoff` builds everything to GDS, runs those
-checks and then the whole sign-off (outside CI). `make equivalence` proves the last
+`scan-shift`, `utilization`, `slvt-share`, `final-timing`, `clock-tree-report` and
+`crossing-report` are the project's own checks, `make views` writes the hand-off views
+(abstract LEF, Liberty at SS and FF, netlist, SPEF, GDS and both modes'
+constraints), and `make signoff` builds everything to GDS, runs those checks and then
+the whole sign-off (outside CI). `make equivalence` proves the last
 netlist of the flow against the RTL. Build outputs go to build/ (make a link to a folder under
 /var/cache first if you like). The landing check is .ci/run.
 
@@ -97,7 +118,7 @@ $FLOW_HOME.
 
 | Folder | Contents |
 |---|---|
-| rtl/ | Verilog, one module per file; rtl/am_values.vh is generated by model/gen_am_values.py |
+| rtl/ | Verilog, one module per file; rtl/am_values.vh, power_masks.vh and encoder_rows.vh are generated by the scripts in model/ |
 | models/ | behavioural models of the two SRAM macros |
 | model/ | bit-exact reference model: RS code, framing and scrambling, markers |
 | tb/ | top-level testbench |
