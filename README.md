@@ -66,8 +66,8 @@ excerpts are in runs/excerpts.
   against IEEE 802.3 Clause 119 first. The standard's text is not on this machine, so
   that setting is not built (row size in signoff/pending).
 - Three mutants survive: the corrector's start offset for pairs that begin at beat
-  offset 5 or 6, and two in the Chien unit (a degree register a cycle late, a bank
-  flag stuck active). No legal traffic that reaches them has been found: an aligned
+  offset 5 or 6, and two in the Chien unit (the degree register's load condition
+  inverted, a bank flag stuck active). No legal traffic that reaches them has been found: an aligned
   pair starts at offset 1 or 3, and results come at least 38 cycles apart.
 - The lane-specific marker bytes are placeholders until checked against Clause 119.
 - The equivalence proof takes values that the RTL leaves open as don't-care, and does
