@@ -593,17 +593,19 @@ whole-3: the whole sign-off run on route-6
 ------------------------------------------
 
 ``signoff run signoff/rsfec.toml -j 4`` on route-6, with the configuration of 4acfe32
-(excerpt in runs/excerpts/whole-3.txt). The memory in use on the 48 GB machine stayed under about 25 GB,
-so the two-decoder level fits a whole run here at four jobs. After 5,741 s every check
-but the routing trace had reported:
+(excerpt in runs/excerpts/whole-3.txt). It took 6,415 s, and its largest process
+peaked at 20.9 GB on the 48 GB machine, so the two-decoder level fits a whole run here at
+four jobs. The verdict was SIGNOFF FAIL, with 25 checks passed and ir, slack,
+electrical and record failed:
 
 * Passed: lock, size, design, bench (425.02 Gb/s), coverage (99.8% of lines and
   branches), mutants (three survivors, as before), gatesim (the bench on the
   synthesized and the routed netlist, 18 of 18), equiv, rtl (2,583 of 89,245 compare
   points on 20,000 random cycles), structure, crossings, placement, grid, macros,
   power (0.251 W at TT), DRC (168 of 840 windows), LVS (macros as black boxes),
-  corners, parasitics, clocks, sdc, constrained and exceptions. Antenna, rebuilt and
-  frozen are N/A.
+  corners, parasitics, clocks, sdc, constrained, exceptions, routing (the trace of all
+  wires and the router's rules) and goals. Antenna, rebuilt, frozen, levels and faults
+  are N/A.
 * Slack: setup and hold pass in both modes at SS, TT and FF. In functional mode setup
   is +14.0 ps at SS, and hold is +25.0 ps at SS, +16.0 ps at TT and +7.8 ps at FF. In
   shift mode setup is +496.9 ps at SS. The only failing item was the stale pending
@@ -618,4 +620,5 @@ but the routing trace had reported:
   has not been found. The M8 and M9 straps are 1.6 um wide at a 20 um pitch,
   about 8% of each layer per net at 0.4 ohm a square, against about 4 W/mm2.
 
-The routing trace had not reported when this record was written.
+* Record stopped with an error, because runs/signoff.csv has no row yet. The next whole
+  run records one with ``--record``.

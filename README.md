@@ -20,9 +20,10 @@ and the hand-off views (`make views`). The figures below come from run route-6
 (commit 6d4548b, RTL of that commit) unless the table says otherwise. The whole sign-off
 run on that layout (whole-3, four jobs) passed DRC, LVS, equivalence, the
 RTL match, the bench on the RTL and both netlists, coverage, mutants, crossings,
-structure, placement, grid, macros, power and every timing check of both modes at SS,
-TT and FF but two: slew on two scan-enable pins and static IR drop (listed in
-signoff/pending, see below). Its routing trace had not reported when this was written.
+structure, placement, grid, macros, routing, power and every timing check of both modes
+at SS, TT and FF but two: slew on two scan-enable pins and static IR drop (listed in
+signoff/pending, see below). Its record check stopped because runs/signoff.csv does not
+exist yet.
 The block is flat, so flat timing across a hierarchy does not apply. Short report
 excerpts are in runs/excerpts.
 
@@ -60,6 +61,8 @@ excerpts are in runs/excerpts.
 - Slew: two scan-enable pins reach 0.341 ns against 0.32 at SS (whole-3). The scan
   enable tree is buffered at placement only, where case analysis holds it constant.
 - DRC ran on a sample of 168 of the 840 windows, as sign-off draws them.
+- Sign-off's record check needs runs/signoff.csv, which a whole run writes with
+  `--record`. It has not been written yet.
 - Size: the two-decoder design is 197,103 synthesized cells, against the requirements'
   estimate of 86,000 placed cells and the machine's capacity of about 110,000. The
   sizing rule selects one decoder (a 200G flow), which needs the 200G framing settled
