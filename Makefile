@@ -39,7 +39,7 @@ define timed
 	end=$$(date +%s); printf '%s\t%s s\n' $(1) $$((end - start)) | tee -a $(BUILD_DIR)/times.tsv
 endef
 
-.PHONY: all test synth floorplan place cts route eco gds picture picture-routed signoff clock-tree-report crossing-report slvt-share utilization check-route check-floorplan final-timing views clean FORCE
+.PHONY: all test synth floorplan place cts route eco gds picture picture-routed signoff clock-tree-report crossing-report slvt-share utilization check-route check-floorplan final-timing views pin-order clean FORCE
 all: place
 
 synth: $(BUILD_DIR)/synth.v
@@ -113,6 +113,10 @@ views: $(BUILD_DIR)/6_final.gds
 	done
 	cp $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/views/rsfec.gds
 	ls $(BUILD_DIR)/views
+
+# PMA pin order for the integration notes, from the routed DEF
+pin-order: $(BUILD_DIR)/6_final.odb
+	python3 scripts/pma_pin_order.py $(BUILD_DIR)/6_final.def doc/pma_pin_order.csv
 
 picture: $(BUILD_DIR)/3_3_placed.odb
 	PICTURE_DEF=$(BUILD_DIR)/3_3_placed.def PICTURE_FILE=$(BUILD_DIR)/3_3_placed.png $(VIEW_COMMAND) flow/picture.tcl
