@@ -348,7 +348,6 @@ def main():
         print("  ".join(value.ljust(width) for value, width in zip(row, widths)).rstrip())
     row = ("total", "", f"{total_cells:,}", f"{sum(flops.values()):,}", f"{total_area:,.1f}", "100%",
            f"{sum(macros.values())}")
-    print(rule_line)
     print("  ".join(value.ljust(width) for value, width in zip(row, widths)).rstrip())
     print(rule_line)
     print()
