@@ -658,6 +658,62 @@ south edge                  ring and test pins, ring node
 
 Signals route on M1 to M7; M8 and M9 carry the power grid.
 
+Outline
+~~~~~~~
+
+The outline is sized from the synthesized netlist so that the standard cells start at
+62% of the L's core once the macros and their halos are taken out. The die area of the
+L's bounding box has a locked goal of at most 80,000 um2. The floorplan computes the
+sizes below from the netlist, and these are the figures of route-6.
+
+.. list-table:: Outline of route-6
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Standard cells
+     - 30,434.9 um2
+     - synthesized area (28,355.0 um2) with each flop counted as the scan flop that
+       replaces it, the divider's flops excepted
+   * - Macros with halos
+     - 9,276.1 um2
+     - three delay macros of 33.25 x 46.80 um and 16 deskew macros of 6.08 x 16.80 um,
+       each with a 2.16 um halo
+   * - Taps and end caps
+     - 0.5% of the L
+     - allowance (route-6 placed 8,280 taps, 241.4 um2 or 0.41%)
+   * - L core, asked for
+     - 58,763.7 um2
+     - 30,434.9 / (0.62 - 0.005) + 9,276.1
+   * - Core rectangle
+     - 290.52 x 270.00 um
+     - the L over 0.75 at a height of 0.93 times the width (290.26 x 269.94 um), each
+       half rounded to ten sites (0.54 um) and to a row (0.27 um)
+   * - L core, built
+     - 58,830.3 um2
+     - the rectangle without its northeast quarter of 145.26 x 135.00 um
+   * - Die
+     - 292.68 x 272.16 um, 79,655.8 um2
+     - the core with a margin of 1.08 um on every side, notch from (147.42, 137.16) um
+
+Sign-off measured a die area of 79,656 um2 (whole-3), 344 um2 inside the goal. The goal
+leaves little room. By the same rule the die first passes 80,000 um2 when the
+scan-counted cell area grows by 200.5 um2 (0.66%, about 1,300 cells of average size),
+and the next core of 291.60 x 270.54 um gives 80,108 um2. The RTL is frozen, so the area
+moves only if the synthesis settings change.
+
+The utilization script measured 61.09% over the L at the floorplan (route-6). That is
+under 62% because the sizing counts every halo in full, while 660 um2 of halo overlaps
+another or lies outside the core. Of that, 342 um2 lies between the two stacked deskew
+macros of each of the eight pairs, 156 um2 between the two stacked delay macros, and 162
+um2 below the two delay macros that stand on the core's south edge. The macros then take
+8,616 um2 of the L core, and the cells and taps (30,676 um2) fill 61.09% of the 50,214
+um2 that is left.
+
+Power grid
+----------
+
 Timing plan
 -----------
 
