@@ -731,3 +731,79 @@ clk_line to clk_q (transmit)        1,120 bits   one clk_line period
 clk_ring to the others              status,      synchronizers and qualified copies,
                                     snapshot     bounded by set_max_delay
 ==================================  ===========  ====================
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+All three synchronous clocks leave the root at the notch's inner corner through one cell
+each (Clocks), so their trees start together. The farthest sinks, at the core's
+southwest, northwest and southeast corners, are 280.3 um (Manhattan) from the notch's
+inner corner on the route-6 outline. clk_line sets the depth. It has 19,425 sinks
+against 3,530 on clk_h and 5,473 on clk_q, and at route-6 its tree had 9 to 10 levels
+against 5 to 8 and 6 (clock-tree report).
+
+The targets follow from the limits:
+
+- clk_line reaches its latest sink within 380 ps at SS. With up to 60 ps of skew in the
+  domain, its earliest sink must arrive by 320 ps.
+- clk_h and clk_q aim at clk_line's latency at the crossing registers, because the three
+  must agree there within 60 ps. That holds their crossing registers to 440 ps at
+  most, so their own limit of 450 ps binds only their other sinks.
+- All three are kept as short as the distance allows, because insertion costs margin
+  twice. The 5% OCV derate takes 5% of both the launch and the capture insertion from
+  every crossing, since the trees split at the root and no common path is credited.
+  And sync_in, whose minimum input delay is 0 at the clk_line pin, needs as much data
+  delay as the insertion at its three capture registers (OWN-7 in the design review
+  record).
+
+At route-6 the clk_line sinks arrived between 265.2 and 303.3 ps at SS, and the spread
+of the three clocks at crossing registers was 46.4 ps at SS and 28.7 ps at FF
+(clock-tree report).
+
+Crossing margins
+~~~~~~~~~~~~~~~~
+
+Out of the time that its relation allows, a crossing path at SS gives up the capturing
+clock's setup uncertainty, up to 60 ps of skew among the three clocks, and the OCV on
+both trees. At the route-6 latencies at crossing registers (295.5 ps on clk_line, 263.8
+ps on clk_h and clk_q) the OCV takes about 28 ps. What is left covers the launch flop's
+clock-to-output, the wires and logic, and the capture flop's setup time.
+
+.. list-table:: Setup margins of the crossings at SS (ps)
+   :header-rows: 1
+
+   * - Crossing
+     - Allowed
+     - Setup uncertainty
+     - Skew
+     - OCV
+     - Left
+     - Worst setup slack, route-6
+   * - clk_q to clk_h
+     - 1,317.6
+     - 40
+     - 60
+     - 28
+     - 1,189.6
+     - +466.1
+   * - clk_h to clk_line
+     - 658.8
+     - 20
+     - 60
+     - 28
+     - 550.8
+     - +355.5
+   * - clk_line to clk_q
+     - 658.8
+     - 80
+     - 60
+     - 28
+     - 490.8
+     - +157.6
+
+Hold is checked on the same edge. The data must then outlast the capture flop's hold
+time by the hold uncertainty of 10 ps, up to 60 ps of skew and the OCV, which is about
+18 ps at FF (5% of about 180 ps on each tree), or about 88 ps in all. The scan flop's
+clock-to-output at FF is 34 to 47 ps (20 ps clock slew, 1.4 to 5.8 fF load), so hold
+repair pads the crossings. At route-6 the worst crossing hold was +45.1 ps at SS and
++13.1 ps at FF, scan paths included (crossing report).
