@@ -59,8 +59,8 @@ run of the top-level testbench; the unit benches are under tests/unit.
    * - DR-9
      - The arithmetic was under-budgeted; two decoders may exceed the machine's 110,000-cell sign-off capacity.
      - serious
-     - Trial synthesis of the arithmetic units first; NUM_DECODERS set from the counts.
-     - The first synthesis record in runs/.
+     - Trial synthesis of the arithmetic units first, then the number of decoders from the counts. Two decoders came to 197,103 cells (route-6), over the 110,000, but that level ran a whole sign-off on this machine (whole-3, 20.9 GB at four jobs), so the one reason to go below two does not arise and NUM_DECODERS stays 2. One decoder would be a different product, a 200G flow on two PMA lanes and 8 PCS lanes with 11 macros, where the requirements name four PMA lanes, 16 lane buffers and 19 macros. The 86,000 cells of the requirements are an estimate, and the planned size is corrected to the measured count, unit by unit (specification, Size).
+     - Run records trial-units and route-6 (counts) and whole-3 (the whole sign-off at two decoders, whose size check passed), and the per-unit table (specification, Size).
    * - DR-10
      - All signal pins of the 64x256 macro are on one edge, so three unrotated macros in a row cannot all face one channel.
      - serious
@@ -89,8 +89,8 @@ run of the top-level testbench; the unit benches are under tests/unit.
    * - DR-15
      - 200GBASE-R may keep the two-way interleave, so a one-decoder variant without it decodes wrongly.
      - minor
-     - The one-decoder setting is not used; the specification would settle the 200G framing before it is.
-     - Not applicable while NUM_DECODERS = 2.
+     - Not applicable at two decoders. NUM_DECODERS stays 2 for the reason given at DR-9, so no one-decoder build is made and the 200G framing is left unsettled. It would have to be settled against IEEE 802.3 Clause 119 before any such build.
+     - Not applicable at two decoders. The testbench runs the two-decoder block only.
    * - DR-16
      - Exact marker matching misses about 1.2% of markers at a bit error ratio of 2.4e-4, and a corrupted UM misroutes the crossbar.
      - minor
