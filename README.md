@@ -48,7 +48,7 @@ excerpts are in runs/excerpts.
 | Equivalence with the RTL | proved | synthesized and routed netlists proved (unknown RTL values taken as don't-care) | equiv-2, CI |
 | Coverage of the top-level bench | 90% of lines and branches | 99.8% lines, 99.8% branches | sign-off coverage check |
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | sign-off mutants check |
-| Cells | about 86,000 placed (estimate) | 197,103 synthesized, 228,900 placed, 19 macros | route-6 |
+| Cells | about 86,000 placed (estimate), corrected plan 197,103 synthesized and 228,900 placed (specification, Size) | 197,103 synthesized (197,084 standard cells and 19 macros), 228,900 placed standard cells with 8,280 taps and 19 macros | route-6 |
 
 ## What is open
 
