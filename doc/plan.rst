@@ -751,7 +751,7 @@ The targets follow from the limits:
   most, so their own limit of 450 ps binds only their other sinks.
 - All three are kept as short as the distance allows, because insertion costs margin
   twice. The 5% OCV derate takes 5% of both the launch and the capture insertion from
-  every crossing, since the trees split at the root and no common path is credited.
+  every crossing, since the trees split at the root and share almost no common path.
   And sync_in, whose minimum input delay is 0 at the clk_line pin, needs as much data
   delay as the insertion at its three capture registers (OWN-7 in the design review
   record).
@@ -804,6 +804,6 @@ clock-to-output, the wires and logic, and the capture flop's setup time.
 Hold is checked on the same edge. The data must then outlast the capture flop's hold
 time by the hold uncertainty of 10 ps, up to 60 ps of skew and the OCV, which is about
 18 ps at FF (5% of about 180 ps on each tree), or about 88 ps in all. The scan flop's
-clock-to-output at FF is 34 to 47 ps (20 ps clock slew, 1.4 to 5.8 fF load), so hold
+clock-to-output at FF is 33 to 47 ps (20 ps clock slew, 1.4 to 5.8 fF load), so hold
 repair pads the crossings. At route-6 the worst crossing hold was +45.1 ps at SS and
 +13.1 ps at FF, scan paths included (crossing report).
