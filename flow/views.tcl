@@ -1,6 +1,7 @@
-# Hand-off views of the routed level for one corner a session: the timing model at
-# VIEW_CORNER, and at SS also the abstract LEF and the netlist. With both corners loaded
-# the fast model would take the slow clock-to-output, so each corner has its own run.
+# Hand-off views of the routed level for one corner a session: the timing model and the
+# constraints of both modes at VIEW_CORNER, and at SS also the abstract LEF and the netlist.
+# With both corners loaded the fast model would take the slow clock-to-output, so each
+# corner has its own run.
 set flow_dir $::env(FLOW_DIR)
 set build $::env(BUILD_DIR)
 set corner $::env(VIEW_CORNER)
@@ -17,8 +18,22 @@ foreach lib [concat [corner_libs $corner] $macro_libs] {
 }
 read_db $build/6_final.odb
 
-# constraints without the port driving cells, which the model would count into every arc
-set source [open $::env(SDC_FILE)]
+# stand-alone constraints of both modes at this corner
+# Each mode is read in OpenROAD's timer, in a session of its own, as sign-off reads it. The
+# layout tool's own reading of the mean arrival picks other reference registers (on route-6
+# the late clk_q arrival at SS came out 1.5 ps earlier), so its numbers would not be sign-off's.
+set timing_netlist $build/views_timing.v
+write_verilog -remove_cells [concat $fill_cells $tap_cell] $timing_netlist
+set ::env(VIEW_NETLIST) $timing_netlist
+foreach mode {func shift} sdc [list $::env(SDC_FILE) $flow_dir/../constraints/rsfec_shift.sdc] {
+    set ::env(VIEW_MODE) $mode
+    set ::env(VIEW_SDC) [file normalize $sdc]
+    exec sta -no_splash -exit $flow_dir/views_sdc.tcl >@ stdout 2>@ stderr
+}
+
+# timing model from this corner's functional constraints without the port driving cells,
+# which the model would count into every arc
+set source [open $views/rsfec_func_[string tolower $corner].sdc]
 set text [string map [list "\\\n" " "] [read $source]]
 close $source
 set kept {}
@@ -27,12 +42,11 @@ foreach line [split $text \n] {
         lappend kept $line
     }
 }
-set sdc $views/rsfec_func_views.sdc
+set sdc $build/views_model_[string tolower $corner].sdc
 set target [open $sdc w]
 puts $target [join $kept \n]
 close $target
 
-set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 read_spef $build/6_final.spef
@@ -42,8 +56,5 @@ if {$corner eq "SS"} {
     write_abstract_lef $views/rsfec.lef
     write_verilog $views/rsfec.v
     file copy -force $build/6_final.spef $views/rsfec.spef
-    foreach mode {func shift} {
-        file copy -force $flow_dir/../constraints/rsfec_$mode.sdc $views/rsfec_$mode.sdc
-    }
 }
 puts "views $corner: written to $views"
