@@ -50,7 +50,42 @@ close $target
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 read_spef $build/6_final.spef
-write_timing_model -library_name rsfec_[string tolower $corner] $views/rsfec_[string tolower $corner].lib
+set lib $views/rsfec_[string tolower $corner].lib
+write_timing_model -library_name rsfec_[string tolower $corner] $lib
+
+# note on estimates at the top of the model
+# The macros have a typical view only, so the note also says whether any port path passes
+# a macro's data pins, where an arc of the model would rest on that view.
+set macro_masters [lmap file $macro_lefs { file rootname [file tail $file] }]
+set macro_pins 0
+foreach pin [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat -trace_arcs all] \
+                 [get_fanin -to [all_outputs] -startpoints_only -flat -trace_arcs all]] {
+    if {![$pin is_top_level_port] && ![sta::is_clock $pin] && [[[$pin instance] liberty_cell] name] in $macro_masters} {
+        incr macro_pins
+    }
+}
+if {$macro_pins} {
+    set reach "$macro_pins macro data pins lie on port paths, so the arcs through them are estimates too."
+} else {
+    set reach "No port path reaches a macro's data pins, so the arcs below rest on the standard cells alone."
+}
+set note [list "/* rsfec at $corner, written by flow/views.tcl from the routed layout." \
+    "   The SRAM macros ([join $macro_masters " and "]) have a typical Liberty view only, which" \
+    "   every corner takes with a 10% derate, and the block's power and IR-drop figures rest on" \
+    "   the macros' stated power. Figures that rest on either are estimates." \
+    "   $reach */"]
+set file [open $lib]
+set text [read $file]
+close $file
+set first [string first \n $text]
+if {[regexp {^/\*.*\*/$} [string range $text 0 [expr {$first - 1}]]]} {
+    set text "[string range $text 0 $first][join $note \n]\n[string range $text [expr {$first + 1}] end]"
+} else {
+    set text "[join $note \n]\n$text"
+}
+set file [open $lib w]
+puts -nonewline $file $text
+close $file
 
 if {$corner eq "SS"} {
     write_abstract_lef $views/rsfec.lef
