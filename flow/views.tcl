@@ -88,7 +88,7 @@ puts -nonewline $file $text
 close $file
 
 if {$corner eq "SS"} {
-    write_abstract_lef $views/rsfec.lef
+    source $flow_dir/views_lef.tcl
     write_verilog $views/rsfec.v
     file copy -force $build/6_final.spef $views/rsfec.spef
 }
