@@ -142,12 +142,20 @@ final-timing: $(BUILD_DIR)/6_final.odb
 		grep '^final timing' $(BUILD_DIR)/final_$$corner.log; \
 	done
 
-# clock-tree and crossing reports on the routed database, one corner a session
-clock-tree-report crossing-report: $(BUILD_DIR)/6_final.odb
+# clock-tree report in both modes and crossing report, on the routed database, one mode
+# and corner a session
+clock-tree-report: $(BUILD_DIR)/6_final.odb
+	for mode in func shift; do for corner in SS FF; do \
+		REPORT_DEF=$(BUILD_DIR)/6_final.def REPORT_SPEF=$(BUILD_DIR)/6_final.spef REPORT_CORNER=$$corner REPORT_MODE=$$mode \
+		$(LAYOUT_COMMAND) scripts/clock_tree_report.tcl > $(BUILD_DIR)/clock-tree_$${mode}_$$corner.rpt \
+		|| { tail -20 $(BUILD_DIR)/clock-tree_$${mode}_$$corner.rpt; exit 1; }; \
+	done; done
+
+crossing-report: $(BUILD_DIR)/6_final.odb
 	for corner in SS FF; do \
 		REPORT_DEF=$(BUILD_DIR)/6_final.def REPORT_SPEF=$(BUILD_DIR)/6_final.spef REPORT_CORNER=$$corner \
-		$(LAYOUT_COMMAND) scripts/$(subst -,_,$@).tcl > $(BUILD_DIR)/$(subst -report,,$@)_$$corner.rpt \
-		|| { tail -20 $(BUILD_DIR)/$(subst -report,,$@)_$$corner.rpt; exit 1; }; \
+		$(LAYOUT_COMMAND) scripts/crossing_report.tcl > $(BUILD_DIR)/crossing_$$corner.rpt \
+		|| { tail -20 $(BUILD_DIR)/crossing_$$corner.rpt; exit 1; }; \
 	done
 
 # own measurements: the SLVT share of the final cells and utilization over the L

@@ -70,8 +70,12 @@ set corner [string toupper [require_env REPORT_CORNER]]
 if {$corner ni {SS FF}} {
     error "report: REPORT_CORNER is $corner, not SS or FF"
 }
+set mode [optional_env REPORT_MODE func]
+if {$mode ni {func shift}} {
+    error "report: REPORT_MODE is $mode, not func or shift"
+}
 set def_file [require_env REPORT_DEF]
-set sdc_file [optional_env REPORT_SDC [file normalize [file dirname [info script]]/../constraints/rsfec_func.sdc]]
+set sdc_file [optional_env REPORT_SDC [file normalize [file dirname [info script]]/../constraints/rsfec_$mode.sdc]]
 set spef_file [optional_env REPORT_SPEF ""]
 foreach file [list $def_file $sdc_file $spef_file] {
     if {$file ne "" && ![file readable $file]} {
@@ -167,14 +171,18 @@ proc active_edge {pin} {
     return $active_edges($key)
 }
 
-# Walks a clock from its source through every cell that passes it on (buffers, inverters,
-# clock gates) to the register and macro clock pins, and stops at the sources of other
-# clocks. Returns a dict: cells, buffers, widest (fanout) and widest_net, other_loads, and
-# sinks as {pin {edge levels}}. Misses a clock whose widest net shows that no tree was built.
-proc walk_clock {name} {
+# Walks a clock from its source, or from the given driver pins on its network, through
+# every cell that passes it on (buffers, inverters, clock gates) to the register and macro
+# clock pins, and stops at the sources of other clocks and at the given stop pins. Returns
+# a dict: cells, buffers, widest (fanout) and widest_net, other_loads, and sinks as
+# {pin {edge levels}}. Misses a clock whose widest net shows that no tree was built.
+proc walk_clock {name {sources {}} {stops {}}} {
     global tree_fanout_limit
     set walk [dict create cells 0 buffers 0 widest 0 widest_net "" other_loads 0 sinks {}]
-    set front [lmap source [[lindex [get_clocks $name] 0] sources] { list $source 0 }]
+    if {![llength $sources]} {
+        set sources [[lindex [get_clocks $name] 0] sources]
+    }
+    set front [lmap source $sources { list $source 0 }]
     while {[llength $front]} {
         set next {}
         foreach item $front {
@@ -197,7 +205,7 @@ proc walk_clock {name} {
                 set passed 0
                 set roots 0
                 foreach output [get_pins -of_objects $instance -filter "direction == output"] {
-                    if {[sta::is_clock_src $output]} {
+                    if {[sta::is_clock_src $output] || $output in $stops} {
                         incr roots
                     } elseif {[sta::is_clock $output]} {
                         set passed 1
@@ -232,6 +240,7 @@ proc walk_clock {name} {
 }
 
 puts "layout      $def_file"
+puts "mode        $mode"
 puts "constraints $sdc_file"
 puts "corner      $corner, cells at $corner, macros at their only (typical) view"
 puts "parasitics  $parasitics"
