@@ -65,15 +65,17 @@ foreach pin [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -f
     }
 }
 if {$macro_pins} {
-    set reach "$macro_pins macro data pins lie on port paths, so the arcs through them are estimates too."
+    set reach [list "$macro_pins macro data pins lie on port paths, so the arcs through them" \
+                   "are estimates too."]
 } else {
-    set reach "No port path reaches a macro's data pins, so the arcs below rest on the standard cells alone."
+    set reach [list "No port path reaches a macro's data pins, so the arcs below rest on the" \
+                   "standard cells alone."]
 }
 set note [list "/* rsfec at $corner, written by flow/views.tcl from the routed layout." \
-    "   The SRAM macros ([join $macro_masters " and "]) have a typical Liberty view only, which" \
-    "   every corner takes with a 10% derate, and the block's power and IR-drop figures rest on" \
-    "   the macros' stated power. Figures that rest on either are estimates." \
-    "   $reach */"]
+    "   The SRAM macros ([join $macro_masters " and "]) have a typical Liberty view" \
+    "   only, which every corner takes with a 10% derate, and the block's power and IR-drop" \
+    "   figures rest on the macros' stated power. Figures that rest on either are estimates." \
+    "   [lindex $reach 0]" "   [lindex $reach 1] */"]
 set file [open $lib]
 set text [read $file]
 close $file
