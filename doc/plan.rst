@@ -714,6 +714,51 @@ um2 that is left.
 Power grid
 ----------
 
+The grid is sized from the current it carries, against the limit of 3% static drop on
+each rail (21 mV of 0.7 V).
+
+Current. The workload draws 0.251 W at TT (run whole-3), 0.359 A on each rail. The L
+covers 60,046 um2 (the 79,656 um2 bounding box less the 145.26 x 135.00 um notch), so
+the mean current density is 6.0 uA/um2. The 19 macros take about 82 mW of it (whole-3's
+power report: 4.3 mW for each deskew buffer, 4.4 mW for each delay macro); a deskew
+buffer draws 6.1 mA over 102 um2, ten times the mean density, and these estimates rest
+on the macros' stated power and typical-only views.
+
+Resistances. The kit's sheet resistances, in ohm a square: M1 1.268, M2 0.832, M3 0.654,
+M4 0.487, M5 0.463, M6 0.380, M7 to M9 0.401; a via cut: V1 to V3 17.2 ohm, V4 and V5
+11.8, V6 and V7 8.2, V8 6.3.
+
+Budget and derivation. A strap of one net at pitch p, fed from crossings a distance L
+apart, drops J p L\ :sup:`2` / 8 times its resistance per unit length; a mesh fed from
+bumps drops about I R\ :sub:`s` / (2 pi) ln(r / r\ :sub:`0`) around each bump, with I the
+bump's current, R\ :sub:`s` the mesh's sheet resistance and r the radius of the area it
+feeds. At the mean density:
+
+=======================================  ===========================================  ==========  =========
+Part                                     Built                                        Derivation  Budget
+=======================================  ===========================================  ==========  =========
+bumps, M8 and M9 mesh                    1.8 um straps at 10 um a net on both layers  4.9 mV      6 mV
+M7 straps and V7                         0.544 um at 10 um, fed every 10 um           0.6 mV      3 mV
+M6 straps and V6 (6 cuts)                0.288 um at 4.32 um, fed every 10 um         0.8 mV      3 mV
+M5 straps, V5 and the rails' via stacks  0.12 um at 2.16 um; V2 to V4 on each rail    0.5 mV      2 mV
+deskew buffers' local density            M5 over each macro onto its M4 pins          (below)     7 mV
+total                                                                                             21 mV
+=======================================  ===========================================  ==========  =========
+
+The mesh row sets the bump pitch. With 1.8 um straps at a 10 um pitch the mesh has
+2.2 ohm a square in each direction. Bumps at a 20 um pitch, VDD and VSS alternating as a
+checkerboard, feed 800 um2 each (4.8 mA), for 4.9 mV; at a 40 um pitch each bump feeds
+3,200 um2 (19 mA) and the mesh alone would drop 24 mV. The chip therefore feeds the block
+from a bump (or bond pad) array at a 20 um pitch over the whole L; each bump lands on the
+crossing of its net's M9 and M8 straps nearest its centre. The sign-off configuration's
+feed points are that array, generated from the routed grid (make power-sources).
+The deskew buffers' local drop is left to the solver; the sign-off ir check judges the
+whole grid at the workload's power (figures in the README and the run records).
+
+Feed points must lie on a crossing of the net's own M8 and M9 straps: the first layouts'
+VSS points sat about 4 um off their M8 straps, so each one's current ran some 16 um along a
+single M9 strap to a via stack, and VSS dropped 21.5% against VDD's 12.1% (whole-3).
+
 Timing plan
 -----------
 

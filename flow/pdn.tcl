@@ -11,10 +11,13 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
-# M6 and M8 both run across, so M7 straps join them
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.056 -pitch 20.0 -offset 5.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 5.0
+# M6 and M8 both run across, so M7 straps join them. The pitches and widths of M7 to M9
+# follow the drop budget of the specification (Power grid): M8 and M9 carry no signals and
+# take 1.8 um straps (under the 2.0 um width limit, 1.6 um apart) at a 10 um pitch, and M7
+# straps at a 10 um pitch shorten the M6 runs that feed the deskew buffers' macros.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.056 -pitch 10.0 -offset 5.0
+add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 1.6 -pitch 10.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 1.6 -pitch 10.0 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -1,6 +1,8 @@
 # rsfec sign-off: files, macros, modes, scan and crossings of this implementation. The
 # specification's limits, the routing layers and the macros' power stand in the locked file.
-include = "signoff/rsfec.limits.toml"
+# The feed points of the static drop analysis, [power] sources, stand in a file of their own
+# that scripts/power_sources.py generates from the routed grid (make power-sources).
+include = ["signoff/rsfec.limits.toml", "signoff/rsfec.power.toml"]
 design = "design.json"
 
 [files]
@@ -88,16 +90,3 @@ from = ["u_regs.am_period*"]
 to = ["u_ring_node.read_latch*"]
 reason = "the period in use changes only under a datapath reset or on a lock restart that the ring requests, and takes effect within four clk_q cycles (10.5 ns) of the request, before the next ring request (three clk_ring cycles, 12 ns) can read it; software does not read AM_PERIOD while the datapath is in reset"
 
-# bump stand-ins: points on the M9 straps of the full-size L (die 290.52 x 270.0 um, notch
-# from 146.34, 136.08), 60 um apart across the straps and along them below the notch
-[power]
-sources.VDD = [["M9", 9.28, 10.0], ["M9", 9.28, 70.0], ["M9", 9.28, 130.0], ["M9", 9.28, 190.0],
-               ["M9", 69.28, 10.0], ["M9", 69.28, 70.0], ["M9", 69.28, 130.0], ["M9", 69.28, 190.0],
-               ["M9", 129.28, 10.0], ["M9", 129.28, 70.0], ["M9", 129.28, 130.0], ["M9", 129.28, 190.0],
-               ["M9", 189.28, 10.0], ["M9", 189.28, 70.0], ["M9", 189.28, 125.0], ["M9", 249.28, 10.0],
-               ["M9", 249.28, 70.0], ["M9", 249.28, 125.0]]
-sources.VSS = [["M9", 6.08, 10.0], ["M9", 6.08, 70.0], ["M9", 6.08, 130.0], ["M9", 6.08, 190.0],
-               ["M9", 66.08, 10.0], ["M9", 66.08, 70.0], ["M9", 66.08, 130.0], ["M9", 66.08, 190.0],
-               ["M9", 126.08, 10.0], ["M9", 126.08, 70.0], ["M9", 126.08, 130.0], ["M9", 126.08, 190.0],
-               ["M9", 186.08, 10.0], ["M9", 186.08, 70.0], ["M9", 186.08, 125.0], ["M9", 246.08, 10.0],
-               ["M9", 246.08, 70.0], ["M9", 246.08, 125.0]]
