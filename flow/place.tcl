@@ -16,6 +16,14 @@ save_stage 3_1_global
 stitch_scan_chains location
 buffer_scan_ports BUFx2_ASAP7_75t_L
 estimate_parasitics -placement
+# The test controls are constant under case analysis in both modes, so repair would pass
+# over their nets (28,531 scan-enable pins) and nothing would hold their slew: scan_en
+# reached 0.341 ns at SS against the 0.32 ns limit (whole-3). Their trees are built with
+# the case lifted and a slew margin, then the case stands again for the rest.
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design -slew_margin $test_slew_margin -cap_margin $test_slew_margin
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/place_test_controls.rpt
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_design
 
 # Setup repair on the placement estimate, so that the tree starts from a placement near

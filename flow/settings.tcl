@@ -48,6 +48,8 @@ set clock_layers M4-M7
 
 # placement
 set place_density 0.70
+# slew and capacitance margin, in percent, of the test controls' trees (scan_en, test_mode)
+set test_slew_margin 25
 
 # clock tree: clusters of about 20 sinks within 50 um, skew bounded well inside the
 # 60 ps limit to leave room for routing
@@ -59,7 +61,9 @@ set cts_max_skew 40
 set setup_margin 0
 set hold_margin 5
 set hold_pad_cell BUFx2_ASAP7_75t_L
-set reset_pad_count 6
+# delay cells before each reset synchronizer's first stage (flow/cts.tcl): six left removal
+# in shift mode at FF 2.9 ps short on the routed layout with the denser grid (route-7)
+set reset_pad_count 8
 
 # routing
 set route_adjust_low 0.30
