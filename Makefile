@@ -7,7 +7,7 @@ TOP          ?= rsfec
 DESIGN_JSON  ?= design.json
 BUILD_DIR    ?= build/$(TOP)
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-THREADS      ?= 4
+THREADS      ?= 8
 FUNC_SDC     ?= constraints/rsfec_func.sdc
 SHIFT_SDC    ?= constraints/rsfec_shift.sdc
 
@@ -39,6 +39,7 @@ define timed
 	end=$$(date +%s); printf '%s\t%s s\n' $(1) $$((end - start)) | tee -a $(BUILD_DIR)/times.tsv
 endef
 
+.PHONY: power-sources check-power-sources
 .PHONY: all test synth floorplan place cts route eco gds picture picture-routed signoff clock-tree-report crossing-report slvt-share utilization check-route check-floorplan final-timing views pin-order clean FORCE
 all: place
 
@@ -130,17 +131,32 @@ check-floorplan: $(BUILD_DIR)/3_3_placed.odb
 # routed design: wires, supplies, macros, router DRC and final slack against the pending list
 check-route: final-timing
 	ROUTE_DEF=$(BUILD_DIR)/6_final.def ROUTE_DRC=$(BUILD_DIR)/5_3_eco_drc.rpt \
-		ROUTE_TIMING="$(foreach corner,SS FF,$(BUILD_DIR)/final_$(corner).timing.rpt)" \
+		ROUTE_TIMING="$(foreach mode,func shift,$(foreach corner,SS FF,$(BUILD_DIR)/final_$(mode)_$(corner).timing.rpt))" \
 		$(VIEW_COMMAND) scripts/check_route.tcl
 
-# final timing on the extracted parasitics, one corner a session as sign-off does
+# final timing on the extracted parasitics, one mode and corner a session as sign-off
+# does: the shift mode gets its own pass, so that its slew, capacitance and timing misses
+# show here and not first at sign-off
 final-timing: $(BUILD_DIR)/6_final.odb
-	for corner in SS FF; do \
+	for mode in func shift; do for corner in SS FF; do \
 		REPORT_DEF=$(BUILD_DIR)/6_final.def REPORT_SPEF=$(BUILD_DIR)/6_final.spef REPORT_CORNER=$$corner \
-		REPORT_FILE=$(BUILD_DIR)/final_$$corner.timing.rpt $(LAYOUT_COMMAND) scripts/final_timing.tcl \
-		> $(BUILD_DIR)/final_$$corner.log 2>&1 || { tail -20 $(BUILD_DIR)/final_$$corner.log; exit 1; }; \
-		grep '^final timing' $(BUILD_DIR)/final_$$corner.log; \
-	done
+		REPORT_MODE=$$mode REPORT_SDC=constraints/rsfec_$$mode.sdc REPORT_FILE=$(BUILD_DIR)/final_$${mode}_$$corner.timing.rpt \
+		$(LAYOUT_COMMAND) scripts/final_timing.tcl > $(BUILD_DIR)/final_$${mode}_$$corner.log 2>&1 \
+		|| { tail -20 $(BUILD_DIR)/final_$${mode}_$$corner.log; exit 1; }; \
+		echo "$$mode: $$(grep '^final timing' $(BUILD_DIR)/final_$${mode}_$$corner.log)"; \
+	done; done
+
+# feed points of the static drop analysis: the bump array (BUMP_PITCH um, VDD and VSS as a
+# checkerboard) on the routed grid. power-sources writes the file that sign-off includes;
+# check-power-sources fails where the committed file is not the one this grid gives.
+BUMP_PITCH ?= 20
+power-sources: $(BUILD_DIR)/6_final.odb
+	python3 scripts/power_sources.py $(BUILD_DIR)/6_final.def $(BUMP_PITCH) signoff/rsfec.power.toml
+
+check-power-sources: $(BUILD_DIR)/6_final.odb
+	python3 scripts/power_sources.py $(BUILD_DIR)/6_final.def $(BUMP_PITCH) $(BUILD_DIR)/rsfec.power.toml
+	cmp $(BUILD_DIR)/rsfec.power.toml signoff/rsfec.power.toml \
+		|| { echo "signoff/rsfec.power.toml is not the grid's: run make power-sources"; exit 1; }
 
 # clock-tree report in both modes and crossing report, on the routed database, one mode
 # and corner a session
@@ -168,8 +184,9 @@ utilization: $(BUILD_DIR)/2_floorplan.odb
 # Whole sign-off of the level from this checkout: layout to GDS, the project's own
 # checks and reports, then the sign-off command. Outside CI; its misses are the next work.
 SIGNOFF_CORES ?= 4
-signoff: gds check-floorplan check-route scan-shift slvt-share utilization clock-tree-report crossing-report
-	signoff run signoff/rsfec.toml -j $(SIGNOFF_CORES)
+SIGNOFF_FLAGS ?=
+signoff: gds check-floorplan check-route check-power-sources scan-shift slvt-share utilization clock-tree-report crossing-report
+	signoff run signoff/rsfec.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 test:
 	SIM_COMMAND="$(SIM_COMMAND)" TEST_LOG_DIR=$(BUILD_DIR)/tests scripts/run_tests.sh

@@ -103,6 +103,12 @@ foreach timing_file $::env(ROUTE_TIMING) {
         close $report
         regexp -line {^worst slack max (\S+)} $text -> file_setup
         regexp -line {^worst slack min (\S+)} $text -> file_hold
+        # report_check_types -violators writes a section only where a limit is missed
+        foreach kind {slew capacitance fanout} {
+            if {[regexp -line "^max $kind\$" $text]} {
+                lappend faults "max $kind violators in $timing_file"
+            }
+        }
     }
     if {$file_setup eq "" || $file_hold eq ""} {
         lappend faults "no worst slack in $timing_file"

@@ -1,8 +1,10 @@
-# Final timing of the routed level at one corner, on the finish stage's extracted
-# parasitics. One corner a session, as sign-off times it: with both corners loaded the
+# Final timing of the routed level in one mode (REPORT_MODE) at one corner, on the finish
+# stage's extracted parasitics. One mode and corner a session, as sign-off times it: with both corners loaded the
 # divided clocks take the slow corner's latency at the fast one too.
 # port budgets count from the built tree's mean arrival
 set ::clock_tree_built 1
+# the mode names the figures; REPORT_SDC gives its constraints
+set mode [expr {[info exists ::env(REPORT_MODE)] ? $::env(REPORT_MODE) : "func"}]
 source [file dirname [info script]]/report_common.tcl
 
 set file [require_env REPORT_FILE]
@@ -18,6 +20,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
 
 set setup [ps [sta::worst_slack_cmd max]]
 set hold [ps [sta::worst_slack_cmd min]]
-figure final_setup_$corner $setup
-figure final_hold_$corner $hold
-puts "final timing $corner: worst setup [format %.1f $setup] ps, worst hold [format %.1f $hold] ps"
+set tag [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
+figure final_setup_$tag $setup
+figure final_hold_$tag $hold
+puts "final timing $mode $corner: worst setup [format %.1f $setup] ps, worst hold [format %.1f $hold] ps"
