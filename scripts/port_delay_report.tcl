@@ -1,6 +1,7 @@
 # Port constraints as the timer applies them, for one set of constraints at one corner:
 # the arrival each input delay gives its port and the required time each output delay sets,
-# in ps, late and early, rise and fall. Two sets that agree here constrain the ports alike.
+# in ps, late and early, rise and fall. Two sets that agree here constrain the ports alike;
+# with REPORT_COMPARE naming an earlier report, every port is compared with it.
 source [file dirname [info script]]/../flow/settings.tcl
 
 foreach name {REPORT_NETLIST REPORT_SPEF REPORT_CORNER REPORT_SDC} {
@@ -79,3 +80,45 @@ puts "port\tdirection\tclocks\tlate_rise\tlate_fall\tearly_rise\tearly_fall"
 foreach row [lsort -dictionary -index 0 $rows] {
     puts [join $row \t]
 }
+
+# comparison with an earlier report
+# Resolved delays are written to 0.001 ps and each report rounds to 0.001 ps, so values
+# within 0.002 ps agree.
+if {![info exists ::env(REPORT_COMPARE)] || $::env(REPORT_COMPARE) eq ""} {
+    return
+}
+set file [open $::env(REPORT_COMPARE)]
+set earlier {}
+set table 0
+foreach line [split [read $file] \n] {
+    if {[string match "port\tdirection\t*" $line]} {
+        set table 1
+    } elseif {$table && [llength [split $line \t]] == 7} {
+        dict set earlier [lindex [split $line \t] 0] [lrange [split $line \t] 1 end]
+    }
+}
+close $file
+set differing {}
+foreach row $rows {
+    set name [lindex $row 0]
+    if {![dict exists $earlier $name]} {
+        lappend differing $name
+        continue
+    }
+    set other [dict get $earlier $name]
+    set same [expr {[lrange $row 1 2] eq [lrange $other 0 1]}]
+    foreach value [lrange $row 3 end] previous [lrange $other 2 end] {
+        if {($value eq "-") != ($previous eq "-") || ($value ne "-" && abs($value - $previous) > 0.002)} {
+            set same 0
+        }
+    }
+    if {!$same} {
+        lappend differing $name
+    }
+}
+if {[dict size $earlier] != [llength $rows] || [llength $differing]} {
+    puts "port constraints differ from $::env(REPORT_COMPARE) at [llength $differing] of [llength $rows] ports\
+          ([dict size $earlier] there), such as [lrange $differing 0 4]"
+    exit 1
+}
+puts "port constraints agree with $::env(REPORT_COMPARE) at all [llength $rows] ports within 0.002 ps"
