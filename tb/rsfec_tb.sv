@@ -265,6 +265,7 @@ module rsfec_tb;
         int corrected_symbols[$];
         int marker_errors;
         int parity_errors;
+        bit sparse;
     endclass
 
     // far-end transmitter
@@ -276,6 +277,18 @@ module rsfec_tb;
     int far_period = 9;
     bit [57:0] scrambler = '0;
     bit message[10280];
+
+    // Sparse pairs: zeros but for one symbol in 64 (lane 5, fourth symbol of each deskew
+    // entry). They are sent where a datapath reset stops the receive side, so that its
+    // registers hold such a word.
+    int sparse_from = -1;
+    int sparse_to = -1;
+    bit gen_sparse;
+    bit sparse_message[10280];
+
+    // one physical lane with bad markers in three AM pairs in a row, so it loses lock
+    int loss_lane = -1;
+    int loss_am[3] = '{-1, -1, -1};
 
     // the pair being made
     int gen_index;
@@ -307,7 +320,8 @@ module rsfec_tb;
         return step >= 0 && step < 6 && SWEEP_PATTERN[step];
     endfunction
 
-    // error plans: 0 none, 1 light, 2 workload, 3 uncorrectable mix, 4 markers and parity
+    // error plans: 0 none, 1 light, 2 workload, 3 uncorrectable mix, 4 markers and parity,
+    // 5 light and the last six symbols of each codeword
     int error_mode = 0;
     bit acquiring = 1'b1;
     int am_pairs_made = 0;
@@ -320,6 +334,7 @@ module rsfec_tb;
         bit scrambled;
         gen_index = pairs_made;
         gen_am = (pairs_made == next_am);
+        gen_sparse = !gen_am && pairs_made >= sparse_from && pairs_made <= sparse_to;
         gen_marker_errors = 0;
         gen_parity_errors = 0;
         gen_corrected.delete();
@@ -330,6 +345,15 @@ module rsfec_tb;
         for (int n = 0; n < 10280; n++) begin
             message[n] = 1'b0;
             gen_data[n] = 1'b0;
+            sparse_message[n] = 1'b0;
+        end
+        if (gen_sparse) begin
+            for (int k = 53; k < 1028; k = k + 64) begin
+                int value = random_range(1, 1023);
+                for (int b = 0; b < 10; b++) begin
+                    sparse_message[10 * k + b] = value[b];
+                end
+            end
         end
 
         // marker group and pad
@@ -362,6 +386,9 @@ module rsfec_tb;
             for (int b = 0; b < 257; b++) begin
                 bit_index = 257 * block + b;
                 gen_data[bit_index] = (b < 5) ? header[b] : random_bit();
+                if (gen_sparse) begin
+                    gen_data[bit_index] = sparse_message[bit_index] ^ scrambler[38] ^ scrambler[57];
+                end
                 scrambled = gen_data[bit_index] ^ scrambler[38] ^ scrambler[57];
                 scrambler = {scrambler[56:0], scrambled};
                 message[bit_index] = scrambled;
@@ -394,6 +421,7 @@ module rsfec_tb;
         record.corrected_symbols = gen_corrected;
         record.marker_errors = gen_marker_errors;
         record.parity_errors = gen_parity_errors;
+        record.sparse = gen_sparse;
         pairs[pairs_made % PAIR_SLOTS] = record;
         for (int k = 0; k < 1088; k++) begin
             line_symbols[pairs_made % PAIR_SLOTS][k] = gen_received[k];
@@ -478,7 +506,7 @@ module rsfec_tb;
         count[0] = 0;
         count[1] = 0;
         case (error_mode)
-            1: begin
+            1, 5: begin
                 count[0] = random_range(0, 3);
                 count[1] = random_range(0, 3);
             end
@@ -532,10 +560,18 @@ module rsfec_tb;
             end
         end
 
+        if (error_mode == 5) begin
+            for (int cw = 0; cw < 2; cw++) begin
+                for (int i = 538; i < 544; i++) begin
+                    gen_received[2 * i + cw] = gen_received[2 * i + cw] ^ 10'(random_range(1, 1023));
+                end
+            end
+        end
+
         // the sweep's bad markers: one bit in CM0 and one in CM4, so neither half matches
         if (gen_am) begin
             for (int p = 0; p < 16; p++) begin
-                if (sweep_bad(p, gen_index)) begin
+                if (sweep_bad(p, gen_index) || (p == loss_lane && gen_index inside {loss_am[0], loss_am[1], loss_am[2]})) begin
                     int lane = lane_of_physical[p];
                     gen_received[lane] = gen_received[lane] ^ 10'(1 << random_range(0, 7));
                     gen_received[lane + 64] = gen_received[lane + 64] ^ 10'(1 << random_range(0, 7));
@@ -856,8 +892,18 @@ module rsfec_tb;
     int framed_cadence_checks = 0;
     int notes = 0;
 
+    // The last data pair and its grid. A pair cut short by alignment begins while the
+    // stream is unaligned, so framed pairs always stand between an aligned pair and the
+    // next alignment; grid_moves_allowed covers a phase slip, which moves the output.
+    bit last_was_data = 1'b0;
+    longint last_data_grid = 0;
+    bit grid_moves_allowed = 1'b0;
+    int last_clean_index = -1;
+    int first_pairs_strict = 0;
+
     // counted pairs since the last datapath reset
     PairRecord tally[$];
+    bit keep_tally_at_cut = 1'b0;
     bit tally_valid = 1'b0;
     bit tally_open = 1'b0;
 
@@ -901,6 +947,19 @@ module rsfec_tb;
         return 1'b1;
     endfunction
 
+    // markers over the first lane bits only, for a pair cut shorter than its marker
+    function automatic bit marker_prefix_at(longint start, int length);
+        int base = int'(start % longint'(BUFFER_BITS));
+        for (int lane = 0; lane < 16; lane++) begin
+            for (int b = 0; b < 120 && b < length; b++) begin
+                if (out_bits[lane][(base + b) & (BUFFER_BITS - 1)] != marker_bits[lane][b]) begin
+                    return 1'b0;
+                end
+            end
+        end
+        return 1'b1;
+    endfunction
+
     function automatic bit search_markers();
         if (scan_position < out_count - longint'(BUFFER_BITS) + longint'(800)) begin
             scan_position = out_count - longint'(BUFFER_BITS) + longint'(800);
@@ -929,9 +988,15 @@ module rsfec_tb;
     function automatic void check_truncated(longint first_aligned);
         int base = int'(truncated_start % longint'(BUFFER_BITS));
         int length = int'(first_aligned - truncated_start);
-        int first_block = truncated_am ? 8 : 0;
+        int first_block;
         int ones = 0;
         int first_one = -1;
+        // the transmit side keeps the AM cadence while unaligned, so the cut pair can be an
+        // AM pair cut inside its markers
+        if (!truncated_am && length < 120 && marker_prefix_at(truncated_start, length)) begin
+            truncated_am = 1'b1;
+        end
+        first_block = truncated_am ? 8 : 0;
         for (int lane = 0; lane < 16; lane++) begin
             for (int position = 0; position < length; position++) begin
                 int k = 16 * (position / 10) + lane;
@@ -966,7 +1031,7 @@ module rsfec_tb;
         if (strict()) begin
             fail($sformatf("expected pair %0d at lane bit %0d: %s", expected_index, grid_start, reason));
         end
-        if (data_synced && tally.size() > 0) begin
+        if (data_synced && tally.size() > 0 && !(keep_tally_at_cut && last_clean_index == expected_index - 1)) begin
             tally_valid = 1'b0;
         end
         synced = 1'b0;
@@ -1067,6 +1132,7 @@ module rsfec_tb;
         if (ones < 100) begin
             if (framed_valid(am_here, first_block)) begin
                 framed_pairs++;
+                last_was_data = 1'b0;
                 need_framed = 1'b0;
                 framed_grid = 1'b1;
                 truncated_start = -1;
@@ -1099,7 +1165,7 @@ module rsfec_tb;
         if (!need_framed) begin
             for (int index = pairs_made - 1; index >= 0 && index >= pairs_made - 80; index--) begin
                 record = pairs[index % PAIR_SLOTS];
-                if (record.am == am_here && match_count(record) > 700) begin
+                if (record.am == am_here && !record.sparse && match_count(record) > 700) begin
                     accept_data(record, am_here);
                     return;
                 end
@@ -1160,7 +1226,18 @@ module rsfec_tb;
         string problem = "";
         int bad_block;
         int offset = int'(grid_start % 70);
-        bit was_strict = strict();
+        bit first_after_cut = truncated_start >= 0 && grid_start > truncated_start
+            && grid_start < truncated_start + longint'(LANE_PAIR_BITS);
+        bit was_strict = strict() || (first_after_cut && !disrupt);
+
+        if (!data_synced && last_was_data && !grid_moves_allowed
+            && (grid_start - last_data_grid) % longint'(LANE_PAIR_BITS) != 0) begin
+            fail($sformatf("pair %0d follows the data pair at lane bit %0d after %0d lane bits, with no framed pair between",
+                record.index, last_data_grid, grid_start - last_data_grid));
+        end
+        if (first_after_cut && !disrupt) begin
+            first_pairs_strict++;
+        end
 
         if (!out_parity_valid()) begin
             problem = "codeword parity invalid";
@@ -1209,6 +1286,8 @@ module rsfec_tb;
             // while disrupted, a pair that the retimer marked as an error pair is fine
             if (!was_strict && out_parity_valid() && bad_header_block(first_block) < 0) begin
                 marked_pairs++;
+                last_was_data = 1'b1;
+                last_data_grid = grid_start;
                 truncated_start = -1;
                 framed_grid = 1'b0;
                 tally_valid = 1'b0;
@@ -1294,6 +1373,9 @@ module rsfec_tb;
         previous_uncorrectable = uncorrectable;
         remember_tail(first_block);
         previous_exact = !uncorrectable;
+        last_was_data = 1'b1;
+        last_data_grid = grid_start;
+        last_clean_index = record.index;
         grid_start = grid_start + longint'(LANE_PAIR_BITS);
     endfunction
 
@@ -1679,6 +1761,8 @@ module rsfec_tb;
         tally_valid = 1'b0;
         tally_open = 1'b0;
         clear_counts();
+        last_was_data = 1'b0;
+        grid_moves_allowed = 1'b0;
     endtask
 
     // release so that the first edge that samples it high has the given line phase
@@ -2008,6 +2092,158 @@ module rsfec_tb;
         sweep_on = 1'b0;
     endtask
 
+    // Beat offset of a pair from the transmit grid: a pair that starts at lane bit 10m of
+    // the clk_q word starts at beat symbol 16m mod 28, offset 4m mod 7, and the next pair
+    // starts six offsets on.
+    function automatic int pair_offset_of(int index);
+        int offset_now = (4 * (int'(grid_start % 70) / 10)) % 7;
+        return ((offset_now - (index - expected_index)) % 7 + 7) % 7;
+    endfunction
+
+    function automatic bit is_am_index(int index);
+        return index >= next_am && (index - next_am) % far_period == 0;
+    endfunction
+
+    function automatic int latest_physical_lane();
+        int latest = 0;
+        for (int p = 1; p < 16; p++) begin
+            if (lane_delay[lane_of_physical[p]] > lane_delay[lane_of_physical[latest]]) begin
+                latest = p;
+            end
+        end
+        return latest;
+    endfunction
+
+    // Counters against every pair of the tally while no pair is being counted. The pair
+    // that started as lock was lost may be counted too, as two uncorrectable codewords.
+    function automatic bit whole_tally_matches();
+        longint totals[NUM_COUNTERS];
+        for (int c = 0; c < NUM_COUNTERS; c++) begin
+            totals[c] = 0;
+        end
+        foreach (tally[j]) begin
+            totals[CNT_PAIRS]++;
+            add_codeword(totals, tally[j], 0);
+            add_codeword(totals, tally[j], 1);
+            foreach (tally[j].corrected_symbols[s]) begin
+                totals[tally[j].corrected_symbols[s] % 16]++;
+            end
+        end
+        if (!lanes_match(totals)) begin
+            return 1'b0;
+        end
+        if (cumulative[CNT_PAIRS] == totals[CNT_PAIRS] && histogram_matches(totals)) begin
+            return 1'b1;
+        end
+        totals[CNT_UNCORRECTABLE] = totals[CNT_UNCORRECTABLE] + 2;
+        totals[CNT_OVER] = totals[CNT_OVER] + 2;
+        return cumulative[CNT_PAIRS] == totals[CNT_PAIRS] + 1 && histogram_matches(totals);
+    endfunction
+
+    // Lock lost at the marker of a pair that starts at beat offset 5 or 6. When the datapath
+    // drops alignment in the last word of the pair before it, that pair still leaves whole,
+    // and its last symbols share a beat with the unaligned start of the next pair. It was
+    // counted from its first beat, so every corrected symbol of it must be counted, those in
+    // the shared beat too. The lane with the longest delay loses lock, because its marker
+    // arrives last, as the read side reaches the end of that pair.
+    task automatic lock_loss_at_pair_end(int attempts);
+        int target;
+        int offset;
+        bit [31:0] status;
+        bit [31:0] values[NUM_COUNTERS];
+        int clean_cuts = 0;
+        int compared = 0;
+        int framed_before;
+        longint limit;
+        error_mode = 5;
+        for (int attempt = 0; attempt < attempts && compared == 0; attempt++) begin
+            wait_strict_pairs(2);
+            target = next_am;
+            while (target - 2 * far_period <= pairs_made + 1
+                   || !(pair_offset_of(target) inside {5, 6})) begin
+                target = target + far_period;
+            end
+            offset = pair_offset_of(target);
+            loss_lane = latest_physical_lane();
+            loss_am = '{target - 2 * far_period, target - far_period, target};
+            disrupt = 1'b1;
+            need_framed = 1'b1;
+            keep_tally_at_cut = 1'b1;
+            framed_before = framed_pairs;
+            limit = line_cycle + 40 * longint'(target - expected_index + 20);
+            while (framed_pairs == framed_before && line_cycle < limit) begin
+                @(posedge clk_line);
+            end
+            if (framed_pairs == framed_before) begin
+                fail($sformatf("no framed pair after physical lane %0d lost lock at pair %0d", loss_lane, target));
+            end
+            snapshot(status);
+            read_counters(values);
+            for (int c = 0; c < NUM_COUNTERS; c++) begin
+                cumulative[c] = cumulative[c] + longint'(values[c]);
+                last_snapshot[c] = values[c];
+            end
+            if (tally_valid && last_clean_index == target - 1) begin
+                $display("INFO %0.3f ns: physical lane %0d lost lock at pair %0d (offset %0d); pair %0d left whole and %0d pairs are compared",
+                    $realtime, loss_lane, target, offset, target - 1, tally.size());
+                compared++;
+                if (whole_tally_matches()) begin
+                    clean_cuts++;
+                end else begin
+                    fail($sformatf("counters after pair %0d, which ended as lock was lost, do not match its %0d pairs",
+                        target - 1, tally.size()));
+                    print_counts(cumulative[CNT_PAIRS]);
+                end
+            end else begin
+                $display("INFO %0.3f ns: physical lane %0d lost lock at pair %0d (offset %0d); counters not compared",
+                    $realtime, loss_lane, target, offset);
+            end
+            keep_tally_at_cut = 1'b0;
+            loss_lane = -1;
+            tally.delete();
+            tally_valid = 1'b0;
+            clear_counts();
+            acquiring = 1'b1;
+            disrupt = 1'b0;
+            wait_aligned("after the lock loss at the end of a pair");
+        end
+        error_mode = 1;
+        required("pairs that ended as lock was lost, counted whole", clean_cuts, 1);
+    endtask
+
+    // Datapath resets while a sparse pair is read. The receive registers then keep a word of
+    // zeros with a few symbols, which the decoders see as a short codeword that they can
+    // correct. Its corrections must stay inside it: the first aligned pair, which is
+    // checked strictly, must come out whole, and the lane counters must count only its own
+    // corrections. Releases one pair period apart put the short codeword in either result
+    // bank, and the 19-cycle steps move the cut.
+    task automatic resets_on_sparse_pairs(int trials);
+        int lag[4] = '{300, 380, 340, 420};
+        int first;
+        int strict_before = first_pairs_strict;
+        for (int trial = 0; trial < trials; trial++) begin
+            first = pairs_made + 1;
+            while (is_am_index(first) || is_am_index(first + 1)) begin
+                first++;
+            end
+            sparse_from = first;
+            sparse_to = first + 1;
+            while (70 * rx_word - max_delay() < longint'(LANE_PAIR_BITS) * longint'(first) + longint'(lag[trial % 4])) begin
+                @(posedge clk_line);
+            end
+            acquiring = 1'b1;
+            assert_line_reset();
+            wait_lines(64 + 39 * (trial % 2) + 19 * (trial / 2));
+            release_line_reset(trial % 4);
+            wait_aligned($sformatf("after a reset on sparse pairs %0d and %0d", first, first + 1));
+            wait_strict_pairs(2);
+            snapshot_and_check();
+        end
+        sparse_from = -1;
+        sparse_to = -1;
+        required("first pairs after a reset on sparse pairs, checked strictly", first_pairs_strict - strict_before, trials);
+    endtask
+
     task automatic run_lockloss();
         int target = pairs_option > 0 ? pairs_option : 30;
         int bad = random_range(0, 15);
@@ -2024,6 +2260,7 @@ module rsfec_tb;
         snapshot_and_check();
         marker_loss_sweep();
         wait_strict_pairs(10);
+        lock_loss_at_pair_end(6);
 
         // lane goes bad: error pairs, then lock lost and framed error pairs
         disrupt = 1'b1;
@@ -2581,6 +2818,7 @@ module rsfec_tb;
         snapshot_and_check();
         required("checked pairs", strict_pairs, target);
         required("framed AM cadence checks", framed_cadence_checks, 4);
+        resets_on_sparse_pairs(6);
     endtask
 
     // Sync pulses one, two and three cycles early, in turn, so that each finds the divider at
@@ -2610,6 +2848,7 @@ module rsfec_tb;
             next_sync_edge = next_sync_edge - longint'(early);
             slip_edge = next_sync_edge;
             moved_sync_edge = slip_edge;
+            grid_moves_allowed = 1'b1;
             $display("INFO %0.3f ns: sync pulse moved to edge %0d, %0d early", $realtime, slip_edge, early);
             while (line_cycle < slip_edge + 40) begin
                 @(negedge clk_line);
