@@ -9,6 +9,7 @@ module ring_tb;
     localparam COUNTERS = 36;
     localparam real LINE_PERIOD = 0.6588;
     localparam real RING_PERIOD = 4.0;
+    localparam real Q_PERIOD = 4.0 * LINE_PERIOD;
     localparam [31:0] FULL = 32'hffffffff;
 
     localparam [11:0] ADDRESS_ID = 12'h000;
@@ -36,9 +37,19 @@ module ring_tb;
     reg       clk_q = 1'b0;
     reg [1:0] quarter_count = 2'd0;
 
+    // ring_shift lengthens one low phase of clk_ring, which moves its phase against clk_q
+    real ring_shift = 0.0;
+
     initial begin
         #0.37;
-        forever #(RING_PERIOD / 2.0) clk_ring = ~clk_ring;
+        forever begin
+            #(RING_PERIOD / 2.0);
+            clk_ring = ~clk_ring;
+            if (!clk_ring && ring_shift > 0.0) begin
+                #(ring_shift);
+                ring_shift = 0.0;
+            end
+        end
     end
 
     always #(LINE_PERIOD / 2.0) clk_line = ~clk_line;
@@ -490,6 +501,50 @@ module ring_tb;
         am_allowed_1 = allowed_now;
     end
 
+    // A read latches AM_PERIOD from the clk_q register with no synchronizer (a static
+    // crossing), so the value in use must not change in the clk_ring cycle in which the
+    // node decodes the read's header, nor within CAPTURE_HOLD after the edge that latches it.
+    localparam real CAPTURE_HOLD = 1.0;
+    realtime am_changed = -1000.0;
+    realtime ring_edge_before = -1000.0;
+    realtime am_captured = -1000.0;
+    int      am_captures = 0;
+    int      am_capture_faults = 0;
+
+    always @(am_period) begin
+        am_changed = $realtime;
+        if (am_changed - am_captured < CAPTURE_HOLD) begin
+            am_capture_faults = am_capture_faults + 1;
+            $display("FAIL [%s]: am_period changed to %0d at %0t, %0.3f ns after a read latched it", phase, am_period,
+                     $realtime, am_changed - am_captured);
+        end
+    end
+
+    always @(posedge clk_ring) begin
+        if (read_strobe === 1'b1 && read_address === ADDRESS_AM_PERIOD) begin
+            am_captures = am_captures + 1;
+            am_captured = $realtime;
+            if (am_changed > ring_edge_before) begin
+                am_capture_faults = am_capture_faults + 1;
+                $display("FAIL [%s]: am_period changed at %0t, inside the decode cycle of the read latched at %0t", phase,
+                         am_changed, $realtime);
+            end
+        end
+        ring_edge_before = $realtime;
+    end
+
+    // clk_q phase of the clk_ring edge that takes a lock restart
+    realtime q_rise = 0.0;
+    realtime restart_phase = -1.0;
+
+    always @(posedge clk_q)
+        q_rise = $realtime;
+
+    always @(posedge clk_ring) begin
+        if (write_strobe === 1'b1 && write_address === ADDRESS_CONTROL && write_data[0] === 1'b1)
+            restart_phase = $realtime - q_rise;
+    end
+
     // register model
     logic [15:0] am_ring_copy = 16'd4096;
     logic [15:0] am_in_use = 16'd4096;
@@ -857,6 +912,48 @@ module ring_tb;
 
     int changes_before;
     int cases;
+
+    // A write of AM_PERIOD, the restart in the next request and three reads of AM_PERIOD
+    // right behind it, all back to back. The ring clock is first shifted so that the edge
+    // that takes the restart falls at the given clk_q phase; offset is that edge's phase
+    // less the reference edge's, measured by a first call with no shift.
+    task automatic restart_then_reads(input logic [15:0] value, input real target, input real offset,
+                                      output real measured, output real reference);
+        int          ids [0:2];
+        logic [15:0] previous;
+        real         shift;
+        previous = am_in_use;
+        wait_queue_empty();
+        ring_cycles(2);
+        @(posedge clk_ring);
+        reference = $realtime - q_rise;
+        shift = target - reference - offset;
+        while (shift < 0.0)
+            shift = shift + Q_PERIOD;
+        while (shift >= Q_PERIOD)
+            shift = shift - Q_PERIOD;
+        if (target >= 0.0)
+            ring_shift = shift;
+        #0.1;
+        void'(push_write(ADDRESS_AM_PERIOD, {16'd0, value}));
+        void'(push_write(ADDRESS_CONTROL, 32'd1));
+        for (int n = 0; n < 3; n = n + 1)
+            ids[n] = push_read(ADDRESS_AM_PERIOD);
+        am_ring_copy = value;
+        restarts_expected = restarts_expected + 1;
+        wait_done(ids[2]);
+        measured = restart_phase;
+        verdict(result(ids[0]) === {16'd0, previous},
+                $sformatf("AM_PERIOD read right behind its restart returned %h, expected the old value %h",
+                          result(ids[0]), previous));
+        for (int n = 1; n < 3; n = n + 1)
+            verdict(result(ids[n]) === {16'd0, value},
+                    $sformatf("AM_PERIOD read %0d requests behind its restart returned %h, expected %h", n + 1,
+                              result(ids[n]), value));
+        am_in_use = value;
+        ring_cycles(12);
+        check_configuration($sformatf("restart taken at clk_q phase %0.2f ns", measured));
+    endtask
 
     initial begin
         int          seed;
@@ -1497,6 +1594,27 @@ module ring_tb;
         restart_lock();
         check_configuration("ring_id 3");
 
+        // AM_PERIOD read at the minimum request spacing behind a restart, with the clk_ring
+        // edge that takes the restart placed in each eighth of the clk_q period
+        phase = "AM_PERIOD capture";
+        begin
+            real      measured;
+            real      reference;
+            real      offset;
+            bit [7:0] eighths;
+            restart_then_reads(16'd17, -1.0, 0.0, measured, reference);
+            offset = measured - reference;
+            eighths = 8'd0;
+            for (int step = 0; step < 8; step = step + 1) begin
+                restart_then_reads(16'(18 + step), (step + 0.5) * Q_PERIOD / 8.0, offset, measured, reference);
+                if (measured >= 0.0 && measured < Q_PERIOD)
+                    eighths[int'($floor(measured / (Q_PERIOD / 8.0)))] = 1'b1;
+            end
+            verdict(eighths == 8'hff, $sformatf("restart edges covered clk_q phase eighths %b", eighths));
+            $display("restart edges in clk_q phase eighths %b, %0d AM_PERIOD reads latched so far", eighths,
+                     am_captures);
+        end
+
         // summary
         phase = "end";
         verdict(stale_reads == 0, $sformatf("%0d SNAPSHOT reads right behind a SNAPSHOT write returned the old status; first: %s",
@@ -1506,6 +1624,9 @@ module ring_tb;
         verdict(flits_changed == 0, $sformatf("%0d of %0d flits changed or late", flits_changed, flits_checked));
         verdict(am_period_jumps == 0, $sformatf("%0d changes of am_period outside a restart or reset",
                                                am_period_jumps));
+        verdict(am_capture_faults == 0 && am_captures > 20,
+                $sformatf("%0d of %0d AM_PERIOD reads met a change of the value in use", am_capture_faults,
+                          am_captures));
         verdict(snapshots_with_increment > 10,
                 $sformatf("only %0d snapshots had increments in their own cycle", snapshots_with_increment));
         $display("%0d flits checked, %0d snapshots taken, %0d with increments in the snapshot cycle", flits_checked,
