@@ -138,9 +138,21 @@ the value in use, so a read after a write and before the restart returns the old
 The lower bound of 8 pairs keeps marker groups unambiguous against 38 ns of skew, which
 is under two pairs on a lane. Software must not write AM_PERIOD in the same request
 sequence as the restart that should take it: a write followed by a restart in the next
-request is enough, because each request takes three clk_ring cycles. AM_PERIOD is read
-straight from the datapath's copy, so software must not read it while the datapath is in
-reset, when the copy may change under the read.
+request is enough, because each request takes three clk_ring cycles.
+
+A read of AM_PERIOD latches the value in use straight from its clk_q register, with no
+synchronizer, in the clk_ring cycle in which the node decodes the read's header. If the
+value changed in that cycle, the read could return some bits of the old value and some of
+the new one. Outside a datapath reset the value changes only at a lock restart, two to
+four clk_q cycles (5.3 to 10.5 ns) after the clk_ring edge that takes the CONTROL write,
+and no read can meet that change. A read right behind the restart latches the old value
+4 ns after that edge, and the request after it latches the new value 16 ns after it.
+While the datapath is in reset, however, the value in use follows the ring register one
+clk_q cycle behind each write, and it takes the ring register's value when a datapath
+reset starts. Software must therefore not read AM_PERIOD in the request right behind a
+write of AM_PERIOD while the datapath is in reset, and must not read AM_PERIOD while a
+datapath reset starts if it has written AM_PERIOD since the last restart. The block does
+not detect a read that breaks this rule.
 
 ========================================================  ======================================================================
 Case                                                      Outcome
@@ -150,4 +162,7 @@ AM_PERIOD write and datapath use                          the datapath keeps its
                                                           reads return, until the next restart or datapath reset
 two requests in flight on the ring                        served in ring order; a read after a write to the same register returns
                                                           the written value (or the value in use, for AM_PERIOD)
+AM_PERIOD read in the request right behind a restart      the old value; the next request reads the new one
+AM_PERIOD read right behind a write of it, in a datapath  not allowed: the value in use changes one clk_q cycle after the write,
+reset                                                     inside the read's latching cycle
 ========================================================  ======================================================================
