@@ -81,6 +81,7 @@ module rsfec_tb;
     int am_period_option = 0;
     int pairs_option = 0;
     int sweep_step = 1;
+    int sparse_step = 19;
 
     // verdict
     int errors = 0;
@@ -2216,7 +2217,7 @@ module rsfec_tb;
     // correct. Its corrections must stay inside it: the first aligned pair, which is
     // checked strictly, must come out whole, and the lane counters must count only its own
     // corrections. Releases one pair period apart put the short codeword in either result
-    // bank, and the 19-cycle steps move the cut.
+    // bank, and steps of sparse_step cycles move the cut.
     task automatic resets_on_sparse_pairs(int trials);
         int lag[4] = '{300, 380, 340, 420};
         int first;
@@ -2233,7 +2234,7 @@ module rsfec_tb;
             end
             acquiring = 1'b1;
             assert_line_reset();
-            wait_lines(64 + 39 * (trial % 2) + 19 * (trial / 2));
+            wait_lines(64 + 39 * (trial % 2) + sparse_step * (trial / 2));
             release_line_reset(trial % 4);
             wait_aligned($sformatf("after a reset on sparse pairs %0d and %0d", first, first + 1));
             wait_strict_pairs(2);
@@ -2920,6 +2921,7 @@ module rsfec_tb;
         void'($value$plusargs("am_period=%d", am_period_option));
         void'($value$plusargs("pairs=%d", pairs_option));
         void'($value$plusargs("sweep_step=%d", sweep_step));
+        void'($value$plusargs("sparse_step=%d", sparse_step));
         random_state = random_state ^ (longint'(seed) * 64'h0000_0100_0000_01B3);
         for (int i = 0; i < 20; i++) begin
             void'(random32());
