@@ -201,3 +201,28 @@ run of the top-level testbench; the unit benches are under tests/unit.
      - minor
      - The merge leaves cells without a layout empty. LVS takes the macros as black boxes at their LEF pins.
      - Sign-off DRC and LVS (whole-3).
+   * - OWN-15
+     - A lane that loses lock at the marker of a pair starting at beat offset 5 or 6 can drop alignment in the last word of the pair before it. That pair still leaves whole and was counted from its aligned first beat, and its last four symbols share a beat with the unaligned start of the next pair. No run compared the counters across a lock loss, so a corrector that counted those symbols by the new pair's flag survived the mutant draw of whole-3.
+     - minor
+     - None in the design. ``test=lockloss`` drops lock on the lane with the longest delay at such a marker and, once the pair before it has left whole, compares every counter with all pairs since the last alignment.
+     - ``test=lockloss``; the whole-3 survivor, applied by hand, fails it.
+   * - OWN-16
+     - When a datapath reset lands on sparse data, the receive side's registers repeat a word that the decoders take as a short codeword they can correct. Its corrections are placed as if it ended at position 543, past its cut, and only the end of its bank's release keeps them out of the first aligned pair. No run checked that pair strictly or compared the counters after it.
+     - minor
+     - None in the design. ``test=phases`` adds six datapath resets on sparse pairs, released one pair period apart and in steps of 19 cycles; the first aligned pair after a cut is checked strictly and the counters are compared after each reset. The Chien unit survivor of the mutant draws acts on one entry (the thirteenth of bank 1) and one slice position only, so it shows only when a cut codeword with at least 13 corrections puts the thirteenth at slice position 0 within the first six slices of the first aligned pair. No stimulus for that has been found, and it still survives the sign-off mutants check.
+     - ``test=phases``; a bank flag held active for every entry of a bank, applied by hand, fails it (lane counters after the third reset).
+   * - OWN-17
+     - With those resets released in steps of 13 cycles (``test=phases +sparse_step=13``, seed 8), a correction of the short codeword falls in the boundary beat past its end, on a marker symbol of the first aligned pair. Markers are regenerated, so the output is correct, but LANE_ERRORS counts one symbol too many after the sixth reset. The ending codeword's error slice is not limited to the positions before the boundary.
+     - minor
+     - Open, RTL frozen. Limiting the ending bank's scatter in the boundary beat to slice positions below twice the start offset would remove it.
+     - ``test=phases +sparse_step=13`` fails; it is not one of the sign-off bench runs.
+   * - OWN-18
+     - The Chien unit loads the degree of Lambda when a solver result arrives and decides 36 cycles later. A result of the same decoder exactly 35 cycles later would decide the earlier codeword with the later one's degree, and 34 cycles or fewer would cut its search short. Results of one decoder come at least 38 cycles apart, except that the result of the codeword cut by alignment can follow its predecessor's sooner, and that predecessor belongs to a framed pair, whose decision reaches no output and no counter. A degree register loaded a cycle late, which survived the mutant draw of whole-3, therefore shows no difference on legal traffic.
+     - minor
+     - None. The bench asserts that framed pairs always stand between an aligned pair and the next alignment, so no aligned codeword is followed by a result less than 38 cycles later.
+     - All top-level runs; a bench variant that ignores framed pairs fails the check (``test=lockloss``).
+   * - OWN-19
+     - A read of AM_PERIOD latches the value in use with no synchronizer. The interface forbade reads in a datapath reset without saying why, and missed the start of a reset: the value in use takes the ring register when a reset starts, before STATUS shows it, so a read then can meet the change if a write has not yet been taken by a restart.
+     - minor
+     - The interface specification (Register ring, Configuration) states when software may read AM_PERIOD and why. A read right behind a restart returns the old value.
+     - Ring unit bench: every AM_PERIOD read is checked against changes of the value in use in its decode cycle and for 1 ns after, with restarts taken in all eight eighths of the clk_q period; a variant that reads right behind a write in a datapath reset fails it.
