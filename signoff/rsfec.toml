@@ -4,6 +4,9 @@
 # that scripts/power_sources.py generates from the routed grid (make power-sources).
 include = ["signoff/rsfec.limits.toml", "signoff/rsfec.power.toml"]
 design = "design.json"
+# The timing audit of this level runs single-threaded for about an hour (55 min in whole-3;
+# whole-4 was stopped at the 60-minute limit), so every time-out gets six times its length.
+patience = 6
 
 [files]
 synth = "build/rsfec/synth.v"
