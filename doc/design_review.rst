@@ -100,7 +100,7 @@ run of the top-level testbench; the unit benches are under tests/unit.
      - With the test mux ahead of the root delay, clk_line sinks trail the divided clocks by about 80 ps in shift.
      - minor
      - In test mode the divided-clock gates pass every clk_line pulse, and clk_line leaves through a buffer that matches a gate's delay.
-     - Clock-tree report in shift mode (not run yet).
+     - Clock-tree report in both modes (make clock-tree-report), route-8: in shift mode the three branches of clk_line span 242.1 to 310.4 ps at SS (68.3 ps) and 158.0 to 203.9 ps at FF (45.8 ps), each branch within its functional limits; shift-mode hold is met (+5.1 ps at FF, route-8 final timing; sign-off slack check, whole-4). The specification sets no skew limit for the shift clock as a whole.
    * - DR-18
      - ASAP7's asynchronous flop has no scan input, so the reset synchronizers' first stages cannot be in the chains.
      - minor
