@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Runs the model self-tests, the unit benches and the four-state run of the top, and
-# fails on any failure that signoff/pending does not list under its own key (test_NAME).
+# Runs the model self-tests, the unit benches, the four-state run of the top and top-level
+# bench cases beyond sign-off's list, and fails on any failure that signoff/pending does
+# not list under its own key (test_NAME).
 # The simulator command comes from the make include in tools/.
 set -uo pipefail
 
@@ -45,7 +46,8 @@ record model_markers $?
 # documents parse
 python3 -m docutils --halt=warning doc/plan.rst /dev/null > "$log_dir/docs.log" 2>&1 &&
     python3 -m docutils --halt=warning doc/interface.rst /dev/null >> "$log_dir/docs.log" 2>&1 &&
-    python3 -m docutils --halt=warning doc/design_review.rst /dev/null >> "$log_dir/docs.log" 2>&1
+    python3 -m docutils --halt=warning doc/design_review.rst /dev/null >> "$log_dir/docs.log" 2>&1 &&
+    python3 -m docutils --halt=warning doc/integration.rst /dev/null >> "$log_dir/docs.log" 2>&1
 record docs $?
 
 # generated constants match their generator
@@ -68,6 +70,22 @@ for bench in tests/unit/*_tb.sv tests/top/four_state_tb.sv; do
     fi
     record "$name" "$status"
 done
+
+# top-level bench cases beyond sign-off's list of bench runs; a case passes on BENCH PASS
+run_top() {
+    local name=$1
+    shift
+    local log="$log_dir/$name.log"
+    timeout 1800 $simulator -Irtl -Itb tb/rsfec_tb.sv $rtl_files models/*.v tests/models/kit_cells.v \
+        --top rsfec_tb "$@" > "$log" 2>&1
+    local status=$?
+    if [ "$status" -eq 0 ] && ! grep -qE "^BENCH PASS" "$log"; then
+        status=1
+    fi
+    record "$name" "$status"
+}
+# a correction of the codeword cut at alignment counted on a marker symbol (design review OWN-17)
+run_top top_phases_sparse13 --seed 8 +test=phases +seed=8 +sparse_step=13
 
 echo "$passed passed, $failed failed"
 if [ "${#unlisted[@]}" -gt 0 ]; then
