@@ -3,7 +3,7 @@ Design review record
 
 The plan was reviewed before design work by reading it against the requirements and
 working concrete cases through it. A second review of the plan added cases R2-1 to
-R2-3, and rows OWN-1 to OWN-14 are faults found while building the block. Each row gives the failing case, its severity, the fix that the specification
+R2-3, and rows OWN-1 to OWN-23 are faults found while building the block. Each row gives the failing case, its severity, the fix that the specification
 now carries, and the test or run that covers it. A run name such as ``test=skew`` is a
 run of the top-level testbench; the unit benches are under tests/unit.
 
@@ -226,3 +226,23 @@ run of the top-level testbench; the unit benches are under tests/unit.
      - minor
      - The interface specification (Register ring, Configuration) states when software may read AM_PERIOD and why. A read right behind a restart returns the old value.
      - Ring unit bench: every AM_PERIOD read is checked against changes of the value in use in its decode cycle and for 1 ns after, with restarts taken in all eight eighths of the clk_q period; a variant that reads right behind a write in a datapath reset fails it.
+   * - OWN-20
+     - Static IR drop read 12.1% on VDD and 21.5% on VSS against 3% (whole-3). The VSS feed points sat about 4 um off their M8 straps, so each one's current ran some 16 um along one M9 strap to a via stack; the feed points were 60 um apart and left the northwest unfed; and the M8 and M9 straps (1.6 um at 20 um) were too thin for the kit's 0.4 ohm a square.
+     - serious
+     - The grid is sized from a drop budget (specification, Power grid): M8 and M9 straps of 1.8 um at a 10 um pitch, M7 straps at a 10 um pitch, fed from a 20 um bump array over the whole L whose feed points a script generates on the crossings of each net's own M9 and M8 straps.
+     - Sign-off ir check, whole-4: 2.33% on VDD, 2.49% on VSS; make check-power-sources (the committed feed points are the routed grid's).
+   * - OWN-21
+     - scan_en and test_mode are constant under case analysis in both modes, so repair passed over their nets and nothing held their slew: two scan-enable pins reached 0.341 ns at SS against 0.32 ns (whole-3).
+     - minor
+     - Placement builds their trees with the case lifted and a 25% slew and capacitance margin, then restores it.
+     - Sign-off electrical check (whole-4); final timing of both modes with no slew, capacitance or fan-out violator (route-8), which the route check fails on.
+   * - OWN-22
+     - The flow timed only the functional mode, so a shift-mode miss showed first at sign-off. With the denser grid, removal at the line reset synchronizer's first stage missed by 2.9 ps in shift mode at FF (route-7).
+     - minor
+     - make final-timing times the shift mode in sessions of its own at SS and FF and the route check judges all four; eight delay cells stand before each reset synchronizer's first stage (six before). A shift-mode repair step is not in the flow.
+     - Final timing, shift FF hold +5.1 ps (route-8); sign-off slack check.
+   * - OWN-23
+     - The stage hashes include the thread count, so a make call with the default of four threads after an eight-thread build silently rebuilt the layout, with different results (route-7).
+     - minor
+     - The Makefile's default is eight threads, as CI runs.
+     - A clean-checkout make signoff reproduces the CI layout (same DEF).

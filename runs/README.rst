@@ -209,6 +209,36 @@ table.
      - DRC and LVS pass
      - 228,900 placed
      -
+   * - route-7
+     - uncommitted: 9bc1adc with six reset delay cells, four threads
+     - final
+     - +8.0 (own, SS)
+     - 0 (own)
+     - -2.9 (own, shift FF)
+     - 279 tracks at global route
+     - 0
+     - see record
+     - see record
+   * - route-8
+     - 1ead5dc
+     - final, GDS
+     - +18.7 (own, SS)
+     - 0 (own)
+     - +5.1 (own, shift FF)
+     - 329 tracks at global route
+     - 0
+     - 197,103 synthesized
+     - see record
+   * - whole-4
+     - 1ead5dc (layout route-8), bench of 0bfee3c
+     - whole sign-off
+     - +19.0 func SS (sign-off)
+     - 0
+     - +8.7 func and shift FF (sign-off)
+     -
+     - DRC and LVS pass
+     - 197,084 synthesized
+     - 33,689 placed cells
 
 trial-units: unit synthesis and the decoder count
 -------------------------------------------------
@@ -622,3 +652,58 @@ electrical and record failed:
 
 * Record stopped with an error, because runs/signoff.csv has no row yet. The next whole
   run records one with ``--record``.
+
+route-7: the denser grid and the test-control trees
+---------------------------------------------------
+
+The grid of b57024b (M8 and M9 straps 1.8 um wide at a 10 um pitch, M7 straps at a
+10 um pitch) and the test-control trees of 9bc1adc, built with six reset delay cells and
+four threads. Global routing ended with 279 tracks of overflow (153 on route-6), which the
+router cleared: no DRC marker. The new shift-mode pass of final timing (make
+final-timing, one mode and corner a session) gave +8.0 ps setup at SS and +9.1 ps hold at
+FF in the functional mode, and +499.7 ps setup at SS but -2.9 ps hold at FF in shift
+mode: removal at the line reset synchronizer's first stage, fed by the tester's
+rst_line_n through the six delay cells. The layout was rebuilt with eight (route-8).
+Before this run, four grid variants had been compared on route-6's placement with the
+layout tool's static solver at whole-3's instance powers; that comparison is not part
+of the flow, and its figures are not cited here.
+
+route-8: the layout that whole-4 judges
+---------------------------------------
+
+Commit 1ead5dc, eight threads (now the Makefile's default, as in CI, since the stage
+hashes include the thread count). Global routing ended with 329 tracks of overflow on
+319 gcell edges, and the router left no marker. Placed timing was +18.9 ps at SS. Final
+timing, one mode and corner a session: functional setup +18.7 ps at SS and hold +9.4 ps
+at FF; shift setup +477.3 ps at SS and hold +5.1 ps at FF. No slew, capacitance or
+fan-out violator in any of the four reports, and the route check passed. The scan-enable
+and test-mode trees came out of placement with no violator at a 25% margin
+(build/rsfec/place_test_controls.rpt was empty). scripts/power_sources.py placed 67 VDD
+and 66 VSS feed points at a 20 um pitch, and check-power-sources was seen to fail once
+with one point taken out of the committed file.
+
+whole-4: the whole sign-off run on route-8
+------------------------------------------
+
+``signoff run signoff/rsfec.toml -j 5 --record`` on route-8 with the configuration of
+1ead5dc and the top-level bench as it stood between 0bfee3c and a6caec8 (excerpt in
+runs/excerpts/whole-4.txt). It took about 6,900 s. The verdict was SIGNOFF FAIL, with
+24 checks passed and four failed:
+
+* Passed, with the checks that whole-3 failed first: electrical (worst slew 0.306 ns
+  against 0.32 ns in both modes at SS, no pin over; the scan-enable pins now read at
+  most 0.276 ns at TT), ir (2.33% or 16.3 mV on VDD at a deskew buffer at (70, 178),
+  2.49% or 17.4 mV on VSS at another at (70, 228), against 3%, fed at the 67 and 66
+  points of the 20 um bump array) and slack (45 of 45 items: functional setup +19.0 ps
+  at SS, +153.1 ps at TT and +195.9 ps at FF; hold +28.2, +16.9 and +8.7 ps; shift setup
+  +496.4 ps at SS and removal +17.7 ps at FF). Then lock, size, design, bench
+  (425.02 Gb/s), coverage (99.82% of lines, 99.77% of branches), mutants (29 of 30, 19 of
+  20 control; survivors 30 and 108), gatesim (18 of 18), equiv, rtl, structure,
+  crossings, placement, grid, macros, power (251.2 mW at TT), DRC (168 of 840 windows),
+  LVS, corners, parasitics, routing (no marker, open or short on the new grid) and goals
+  (die area 79,656 um2 against the locked 80,000). Antenna, rebuilt, frozen, levels and
+  faults are N/A, and record wrote 13 figures to runs/signoff.csv without comparing.
+* Failed: clocks, sdc, constrained and exceptions, all on one cause: their shared
+  single-threaded timing audit had not finished after 60 minutes (its limit at the
+  default patience) and was stopped. In whole-3 it had taken about 55 minutes. The
+  configuration now sets patience 6 (5fbddb6).
