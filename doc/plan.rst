@@ -852,3 +852,99 @@ time by the hold uncertainty of 10 ps, up to 60 ps of skew and the OCV, which is
 clock-to-output at FF is 33 to 47 ps (20 ps clock slew, 1.4 to 5.8 fF load), so hold
 repair pads the crossings. At route-6 the worst crossing hold was +45.1 ps at SS and
 +13.1 ps at FF, scan paths included (crossing report).
+
+Measured on the final layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layout that whole-4 judged is route-8. Its clock-tree report (make
+clock-tree-report, one mode and corner a session, extracted parasitics) gives, in ps:
+
+.. list-table:: Insertion delay and skew, route-8 (ps)
+   :header-rows: 1
+
+   * - Clock
+     - func SS
+     - func FF
+     - shift SS
+     - shift FF
+     - Limit (insertion, skew)
+   * - clk_line
+     - 284.6 to 310.4, skew 25.8
+     - 182.7 to 203.9, skew 21.2
+     - as func
+     - as func
+     - 380, 60
+   * - clk_h
+     - 242.1 to 280.5, skew 38.4
+     - 158.0 to 182.6, skew 24.6
+     - as func
+     - as func
+     - 450, 60
+   * - clk_q
+     - 258.4 to 274.8, skew 16.4
+     - 166.1 to 184.3, skew 18.2
+     - as func
+     - as func
+     - 450, 60
+   * - clk_ring
+     - 94.1 to 96.3, skew 2.3
+     - 63.0 to 65.9, skew 2.9
+     - as func
+     - as func
+     - none, 60
+   * - spread at crossing registers
+     - 47.2
+     - 35.0
+     - 47.2
+     - 35.0
+     - 60
+
+In shift mode the three branches are one clock, clk_line, whose 28,428 sinks arrive
+between 242.1 and 310.4 ps at SS (68.3 ps) and between 158.0 and 203.9 ps at FF
+(45.8 ps); no skew limit is set for the shift clock as a whole, and shift hold is met.
+
+The crossing report (make crossing-report, functional mode, extracted parasitics) gives
+the worst slack of each direction over all register endpoints and, in brackets, over the
+functional data pins alone (scan inputs left out); a dash marks a direction with scan
+paths only:
+
+.. list-table:: Crossing slack, route-8 (ps)
+   :header-rows: 1
+
+   * - Direction
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - clk_line to clk_h
+     - +283.6 (+432.2)
+     - +39.3 (+50.8)
+     - +424.3 (+509.2)
+     - +15.8 (+24.4)
+   * - clk_line to clk_q
+     - +119.4 (+119.4)
+     - +42.8 (+45.8)
+     - +317.1 (+317.1)
+     - +13.0 (+13.0)
+   * - clk_h to clk_line
+     - +168.9 (+328.3)
+     - +56.5 (+56.5)
+     - +366.4 (+473.4)
+     - +21.4 (+21.4)
+   * - clk_h to clk_q
+     - +992.9 (-)
+     - +66.5 (-)
+     - +1,109.3 (-)
+     - +22.3 (-)
+   * - clk_q to clk_line
+     - +380.1 (-)
+     - +57.5 (-)
+     - +504.2 (-)
+     - +20.6 (-)
+   * - clk_q to clk_h
+     - +442.0 (+442.0)
+     - +42.0 (+42.0)
+     - +840.0 (+840.0)
+     - +21.6 (+21.6)
+
+The reports as printed are in the run records' excerpts (route-8).
