@@ -681,6 +681,10 @@ and test-mode trees came out of placement with no violator at a 25% margin
 (build/rsfec/place_test_controls.rpt was empty). scripts/power_sources.py placed 67 VDD
 and 66 VSS feed points at a 20 um pitch, and check-power-sources was seen to fail once
 with one point taken out of the committed file.
+A clean checkout's ``make signoff`` (rel-1) rebuilt this layout to the same DEF, byte
+for byte. ``make views`` wrote the hand-off views from it in 591 s: GDS, abstract LEF,
+Liberty at SS and FF, netlist, SPEF and the stand-alone constraints of both modes at SS
+and FF.
 
 whole-4: the whole sign-off run on route-8
 ------------------------------------------
