@@ -239,6 +239,16 @@ table.
      - DRC and LVS pass
      - 197,084 synthesized
      - 33,689 placed cells
+   * - rel-1
+     - 5aba265 (release 1.0; layout as route-8)
+     - whole sign-off from a clean checkout
+     - +19.0 func SS (sign-off)
+     - 0
+     - +8.7 func and shift FF (sign-off)
+     - 329 tracks at global route
+     - DRC and LVS pass; 0 router markers
+     - 197,084 synthesized
+     - 33,689 placed cells
 
 trial-units: unit synthesis and the decoder count
 -------------------------------------------------
@@ -711,3 +721,24 @@ runs/excerpts/whole-4.txt). It took about 6,900 s. The verdict was SIGNOFF FAIL,
   single-threaded timing audit had not finished after 60 minutes (its limit at the
   default patience) and was stopped. In whole-3 it had taken about 55 minutes. The
   configuration now sets patience 6 (5fbddb6).
+
+rel-1: release 1.0, the clean checkout's make signoff
+-----------------------------------------------------
+
+``make signoff SIGNOFF_CORES=6 SIGNOFF_FLAGS=--record`` in a fresh clone of 5aba265 with
+an empty build folder (excerpt in runs/excerpts/rel-1.txt), 107 minutes in all. The flow
+rebuilt route-8's DEF byte for byte (eight threads); the project's checks passed: the
+floorplan check, the route check with final timing of both modes at SS and FF (setup
++18.7 ps func SS, hold +5.1 ps shift FF, no slew, capacitance or fan-out violator), the
+feed points matching the grid, scan shift (42 chains, 28,531 flops), SLVT share 7.41%,
+utilization 61.09%, the clock-tree report of both modes and the crossing report.
+
+The sign-off verdict was SIGNOFF PASS: 28 checks passed, and frozen, antenna, rebuilt,
+levels, faults and record were not applicable (record wrote 17 figures to
+runs/signoff.csv, committed after the run). Its figures equal whole-4's where both ran:
+functional setup +19.0 ps at SS, +153.1 ps at TT, +195.9 ps at FF; hold +28.2, +16.9 and
++8.7 ps; shift setup +496.4 ps at SS, removal +17.7 ps and hold +8.7 ps at FF; worst slew
+0.306 ns; IR drop 2.33% on VDD and 2.49% on VSS; power 251.2 mW; bench 425.02 Gb/s;
+coverage 99.82% and 99.77%; mutants 29 of 30 and 19 of 20; DRC on 168 of 840 windows.
+The timing audit behind clocks, sdc, constrained and exceptions finished after about 58
+minutes, inside the limit that patience 6 sets.

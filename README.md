@@ -11,70 +11,87 @@ over a 16-bit register ring.
 
 ![Routed layout](doc/images/routed.png)
 
-*Routed layout of run route-6 (commit 6d4548b), drawn by `make picture-routed` and
+*Routed layout of run route-8 (commit 1ead5dc), drawn by `make picture-routed` and
 scaled down. The notch at the top right holds the neighbouring clock unit.*
 
-**Status: not signed off.** The level is built from this checkout through
-synthesis, scan, floorplan, placement, clock trees, routing, a timing ECO, fill, GDS
-and the hand-off views (`make views`). The figures below come from run route-6
-(commit 6d4548b, RTL of that commit) unless the table says otherwise. The whole sign-off
-run on that layout (whole-3, four jobs) passed DRC, LVS, equivalence, the
-RTL match, the bench on the RTL and both netlists, coverage, mutants, crossings,
-structure, placement, grid, macros, routing, power and every timing check of both modes
-at SS, TT and FF but two: slew on two scan-enable pins and static IR drop (listed in
-signoff/pending, see below). Its record check stopped because runs/signoff.csv does not
-exist yet.
+**Status: release 1.0, signed off.** Release 1.0 is commit 5aba265 (tag v1.0). A clean
+checkout's `make signoff` on that commit (run rel-1: layout to GDS, the project's own
+checks, then the whole sign-off with `--record`) ended SIGNOFF PASS, with 28 checks
+passed and frozen, antenna, rebuilt, levels, faults and record not applicable (record
+wrote runs/signoff.csv, committed after the run, which later runs compare against).
+Later commits change only documents, run records, the test suite's listed miss and
+that file.
+
+The level is built from this checkout through synthesis, scan, floorplan, placement,
+clock trees, routing, a timing ECO, fill, GDS and the hand-off views (`make views`).
+The layout figures below come from run route-8 (commit 1ead5dc), which the clean
+checkout of rel-1 rebuilt to the same DEF, and the sign-off figures from rel-1, unless
+the table says otherwise. Each sign-off figure was compared with rel-1's report
+(runs/excerpts/rel-1.txt). The earlier run whole-4 on the same layout gave the same
+figures but stopped its single-threaded timing audit at the default 60-minute limit;
+the configuration now sets patience 6.
 The block is flat, so flat timing across a hierarchy does not apply. Short report
-excerpts are in runs/excerpts.
+excerpts are in runs/excerpts; the run records are in runs/ (Runs).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput of the sustained workload | at least 420 Gb/s | 425.02 Gb/s | sign-off bench check (whole-3) |
-| Setup at SS, 5% OCV, func | slack >= 0 | +14.0 ps at SS, +135.0 ps at TT, +194.8 ps at FF | whole-3 |
-| Hold at SS and FF, func | slack >= 0 | +25.0 ps at SS, +16.0 ps at TT, +7.8 ps at FF | whole-3 |
-| Setup and hold, shift | slack >= 0 | setup +496.9 ps at SS; hold +25.0 ps at SS, +7.8 ps at FF | whole-3 |
-| Insertion delay clk_line / clk_h / clk_q | 380 / 450 / 450 ps | at most 303.3 / 273.0 / 274.6 ps at SS | route-6 (clock-tree report) |
-| Skew within a domain | 60 ps | 38.1 / 39.3 / 19.1 ps at SS | route-6 (clock-tree report) |
-| Skew at crossing registers | 60 ps | 46.4 ps at SS, 28.7 ps at FF | route-6 (clock-tree report) |
-| Crossings among clk_line, clk_h, clk_q | slack >= 0 | worst setup +157.6 ps, worst hold +45.1 ps at SS, +13.1 ps at FF | route-6 (crossing report) |
-| SLVT share | at most 25% of cells | 5.62% of final cells | route-6 (slvt_share script) |
-| Starting utilization over the L | 62% | 61.09% at the floorplan | route-6 (utilization script) |
-| Placed timing at SS, ideal clocks | about -33 ps | +31.7 ps | route-6 (placement report) |
-| Router DRC | none | 0 markers | route-6 |
-| Sign-off DRC and LVS | clean | DRC passes on 168 of 840 windows; LVS passes (macros as black boxes) | whole-3 |
-| Static IR drop per rail | at most 3% | 12.1% on VDD, 21.5% on VSS (listed) | whole-3 |
-| Routing layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7, grid to M9 | route-6 |
-| Scan | every flop but the divider's on a chain | 28,531 flops on 42 chains; the divider and the four asynchronous first stages off them | route-6 (scan shift) |
-| Equivalence with the RTL | proved | synthesized and routed netlists proved (unknown RTL values taken as don't-care) | equiv-2, CI |
-| Coverage of the top-level bench | 90% of lines and branches | 99.8% lines, 99.8% branches | sign-off coverage check |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | sign-off mutants check |
-| Cells | about 86,000 placed (estimate), corrected plan 197,103 synthesized and 228,900 placed (specification, Size) | 197,103 synthesized (197,084 standard cells and 19 macros), 228,900 placed standard cells with 8,280 taps and 19 macros | route-6 |
+| Throughput of the sustained workload | at least 420 Gb/s | 425.02 Gb/s | sign-off bench check (rel-1) |
+| Setup, func, 5% OCV | slack >= 0 | +19.0 ps at SS, +153.1 ps at TT, +195.9 ps at FF | rel-1 |
+| Hold, func | slack >= 0 | +28.2 ps at SS, +16.9 ps at TT, +8.7 ps at FF | rel-1 |
+| Setup, hold and removal, shift | slack >= 0 | setup +496.4 ps at SS; hold +8.7 ps at FF; removal +17.7 ps at FF | rel-1 |
+| Slew and capacitance, both modes | 0.32 ns; Liberty's | worst slew 0.306 ns at SS; no pin over | rel-1 |
+| Static IR drop per rail, 0.251 W at TT | at most 3% | 2.33% (16.3 mV) on VDD, 2.49% (17.4 mV) on VSS, 20 um bump array | rel-1 |
+| Insertion delay clk_line / clk_h / clk_q | 380 / 450 / 450 ps | at most 310.4 / 280.5 / 274.8 ps at SS | route-8 (clock-tree report) |
+| Skew within a domain | 60 ps | 25.8 / 38.4 / 16.4 ps at SS | route-8 (clock-tree report) |
+| Skew at crossing registers | 60 ps | 47.2 ps at SS, 35.0 ps at FF | route-8 (clock-tree report) |
+| Crossings among clk_line, clk_h, clk_q | slack >= 0 | worst setup +119.4 ps, worst hold +39.3 ps at SS, +13.0 ps at FF | route-8 (crossing report) |
+| SLVT share | at most 25% of cells | 7.41% of final cells | route-8 (slvt_share script) |
+| Starting utilization over the L | 62% | 61.09% at the floorplan | route-8 (utilization script) |
+| Die area (locked goal) | at most 80,000 um2 | 79,656 um2 | rel-1 (goals) |
+| Router DRC | none | 0 markers; global-route overflow 329 tracks, cleared by the router | route-8 |
+| Sign-off DRC and LVS | clean | DRC passes on 168 of 840 windows; LVS passes (macros as black boxes) | rel-1 |
+| Routing layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7, grid to M9 | rel-1 (routing) |
+| Scan | every flop but the divider's on a chain | 28,531 flops on 42 chains; the divider and the four asynchronous first stages off them | route-8 (scan shift) |
+| Equivalence with the RTL | proved | synthesized and routed netlists proved (unknown RTL values taken as don't-care) | rel-1 (equiv), CI |
+| Coverage of the top-level bench | 90% of lines and branches | 99.82% lines, 99.77% branches | rel-1 |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | rel-1 |
+| Power of the workload at TT | none set | 251.2 mW | rel-1 |
+| Cells | about 86,000 placed (estimate), corrected plan 197,103 synthesized and 228,900 placed (specification, Size) | 197,084 standard cells and 19 macros synthesized | rel-1 (size) |
 
 ## What is open
 
-- Static IR drop: 12.1% on VDD and 21.5% on VSS against 3% (whole-3). The M8 and M9
-  straps (1.6 um at a 20 um pitch) are too thin for about 4 W/mm2 at the kit's
-  0.4 ohm a square, and the bump stand-ins leave the west quarter above y = 190 um
-  unfed. VSS reads two to four times VDD's drop for a cause not yet found. The next
-  grid needs wider, denser top straps (up to the 2 um width limit), M7 straps at a
-  10 um pitch and bump points over the whole L.
-- Slew: two scan-enable pins reach 0.341 ns against 0.32 at SS (whole-3). The scan
-  enable tree is buffered at placement only, where case analysis holds it constant.
-- DRC ran on a sample of 168 of the 840 windows, as sign-off draws them.
-- Sign-off's record check needs runs/signoff.csv, which a whole run writes with
-  `--record`. It has not been written yet.
-- Size: the two-decoder design is 197,103 synthesized cells, against the requirements'
-  estimate of 86,000 placed cells and the machine's capacity of about 110,000. The
-  sizing rule selects one decoder (a 200G flow), which needs the 200G framing settled
-  against IEEE 802.3 Clause 119 first. The standard's text is not on this machine, so
-  that setting is not built (row size in signoff/pending).
-- Three mutants survive: the corrector's start offset for pairs that begin at beat
-  offset 5 or 6, and two in the Chien unit (the degree register's load condition
-  inverted, a bank flag stuck active). No legal traffic that reaches them has been found: an aligned
-  pair starts at offset 1 or 3, and results come at least 38 cycles apart.
-- The lane-specific marker bytes are placeholders until checked against Clause 119.
+- Sign-off ran its DRC deck on a sample of 168 of the die's 840 windows, as it draws
+  them; other windows can be drawn with --seed. The macros are black boxes at their
+  LEF pins in DRC and LVS, and the kit has no LVS deck (sign-off traces metal and vias).
+- RTL fault, listed: in test=phases with +sparse_step=13 (seed 8) a correction from the
+  codeword cut at alignment spills onto a marker symbol of the first aligned pair.
+  The output data are right (markers are regenerated), but LANE_ERRORS counts one
+  symbol too many (design review OWN-17). The RTL is frozen and not changed; the case
+  runs in make test as test_top_phases_sparse13 and is listed in signoff/pending.
+  With +sparse_step of 2 to 9 the bench's check of the framed pair cut by alignment
+  also fails; whether the bench or the RTL is at fault is not known.
+- Two mutants survive (rel-1: 29 of 30, 19 of 20 control). In the Chien unit, the
+  degree register's load condition inverted changes only the decision of a framed pair,
+  whose decision reaches no output or counter (OWN-18, with a bench check that an
+  aligned pair is never followed directly by a cut pair). One bank-1 entry's active flag
+  stuck shows only when a codeword cut by alignment has at least 13 corrections; no
+  stimulus that reaches it was found (OWN-16).
+- The shift mode is timed and reported after routing (make final-timing), and its
+  misses fail the route check, but the flow has no shift-mode repair step and no
+  shift-mode pass after the clock tree. In shift mode the three branches of clk_line
+  form one clock whose skew is 68.3 ps at SS and 45.8 ps at FF (route-8); the
+  specification sets 60 ps for each functional domain and no limit for the shift
+  clock, and shift-mode hold is met.
+- The grid is sized for feeding from a 20 um bump (or bond pad) array over the whole L
+  (specification, Power grid); a sparser array does not meet 3% with the kit's M8 and
+  M9. The macros' power is their stated figure, so power and IR drop are estimates.
+- The AM_PERIOD crossing's reason in the sign-off configuration states the broader
+  software rule (no read while the datapath is in reset); the interface specification
+  states the narrower rule that the ring unit bench checks.
+- The lane-specific marker bytes are placeholders until checked against IEEE 802.3
+  Clause 119, whose text is not on this machine.
 - The equivalence proof takes values that the RTL leaves open as don't-care, and does
-  not judge glitches or clock crossings (tools/README.rst).
+  not judge glitches or clock crossings (see tools/).
 - The flow repairs hold after the tree in one session with both corners, where a
   divided clock takes the slow corner's latency at the fast one too, so some paths get
   more hold padding than a single corner would ask for.
@@ -99,23 +116,28 @@ The test command is
 
     make test
 
-It runs the model self-tests, the unit benches and a four-state run of the top, and
-fails on any failure that signoff/pending does not list. The flow's targets, in order,
-are `make synth`, `floorplan`, `place`, `cts`, `route` (global and detailed routing,
-the timing ECO and fill) and `gds`; `make check-floorplan`, `check-route`,
-`scan-shift`, `utilization`, `slvt-share`, `final-timing`, `clock-tree-report` and
-`crossing-report` are the project's own checks, `make views` writes the hand-off views
-(abstract LEF, Liberty at SS and FF, netlist, SPEF, GDS and both modes'
-constraints), and `make signoff` builds everything to GDS, runs those checks and then
-the whole sign-off (outside CI). `make equivalence` proves the last
-netlist of the flow against the RTL. Build outputs go to build/ (make a link to a folder under
-/var/cache first if you like). The landing check is .ci/run.
+It runs the model self-tests, the unit benches, a four-state run of the top and the
+top-level bench cases beyond sign-off's list, and fails on any failure that
+signoff/pending does not list. The flow's targets, in order, are `make synth`,
+`floorplan`, `place`, `cts`, `route` (global and detailed routing, the timing ECO and
+fill) and `gds`. The project's own checks are `make check-floorplan`, `check-route`
+(with `final-timing`, both modes at SS and FF), `check-power-sources`, `scan-shift`,
+`utilization`, `slvt-share`, `clock-tree-report` (both modes) and `crossing-report`.
+`make power-sources` writes the feed points of the drop analysis from the routed grid,
+`make pin-order` the PMA pin table, and `make views` the hand-off views (abstract LEF,
+Liberty at SS and FF, netlist, SPEF, GDS and stand-alone constraints of both modes).
+`make signoff` builds everything to GDS, runs those checks and then the whole sign-off
+(outside CI; `SIGNOFF_FLAGS=--record` records its figures). `make equivalence` proves
+the last netlist of the flow against the RTL. The flow runs eight threads by default, as
+CI does; the stage hashes include the thread count. Build outputs go to build/ (make a
+link to a folder under /var/cache first if you like). The landing check is .ci/run.
 
 The project needs the machine's `signoff` command (the project's sign-off; it is
-configured in signoff/rsfec.toml with the locked limits in signoff/rsfec.limits.toml)
-and the synthesis, layout, simulation and equivalence tools named in tools/README.rst,
-plus Verilator, OpenROAD for pictures, Python 3 and the ASAP7 platform under
-$FLOW_HOME.
+configured in signoff/rsfec.toml, with the locked limits in signoff/rsfec.limits.toml
+and the generated feed points in signoff/rsfec.power.toml) and the synthesis, layout,
+simulation and equivalence tools that the tools/ folder names with their versions and
+steps, plus Verilator, OpenROAD for pictures and the constraints of the views, Python 3
+and the ASAP7 platform under $FLOW_HOME.
 
 ## Layout of the repository
 
@@ -127,9 +149,9 @@ $FLOW_HOME.
 | tb/ | top-level testbench |
 | tests/ | unit benches, the four-state run, generated test vectors (tests/cases) |
 | constraints/ | SDC for the func and shift modes |
-| flow/ | floorplan, pins, power grid, scan, placement, clock tree, routing, ECO and fill scripts |
+| flow/ | floorplan, pins, power grid, scan, placement, clock tree, routing, ECO, fill and hand-off view scripts |
 | tools/ | the tool-specific make include, synthesis and equivalence scripts |
-| scripts/ | own checks and reports: floorplan and scan targets, route check, scan shift, utilization, SLVT share, clock tree, crossings, GDS merge, the test runner |
-| signoff/ | sign-off configuration, locked limits, pending list |
-| doc/ | specification, interface, design review record |
+| scripts/ | own checks and reports: floorplan and scan targets, route check, final timing, scan shift, utilization, SLVT share, clock tree, crossings, port delays; generators of the feed points, the PMA pin table and the size by unit; GDS merge; the test runner |
+| signoff/ | sign-off configuration, locked limits, generated feed points, pending list |
+| doc/ | specification, interface, integration notes, PMA pin table (generated), design review record, pictures |
 | runs/ | run table and records |
