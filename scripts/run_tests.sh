@@ -71,21 +71,36 @@ for bench in tests/unit/*_tb.sv tests/top/four_state_tb.sv; do
     record "$name" "$status"
 done
 
-# top-level bench cases beyond sign-off's list of bench runs; a case passes on BENCH PASS
+# top-level bench cases beyond sign-off's list of bench runs, run side by side
+# (TEST_JOBS at a time); a case passes on exit 0 with BENCH PASS
+top_cases=()
+# test=phases with the cut moved in steps of 1 to 14 cycles, three seeds each: these cases
+# failed on the released RTL when the sweep over steps 1 to 19 was first run
+for step in $(seq 1 14); do
+    for seed in 1 3 8; do
+        top_cases+=("top_phases_sparse${step}_seed${seed} --seed $seed +test=phases +seed=$seed +sparse_step=$step")
+    done
+done
 run_top() {
     local name=$1
     shift
-    local log="$log_dir/$name.log"
     timeout 1800 $simulator -Irtl -Itb tb/rsfec_tb.sv $rtl_files models/*.v tests/models/kit_cells.v \
-        --top rsfec_tb "$@" > "$log" 2>&1
-    local status=$?
-    if [ "$status" -eq 0 ] && ! grep -qE "^BENCH PASS" "$log"; then
-        status=1
+        --top rsfec_tb "$@" > "$log_dir/$name.log" 2>&1
+    echo "rc $?" > "$log_dir/$name.rc"
+}
+export -f run_top
+export simulator rtl_files log_dir
+rm -f "$log_dir"/top_*.rc
+printf '%s\n' "${top_cases[@]}" | xargs -P "${TEST_JOBS:-8}" -L 1 bash -c 'run_top "$@"' _
+for case in "${top_cases[@]}"; do
+    name=${case%% *}
+    status=1
+    if [ -f "$log_dir/$name.rc" ] && [ "$(cat "$log_dir/$name.rc")" = "rc 0" ] &&
+        grep -qE "^BENCH PASS" "$log_dir/$name.log"; then
+        status=0
     fi
     record "$name" "$status"
-}
-# a correction of the codeword cut at alignment counted on a marker symbol (design review OWN-17)
-run_top top_phases_sparse13 --seed 8 +test=phases +seed=8 +sparse_step=13
+done
 
 echo "$passed passed, $failed failed"
 if [ "${#unlisted[@]}" -gt 0 ]; then
