@@ -5,7 +5,16 @@ include tools/tools.mk
 
 TOP          ?= rsfec
 DESIGN_JSON  ?= design.json
-BUILD_DIR    ?= build/$(TOP)
+# ECO names a functional ECO on release 1.0's routed database (eco/$(ECO).mk), built in a
+# folder of its own; empty, make builds release 1.0. Every check and report target below
+# judges the layout of the folder in use: make ECO=eco1 check-route, for example.
+ECO          ?=
+RELEASE_DIR  := build/$(TOP)
+ifeq ($(ECO),)
+BUILD_DIR    ?= $(RELEASE_DIR)
+else
+BUILD_DIR    ?= build/$(TOP)_$(ECO)
+endif
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 THREADS      ?= 8
 FUNC_SDC     ?= constraints/rsfec_func.sdc
@@ -43,6 +52,7 @@ endef
 .PHONY: all test synth floorplan place cts route eco gds picture picture-routed signoff clock-tree-report crossing-report slvt-share utilization check-route check-floorplan final-timing views pin-order clean FORCE
 all: place
 
+ifeq ($(ECO),)
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 place: $(BUILD_DIR)/3_3_placed.odb
@@ -94,6 +104,10 @@ $(BUILD_DIR)/finish.hash: $(BUILD_DIR)/5_3_eco.odb FORCE
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/finish.hash
 	$(call timed,finish,STAGE=finish SDC_FILE=$(FUNC_SDC) $(LAYOUT_COMMAND) flow/stage.tcl)
+else
+# the ECO's stages, from release 1.0's routed database
+include eco/$(ECO).mk
+endif
 
 # GDS: the routed DEF with the cells' own layouts; the SRAM abstracts have none
 CELL_GDS := $(foreach flavour,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
