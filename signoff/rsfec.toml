@@ -91,5 +91,5 @@ reason = "marker period from the ring, taken in clk_q only while the datapath re
 scheme = "static"
 from = ["u_regs.am_period*"]
 to = ["u_ring_node.read_latch*"]
-reason = "the period in use changes only under a datapath reset or on a lock restart that the ring requests, and takes effect within four clk_q cycles (10.5 ns) of the request, before the next ring request (three clk_ring cycles, 12 ns) can read it; software does not read AM_PERIOD while the datapath is in reset"
+reason = "outside a datapath reset the period in use changes only at a lock restart, two to four clk_q cycles (5.3 to 10.5 ns) after the clk_ring edge that takes the CONTROL write, and a read right behind the restart latches it 4 ns after that edge, the next request 16 ns after it; in a datapath reset it changes one clk_q cycle after each AM_PERIOD write and when the reset starts, and software does not read AM_PERIOD in the request right behind a write of it while the datapath is in reset, nor while a datapath reset starts if it has written AM_PERIOD since the last restart (interface specification, Register map, Configuration)"
 
