@@ -948,7 +948,7 @@ module rsfec_tb;
         return 1'b1;
     endfunction
 
-    // markers over the first lane bits only, for a pair cut shorter than its marker
+    // markers over the first lane bits only, for a marker group cut short
     function automatic bit marker_prefix_at(longint start, int length);
         int base = int'(start % longint'(BUFFER_BITS));
         for (int lane = 0; lane < 16; lane++) begin
@@ -992,9 +992,15 @@ module rsfec_tb;
         int first_block;
         int ones = 0;
         int first_one = -1;
-        // the transmit side keeps the AM cadence while unaligned, so the cut pair can be an
-        // AM pair cut inside its markers
-        if (!truncated_am && length < 120 && marker_prefix_at(truncated_start, length)) begin
+        int marked_length = int'(first_aligned - first_aligned % 70 - truncated_start);
+        // The transmit side keeps the AM cadence while unaligned, so the cut pair can be an
+        // AM pair cut inside its markers. Marker insertion starts the new group in the clk_q
+        // word of the first aligned pair and drops what is left of the cut pair's group in
+        // that word, so the cut pair carries its markers only up to that word and zeros after.
+        if (marked_length > 120) begin
+            marked_length = 120;
+        end
+        if (!truncated_am && marked_length > 0 && marker_prefix_at(truncated_start, marked_length)) begin
             truncated_am = 1'b1;
         end
         first_block = truncated_am ? 8 : 0;
@@ -1002,7 +1008,7 @@ module rsfec_tb;
             for (int position = 0; position < length; position++) begin
                 int k = 16 * (position / 10) + lane;
                 int n = 10 * k + position % 10;
-                if (k >= 1028 || (truncated_am && n < 1920) || is_header_bit(n, first_block)) begin
+                if (k >= 1028 || (truncated_am && n < 1920 && position < marked_length) || is_header_bit(n, first_block)) begin
                     continue;
                 end
                 if (out_bits[lane][(base + position) & (BUFFER_BITS - 1)]) begin
