@@ -4,7 +4,6 @@
 include tools/tools.mk
 
 TOP          ?= rsfec
-DESIGN_JSON  ?= design.json
 # ECO names a functional ECO on release 1.0's routed database (eco/$(ECO).mk), built in a
 # folder of its own; empty, make builds release 1.0. Every check and report target below
 # judges the layout of the folder in use: make ECO=eco1 check-route, for example.
@@ -12,8 +11,10 @@ ECO          ?=
 RELEASE_DIR  := build/$(TOP)
 ifeq ($(ECO),)
 BUILD_DIR    ?= $(RELEASE_DIR)
+DESIGN_JSON  ?= design.json
 else
 BUILD_DIR    ?= build/$(TOP)_$(ECO)
+DESIGN_JSON  ?= eco/$(ECO)_design.json
 endif
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 THREADS      ?= 8
@@ -195,15 +196,38 @@ slvt-share: $(BUILD_DIR)/6_final.odb
 utilization: $(BUILD_DIR)/2_floorplan.odb
 	UTILIZATION_LIMIT=62 UTILIZATION_DEF=$(BUILD_DIR)/2_floorplan.def $(VIEW_COMMAND) scripts/utilization.tcl
 
-# Whole sign-off of the level from this checkout: layout to GDS, the project's own
-# checks and reports, then the sign-off command. Outside CI; its misses are the next work.
+# Whole sign-off from this checkout: release 1.0's layout to GDS, then release 1.0 and
+# functional ECO 1 side by side, each with the project's own checks and reports first and
+# then the sign-off command on its configuration. Outside CI; its misses are the next work.
+# SIGNOFF_FLAGS go to release 1.0's run, SIGNOFF_ECO_FLAGS to the ECO's.
 SIGNOFF_CORES ?= 4
 SIGNOFF_FLAGS ?=
-signoff: gds check-floorplan check-route check-power-sources scan-shift slvt-share utilization clock-tree-report crossing-report
-	signoff run signoff/rsfec.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+SIGNOFF_ECO_FLAGS ?= $(SIGNOFF_FLAGS)
+SIGNOFF_ECOS ?= eco1
+SIGNOFF_CONFIG = signoff/$(TOP)$(if $(ECO),_$(ECO)).toml
+OWN_CHECKS := gds check-floorplan check-route check-power-sources scan-shift slvt-share utilization clock-tree-report crossing-report
+.PHONY: signoff-config
+signoff-config: $(OWN_CHECKS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
+signoff:
+	$(MAKE) route
+	@mkdir -p build
+	@pids=; \
+	$(MAKE) signoff-config > build/signoff_$(TOP).log 2>&1 & pids="$$pids $$!"; \
+	for eco in $(SIGNOFF_ECOS); do \
+		$(MAKE) ECO=$$eco signoff-config SIGNOFF_FLAGS="$(SIGNOFF_ECO_FLAGS)" > build/signoff_$(TOP)_$$eco.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for log in build/signoff_$(TOP).log $(foreach eco,$(SIGNOFF_ECOS),build/signoff_$(TOP)_$(eco).log); do \
+		echo "== $$log"; tail -40 $$log; \
+	done; \
+	exit $$status
+
+# the test suite, on the patched design where ECO is set
 test:
-	SIM_COMMAND="$(SIM_COMMAND)" TEST_LOG_DIR=$(BUILD_DIR)/tests scripts/run_tests.sh
+	SIM_COMMAND="$(SIM_COMMAND)" TEST_LOG_DIR=$(BUILD_DIR)/tests DESIGN_JSON=$(DESIGN_JSON) \
+		TEST_PREFIX=$(if $(ECO),$(ECO)_) scripts/run_tests.sh
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -2,7 +2,9 @@
 # Runs the model self-tests, the unit benches, the four-state run of the top and top-level
 # bench cases beyond sign-off's list, and fails on any failure that signoff/pending does
 # not list under its own key (test_NAME).
-# The simulator command comes from the make include in tools/.
+# The simulator command comes from the make include in tools/. DESIGN_JSON names the design
+# (default design.json); for an ECO's patched design, TEST_PREFIX (such as eco1_) starts
+# the names of its cases and their keys, so that release 1.0's listed misses don't cover it.
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
@@ -10,7 +12,17 @@ simulator=${SIM_COMMAND:?SIM_COMMAND is not set}
 log_dir=${TEST_LOG_DIR:-build/tests}
 mkdir -p "$log_dir"
 
-rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+design_json=${DESIGN_JSON:-design.json}
+prefix=${TEST_PREFIX:-}
+field() {
+    python3 -c 'import json, sys; d = json.load(open(sys.argv[1]))
+for key in sys.argv[2].split("."): d = d[key]
+print(" ".join(d) if isinstance(d, list) else d)' "$design_json" "$1"
+}
+rtl_files=$(field files)
+rtl_include=-I$(field inc)
+bench_file=$(field bench.files)
+bench_include=-I$(dirname "$bench_file")
 passed=0
 failed=0
 unlisted=()
@@ -20,7 +32,7 @@ listed() {
 }
 
 record() {
-    local name=$1 status=$2
+    local name=$prefix$1 status=$2
     if [ "$status" -eq 0 ]; then
         passed=$((passed + 1))
         echo "PASS $name"
@@ -62,7 +74,7 @@ record encoder_rows $?
 for bench in tests/unit/*_tb.sv tests/top/four_state_tb.sv; do
     name=$(basename "$bench" .sv)
     log="$log_dir/$name.log"
-    timeout 600 $simulator -Irtl "$bench" $rtl_files models/*.v tests/models/kit_cells.v \
+    timeout 600 $simulator $rtl_include "$bench" $rtl_files models/*.v tests/models/kit_cells.v \
         --top "$name" --seed 1 > "$log" 2>&1
     status=$?
     if [ "$status" -eq 0 ] && ! grep -qE "^[0-9]+ passed, 0 failed" "$log"; then
@@ -84,12 +96,12 @@ done
 run_top() {
     local name=$1
     shift
-    timeout 1800 $simulator -Irtl -Itb tb/rsfec_tb.sv $rtl_files models/*.v tests/models/kit_cells.v \
+    timeout 1800 $simulator $rtl_include $bench_include $bench_file $rtl_files models/*.v tests/models/kit_cells.v \
         --top rsfec_tb "$@" > "$log_dir/$name.log" 2>&1
     echo "rc $?" > "$log_dir/$name.rc"
 }
 export -f run_top
-export simulator rtl_files log_dir
+export simulator rtl_files rtl_include bench_file bench_include log_dir
 rm -f "$log_dir"/top_*.rc
 printf '%s\n' "${top_cases[@]}" | xargs -P "${TEST_JOBS:-8}" -L 1 bash -c 'run_top "$@"' _
 for case in "${top_cases[@]}"; do
