@@ -82,6 +82,8 @@ module rsfec_tb;
     int pairs_option = 0;
     int sweep_step = 1;
     int sparse_step = 19;
+    int sparse_symbol = 53;
+    int sparse_trials = 6;
 
     // verdict
     int errors = 0;
@@ -349,7 +351,7 @@ module rsfec_tb;
             sparse_message[n] = 1'b0;
         end
         if (gen_sparse) begin
-            for (int k = 53; k < 1028; k = k + 64) begin
+            for (int k = sparse_symbol; k < 1028; k = k + 64) begin
                 int value = random_range(1, 1023);
                 for (int b = 0; b < 10; b++) begin
                     sparse_message[10 * k + b] = value[b];
@@ -985,6 +987,7 @@ module rsfec_tb;
     longint truncated_start = -1;
     bit truncated_am = 1'b0;
     int truncated_checked = 0;
+    int long_cuts = 0;
 
     function automatic void check_truncated(longint first_aligned);
         int base = int'(truncated_start % longint'(BUFFER_BITS));
@@ -1020,6 +1023,9 @@ module rsfec_tb;
             end
         end
         truncated_checked++;
+        if (length == 500 && first_aligned % 70 == 60) begin
+            long_cuts++;
+        end
         $display("INFO %0.3f ns: framed pair cut after %0d lane bits, first aligned pair at bit %0d of the clk_q word",
             $realtime, length, int'(first_aligned % 70));
         if (ones > 0) begin
@@ -2825,7 +2831,20 @@ module rsfec_tb;
         snapshot_and_check();
         required("checked pairs", strict_pairs, target);
         required("framed AM cadence checks", framed_cadence_checks, 4);
-        resets_on_sparse_pairs(6);
+        resets_on_sparse_pairs(sparse_trials);
+    endtask
+
+    // Sparse pairs whose symbols 9 mod 64 are set leave a stale word that gives codeword B
+    // two symbols every clk_q cycle. The fourth reset then cuts a codeword after 500 lane bits
+    // with 14 such symbols, which the decoder corrects and places as if the codeword ended at
+    // its full length, the later ones on the first slices of the first aligned pair. None of
+    // these values may reach the output or the lane counters.
+    task automatic run_cut_corrections();
+        sparse_symbol = 9;
+        sparse_step = 12;
+        sparse_trials = 4;
+        run_phases();
+        required("framed pairs cut after 500 lane bits, first aligned pair at bit 60", long_cuts, 1);
     endtask
 
     // Sync pulses one, two and three cycles early, in turn, so that each finds the divider at
@@ -2955,6 +2974,7 @@ module rsfec_tb;
             "resets": run_resets();
             "snapreset": run_snapreset();
             "phases": run_phases();
+            "cutcorrections": run_cut_corrections();
             "slip": run_slip();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
