@@ -3,7 +3,7 @@ Design review record
 
 The plan was reviewed before design work by reading it against the requirements and
 working concrete cases through it. A second review of the plan added cases R2-1 to
-R2-3, and rows OWN-1 to OWN-23 are faults found while building the block. Each row gives the failing case, its severity, the fix that the specification
+R2-3, and rows OWN-1 to OWN-25 are faults found while building the block. Each row gives the failing case, its severity, the fix that the specification
 now carries, and the test or run that covers it. A run name such as ``test=skew`` is a
 run of the top-level testbench; the unit benches are under tests/unit.
 
@@ -207,15 +207,15 @@ run of the top-level testbench; the unit benches are under tests/unit.
      - None in the design. ``test=lockloss`` drops lock on the lane with the longest delay at such a marker and, once the pair before it has left whole, compares every counter with all pairs since the last alignment.
      - ``test=lockloss``; the whole-3 survivor, applied by hand, fails it.
    * - OWN-16
-     - When a datapath reset lands on sparse data, the receive side's registers repeat a word that the decoders take as a short codeword they can correct. Its corrections are placed as if it ended at position 543, past its cut, and only the end of its bank's release keeps them out of the first aligned pair. No run checked that pair strictly or compared the counters after it.
+     - When a datapath reset lands on sparse data, the receive side's registers repeat a word that the decoders take as a short codeword they can correct. Its corrections are placed as if it ended at position 543, past its cut. Its bank's release ends with the boundary slice, but in release 1.0 that slice still takes the bank's values at and after the new codeword's start (OWN-17, OWN-24). No run checked the first aligned pair strictly or compared the counters after it.
      - minor
-     - None in the design. ``test=phases`` adds six datapath resets on sparse pairs, released one pair period apart and in steps of 19 cycles; the first aligned pair after a cut is checked strictly and the counters are compared after each reset. The Chien unit survivor of the mutant draws acts on one entry (the thirteenth of bank 1) and one slice position only, so it shows only when a cut codeword with at least 13 corrections puts the thirteenth at slice position 0 within the first six slices of the first aligned pair. No stimulus for that has been found, and it still survives the sign-off mutants check.
-     - ``test=phases``; a bank flag held active for every entry of a bank, applied by hand, fails it (lane counters after the third reset).
+     - None in the design. ``test=phases`` adds six datapath resets on sparse pairs, released one pair period apart and in steps of 19 cycles; the first aligned pair after a cut is checked strictly and the counters are compared after each reset. The Chien unit survivor of the mutant draws holds bank 1 of decoder 1 active for its thirteenth entry at slice position 0 only. It shows only when a cut codeword with at least 13 corrections places the thirteenth at slice position 0 of one of the first six or seven slices after the cut, before the bank is emptied for its next codeword. ``test=cutcorrections`` makes such a codeword. Its sparse pairs set pair symbols 9 mod 64, which leaves codeword B two stale symbols every clk_q cycle, and its fourth reset cuts a codeword of 400 symbols with 14 corrections, whose thirteenth lands on the seventh slice of the first aligned pair. The sign-off mutants check has not been rerun with this case.
+     - ``test=phases``; a bank flag held active for every entry of a bank, applied by hand, fails it (lane counters after the third reset). ``test=cutcorrections +seed=8`` passes with the functional ECO 1 patch, and the survivor applied by hand to the patched RTL fails it (lane counters after the fourth reset). On release 1.0 the case fails on OWN-24.
    * - OWN-17
-     - With those resets released in steps of 13 cycles (``test=phases +sparse_step=13``, seed 8), a correction of the short codeword falls in the boundary beat past its end, on a marker symbol of the first aligned pair. Markers are regenerated, so the output is correct, but LANE_ERRORS counts one symbol too many after the sixth reset. The ending codeword's error slice is not limited to the positions before the boundary.
+     - With those resets released in steps of 13 cycles (``test=phases +sparse_step=13``, seed 8), a correction of the short codeword falls in the boundary beat past its end, on a marker symbol of the first aligned pair. Markers are regenerated, so the output is correct, but LANE_ERRORS counts one symbol too many after the sixth reset. The ending codeword's error slice is not limited to the positions before the boundary. Steps 3 to 14 fail the same way (OWN-24).
      - minor
-     - Open, RTL frozen. Limiting the ending bank's scatter in the boundary beat to slice positions below twice the start offset would remove it.
-     - ``test=phases +sparse_step=13`` fails; it is not one of the sign-off bench runs.
+     - Fixed in functional ECO 1 (OWN-24). Release 1.0 keeps the fault.
+     - ``test=phases +sparse_step=13`` passes with the ECO patch. On release 1.0 it is a listed miss, and it is not one of the sign-off bench runs.
    * - OWN-18
      - The Chien unit loads the degree of Lambda when a solver result arrives and decides 36 cycles later. A result of the same decoder exactly 35 cycles later would decide the earlier codeword with the later one's degree, and 34 cycles or fewer would cut its search short. Results of one decoder come at least 38 cycles apart, except that the result of the codeword cut by alignment can follow its predecessor's sooner, and that predecessor belongs to a framed pair, whose decision reaches no output and no counter. A degree register loaded a cycle late, which survived the mutant draw of whole-3, therefore shows no difference on legal traffic.
      - minor
@@ -246,3 +246,13 @@ run of the top-level testbench; the unit benches are under tests/unit.
      - minor
      - The Makefile's default is eight threads, as CI runs.
      - A clean-checkout make signoff reproduces the CI layout (same DEF).
+   * - OWN-24
+     - A sweep of ``test=phases`` over ``+sparse_step`` 1 to 19 with seeds 1, 3 and 8 failed the lane counter comparison at steps 3 to 14 (32 of 57 cases), each time after a reset whose cut codeword had corrections. In the boundary slice the Chien unit releases both banks, and there the ending bank's window covers the positions just past its cut. The cut codeword's values are placed as if it ended at position 543, so some of them land on the first slice of the first aligned pair. That pair is an AM pair whose first beat holds only marker symbols, and the corrector adds the values and counts them in LANE_ERRORS. The output is right, because markers are regenerated, and the codeword counters are right, because the cut pair arrived unaligned and is not counted.
+     - minor
+     - Functional ECO 1: in the boundary slice the ending bank scatters only onto the slice positions below twice the start offset. No register is added, and only the next state of each Chien unit's 140-bit error slice changes. A codeword of full length has no value past position 543, so nothing else moves. Release 1.0 keeps the fault, and the interface specification (Alignment after a datapath reset) says how it shows.
+     - The same sweep with the ECO patch passes all 57 cases in the four-state simulator. The sign-off bench check on a patched copy passes its nine runs and ``test=cutcorrections``, which adds a cut codeword with 14 corrections. On release 1.0 the 32 cases are listed misses.
+   * - OWN-25
+     - The same sweep failed at steps 1 to 8 on the cut framed pair, which showed 700, 138 or 464 message bits set. Each time it was an AM pair whose marker group still ran into the clk_q word in which the first aligned pair starts. Marker insertion starts the new group in that word and drops the rest of the old one, so the cut pair carried its markers only up to that word. The bench took a cut pair for an AM pair only when its whole prefix showed markers, and otherwise counted the marker bits as message bits. The specification did not say what a cut AM pair carries.
+     - minor
+     - The interface specification (Alignment after a datapath reset) states that the cut pair's markers end at the start of that word, and the bench checks exactly that. The RTL is not changed. The cut pair is an error pair without data, the far end has to find the new marker cadence in any case, and keeping the old group would change the next state of most of the transmit output registers.
+     - ``test=phases`` at steps 1 to 8. On release 1.0, ten of the 24 cases at these steps that failed now pass with the corrected bench, and the others fail on OWN-24 only. A bench variant that expects one more marker symbol fails step 1 on release 1.0.

@@ -38,6 +38,42 @@ the receive side is not aligned, and after ``rst_line_n`` until it aligns again.
 first clk_q words after a reset carry no frame at all until the transmit pipeline has
 filled (about 40 clk_q cycles).
 
+Alignment after a datapath reset
+--------------------------------
+
+After ``rst_line_n`` the receive side locks its lanes again, and until it is aligned the
+transmit side sends framed error pairs on a pair and AM cadence of its own. Alignment
+restarts that cadence at the first aligned pair, which is always an AM pair, so the framed
+pair in progress is cut short where that pair begins. The cut pair is sent up to the cut.
+Its message is zero apart from the marked block headers. If it is an AM pair, its markers
+are sent up to the start of the clk_q word in which the first aligned pair begins, and
+marker symbols of the cut pair in that word are sent as zeros. For example, an AM pair cut
+after 110 lane bits, with the first aligned pair at bit 20 of its clk_q word, carries the
+first 90 bits of each lane's marker.
+
+While the receive side is not aligned, its registers keep the last word they took, so
+after a reset in mid-traffic the decoders see that word over and over. The part of it that
+the cut pair spans makes a short codeword, which a decoder can find correctable when the
+word holds few nonzero symbols. Its error values are placed as if the codeword had its full
+544 symbols, so they can lie past the cut.
+
+=====================================  ==================================================================
+Case                                   Outcome
+=====================================  ==================================================================
+output data                            the cut pair as described above, then the first aligned pair
+                                       whole; no error value of the cut codeword reaches either
+PAIRS, CORRECTED, UNCORRECTABLE,       the cut pair arrived unaligned and is not counted; the first
+ERRORS_n, ERRORS_OVER                  aligned pair is counted from its first beat
+LANE_ERRORS_n                          corrections in the first aligned pair and the pairs after it;
+                                       none of the cut codeword
+=====================================  ==================================================================
+
+Release 1.0 differs in LANE_ERRORS. There the cut codeword's values that fall at or after
+the new codeword's start in the slice where the first aligned pair begins are added to
+that pair's first beat. The beat holds only marker symbols, which are regenerated, so the
+output is the same, but LANE_ERRORS counts one symbol for each such value on the lane of
+its position. Functional ECO 1 removes these counts.
+
 Register ring
 -------------
 
