@@ -75,7 +75,7 @@
       "+test=phases +seed=8",
       "+test=slip +seed=9",
       "+test=phases +seed=1 +sparse_step=5",
-      "+test=phases +seed=1 +sparse_step=11",
+      "+test=cutcorrections +seed=8",
       "+test=phases +seed=8 +sparse_step=13"
     ]
   },

@@ -93,6 +93,9 @@ for step in $(seq 1 14); do
         top_cases+=("top_phases_sparse${step}_seed${seed} --seed $seed +test=phases +seed=$seed +sparse_step=$step")
     done
 done
+# a datapath reset that cuts a codeword with 14 corrections (the mutant survivor of the
+# thirteenth entry of bank 1 of the Chien unit fails it)
+top_cases+=("top_cutcorrections_seed8 --seed 8 +test=cutcorrections +seed=8")
 run_top() {
     local name=$1
     shift
