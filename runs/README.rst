@@ -742,3 +742,33 @@ functional setup +19.0 ps at SS, +153.1 ps at TT, +195.9 ps at FF; hold +28.2, +
 coverage 99.82% and 99.77%; mutants 29 of 30 and 19 of 20; DRC on 168 of 840 windows.
 The timing audit behind clocks, sdc, constrained and exceptions finished after about 58
 minutes, inside the limit that patience 6 sets.
+
+sweep-1: test=phases over the cut's step, on release 1.0
+--------------------------------------------------------
+
+The top-level bench's test=phases with +sparse_step from 1 to 19 and seeds 1, 3 and 8
+(57 runs in the simulator of make test, four-state) on the released RTL and the bench of
+c4c6259. Steps 15 to 19 passed; every step from 1 to 14 failed (42 runs), with one or
+more of: a framed pair cut short by alignment with 700, 464 or 138 message bits set
+(steps 1 to 8), and the lane error counters off the tally after a reset (steps 3 to 14).
+The seeds changed little, since the case is timed by its resets. All 42 went into make
+test as listed misses (3ee381f) before any diagnosis.
+
+Causes (design review OWN-24 and OWN-25): the message bits were the markers of a cut
+AM pair, which the bench did not expect past a whole prefix (a bench fault, fixed in
+ef637d9; 10 cases then passed on release 1.0 and left the list); the lane errors were
+error values of the codeword cut at alignment placed on the first aligned pair's first
+beat (an RTL fault, fixed by functional ECO 1, eco/eco1_rtl.patch). After both fixes,
+make test on release 1.0 gave 32 passed and 33 failed, all listed (the 32 lane-error
+cases and test=cutcorrections), and make ECO=eco1 test on the patched RTL 65 passed and
+0 failed (8a6d7eb).
+
+eco1-mut-1: mutants and coverage on the patched RTL
+---------------------------------------------------
+
+``signoff run signoff/rsfec_eco1.toml --only mutants,coverage -j 4`` on the patched RTL
+with the bench of b524ebf and the ECO's twelve bench runs. Coverage passed (3 of 3).
+Mutants passed, 29 of 30 and 19 of 20 control, in 1,155 s. Survivors: 30, the scatter
+condition of one unrolled instance in decoder 0's Chien unit inverted (the fifteenth
+queued root at one slice position), and 108, the degree register's load condition
+(design review OWN-18).
