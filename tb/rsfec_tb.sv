@@ -329,6 +329,15 @@ module rsfec_tb;
     bit acquiring = 1'b1;
     int am_pairs_made = 0;
 
+    // In the fifteen-error phase of the errors run, both codewords of a pair carry exactly 15
+    // errors. The last one is on message symbol 513 in the first 14 pairs and on 512 in the
+    // next 14, so that a lost correction changes the output data and not only parity that
+    // is regenerated. Each pair starts two lanes earlier in the decoder slice than the one
+    // before, and a decoder's codewords alternate between its two result banks. The fifteenth
+    // correction thus lands on every slice lane in both banks of both decoders.
+    localparam int FIFTEEN_PAIRS = 28;
+    int fifteen_from = -1;
+
     function automatic void make_pair();
         PairRecord record = new;
         int first_block;
@@ -449,8 +458,9 @@ module rsfec_tb;
         return per_lane[k % 16] < limit;
     endfunction
 
-    // positions: 0 anywhere, 1 in markers, 2 in parity; single-bit values when bit_errors is set
-    function automatic void add_errors(int cw, int count, int where, bit bit_errors);
+    // positions: 0 anywhere, 1 in markers, 2 in parity; single-bit values when bit_errors is set;
+    // with highest set, one error there and the rest below it
+    function automatic void add_errors(int cw, int count, int where, bit bit_errors, int highest = -1);
         bit used[544];
         int per_lane[16];
         int limit;
@@ -475,10 +485,14 @@ module rsfec_tb;
         end
         while (placed < count && tries < 10000) begin
             tries++;
-            if (where == 1 && gen_am) begin
+            if (highest >= 0 && placed == 0) begin
+                i = highest;
+            end else if (where == 1 && gen_am) begin
                 i = random_range(0, 95);
             end else if (where == 2) begin
                 i = random_range(514, 543);
+            end else if (highest >= 0) begin
+                i = random_range(0, highest - 1);
             end else begin
                 i = random_range(0, 543);
             end
@@ -506,6 +520,7 @@ module rsfec_tb;
         int count[2];
         int where;
         bit heavy;
+        int highest = -1;
         count[0] = 0;
         count[1] = 0;
         case (error_mode)
@@ -519,11 +534,19 @@ module rsfec_tb;
             end
             3: begin
                 heavy = (gen_index % 3 == 0) || (gen_index % 11 == 5);
+                if (fifteen_from >= 0 && gen_index >= fifteen_from && gen_index < fifteen_from + FIFTEEN_PAIRS) begin
+                    heavy = 1'b0;
+                    highest = (gen_index - fifteen_from < FIFTEEN_PAIRS / 2) ? 513 : 512;
+                end
                 if (acquiring) begin
                     heavy = 1'b0;
                 end
                 for (int cw = 0; cw < 2; cw++) begin
                     count[cw] = (random32() % 5 == 0) ? 0 : random_range(1, 15);
+                end
+                if (highest >= 0) begin
+                    count[0] = 15;
+                    count[1] = 15;
                 end
                 if (heavy) begin
                     case (random_range(0, 2))
@@ -558,7 +581,7 @@ module rsfec_tb;
             end
         end else begin
             for (int cw = 0; cw < 2; cw++) begin
-                add_errors(cw, count[cw], 0, 1'b0);
+                add_errors(cw, count[cw], 0, 1'b0, highest);
                 count[cw] = gen_error_count[cw];
             end
         end
@@ -885,6 +908,7 @@ module rsfec_tb;
     int am_pairs_checked = 0;
     int block0_after_clean = 0;
     int clean_after_uncorrectable = 0;
+    int fifteen_checked = 0;
     bit [6:0] offsets_uncorrectable = '0;
     bit previous_uncorrectable = 1'b0;
     real window_start_time = 0.0;
@@ -1363,6 +1387,10 @@ module rsfec_tb;
             end
             if (record.am) begin
                 am_pairs_checked++;
+            end
+            if (fifteen_from >= 0 && record.index >= fifteen_from && record.index < fifteen_from + FIFTEEN_PAIRS
+                && record.error_count[0] == 15 && record.error_count[1] == 15) begin
+                fifteen_checked++;
             end
             if (record.marker_errors > 0) begin
                 marker_error_pairs++;
@@ -1913,9 +1941,11 @@ module rsfec_tb;
         wait_aligned("errors");
         wait_strict_pairs(target / 2);
         snapshot_and_check();
-        wait_strict_pairs(target / 2);
+        fifteen_from = pairs_made;
+        wait_strict_pairs(target / 2 + FIFTEEN_PAIRS);
         snapshot_and_check();
-        required("checked pairs", strict_pairs, target);
+        required("checked pairs", strict_pairs, target + FIFTEEN_PAIRS);
+        required("pairs with 15 errors in each codeword", fifteen_checked, FIFTEEN_PAIRS);
         required("uncorrectable pairs", uncorrectable_pairs, target / 4);
         required("uncorrectable block 0 after a clean pair", block0_after_clean, 5);
         required("clean pairs after an uncorrectable one", clean_after_uncorrectable, 5);
