@@ -3,7 +3,7 @@ Design review record
 
 The plan was reviewed before design work by reading it against the requirements and
 working concrete cases through it. A second review of the plan added cases R2-1 to
-R2-3, and rows OWN-1 to OWN-25 are faults found while building the block. Each row gives the failing case, its severity, the fix that the specification
+R2-3, and rows OWN-1 to OWN-26 are faults found while building the block. Each row gives the failing case, its severity, the fix that the specification
 now carries, and the test or run that covers it. A run name such as ``test=skew`` is a
 run of the top-level testbench; the unit benches are under tests/unit.
 
@@ -256,3 +256,8 @@ run of the top-level testbench; the unit benches are under tests/unit.
      - minor
      - The interface specification (Alignment after a datapath reset) states that the cut pair's markers end at the start of that word, and the bench checks exactly that. The RTL is not changed. The cut pair is an error pair without data, the far end has to find the new marker cadence in any case, and keeping the old group would change the next state of most of the transmit output registers.
      - ``test=phases`` at steps 1 to 8. On release 1.0, ten of the 24 cases at these steps that failed now pass with the corrected bench, and the others fail on OWN-24 only. A bench variant that expects one more marker symbol fails step 1 on release 1.0.
+   * - OWN-26
+     - In the mutant draw on the functional ECO 1 patch (eco1-mut-1), a mutant of decoder 0's Chien unit survived that inverts the placement condition of bank 0's fifteenth result entry at slice position 3. That correction is dropped while the bank is released, and placed while it is not. Only a correctable codeword of decoder 0 with exactly 15 corrections, released from bank 0, whose last correction falls on slice position 3 can show it, and the twelve bench runs of the patch passed with the mutant on. Such codewords came only from random error counts, and the last correction lands on a given position and bank in one codeword in 28. A last correction in the parity symbols would also show only in LANE_ERRORS, because parity is regenerated.
+     - minor
+     - None in the design. ``test=errors`` adds 28 pairs whose codewords both carry exactly 15 errors, the last on message symbol 513 in the first 14 pairs and on 512 in the next 14. Each pair starts two slice positions earlier than the one before, and a decoder's codewords alternate between its result banks, so the fifteenth correction falls on every slice position of both banks in both decoders. The run checks 28 more pairs and counts those it checked. A probe of the Chien units, run on the ECO patch outside the repository, saw the fifteenth correction on all 56 combinations of decoder, bank and slice position.
+     - ``test=errors +seed=2`` passes on release 1.0 and on the ECO patch. With the survivor on, the sign-off mutants build of the patched RTL fails it at pair 110, symbol 513 of codeword A. The sign-off mutants check has not been rerun.
