@@ -210,13 +210,15 @@ OWN_CHECKS := gds check-floorplan check-route check-power-sources scan-shift slv
 signoff-config: $(OWN_CHECKS)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
+# BUILD_DIR is exported for the layout scripts, so each sub-make gets its folder by name.
 signoff:
-	$(MAKE) route
+	$(MAKE) BUILD_DIR=$(RELEASE_DIR) route
 	@mkdir -p build
 	@pids=; \
-	$(MAKE) signoff-config > build/signoff_$(TOP).log 2>&1 & pids="$$pids $$!"; \
+	$(MAKE) BUILD_DIR=$(RELEASE_DIR) signoff-config > build/signoff_$(TOP).log 2>&1 & pids="$$pids $$!"; \
 	for eco in $(SIGNOFF_ECOS); do \
-		$(MAKE) ECO=$$eco signoff-config SIGNOFF_FLAGS="$(SIGNOFF_ECO_FLAGS)" > build/signoff_$(TOP)_$$eco.log 2>&1 & pids="$$pids $$!"; \
+		$(MAKE) ECO=$$eco BUILD_DIR=$(RELEASE_DIR)_$$eco signoff-config SIGNOFF_FLAGS="$(SIGNOFF_ECO_FLAGS)" \
+			> build/signoff_$(TOP)_$$eco.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	for log in build/signoff_$(TOP).log $(foreach eco,$(SIGNOFF_ECOS),build/signoff_$(TOP)_$(eco).log); do \
