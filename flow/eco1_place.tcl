@@ -194,7 +194,7 @@ proc pin_position {iterm} {
 }
 
 set eco_spread_cells 200
-set eco_padding 2
+set eco_padding 1
 set core [$block getCoreArea]
 for {set round 0} {$round < 8} {incr round} {
     foreach inst $new_cells {

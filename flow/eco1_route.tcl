@@ -38,8 +38,8 @@ foreach name [split [string trim [read $file]] \n] {
 }
 close $file
 
-# The nets are marked as edited within the incremental session by moving each of their
-# pins' cells off its place and back, so that the global router routes them again.
+# Setting each pin's cell at its place again within the incremental session marks the
+# nets as edited, so that the global router routes them again.
 set_global_routing_layer_adjustment M2 $route_adjust_low
 set_global_routing_layer_adjustment M3 $route_adjust_low
 set_global_routing_layer_adjustment M4-M7 $route_adjust_high
