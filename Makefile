@@ -145,7 +145,7 @@ check-floorplan: $(BUILD_DIR)/3_3_placed.odb
 
 # routed design: wires, supplies, macros, router DRC and final slack against the pending list
 check-route: final-timing
-	ROUTE_DEF=$(BUILD_DIR)/6_final.def ROUTE_DRC=$(BUILD_DIR)/5_3_eco_drc.rpt \
+	ROUTE_DEF=$(BUILD_DIR)/6_final.def ROUTE_DRC=$(BUILD_DIR)/5_3_eco_drc.rpt ROUTE_KEY_PREFIX=$(if $(ECO),$(ECO)_) \
 		ROUTE_TIMING="$(foreach mode,func shift,$(foreach corner,SS FF,$(BUILD_DIR)/final_$(mode)_$(corner).timing.rpt))" \
 		$(VIEW_COMMAND) scripts/check_route.tcl
 
