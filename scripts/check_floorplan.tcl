@@ -264,10 +264,13 @@ foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    set shapes [$wire getGeometry]
-    foreach shape $shapes {
-        if {[[$shape getTechLayer] getRoutingLevel] > 7} {
-            fault "routing: [$net getName] has wire on [[$shape getTechLayer] getName]"
+    # a placed database from an ECO keeps its routed wires: walk them by layer
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > 7} {
+            fault "routing: [$net getName] has wire on [$layer getName]"
             break
         }
     }
