@@ -772,3 +772,34 @@ Mutants passed, 29 of 30 and 19 of 20 control, in 1,155 s. Survivors: 30, the sc
 condition of one unrolled instance in decoder 0's Chien unit inverted (the fifteenth
 queued root at one slice position), and 108, the degree register's load condition
 (design review OWN-18).
+
+eco1-bench-1: the ECO's bench runs
+----------------------------------
+
+``signoff run signoff/rsfec_eco1.toml --only bench`` on the patched RTL with the bench of
+31737db (twelve runs: the nine of release 1.0, test=phases at sparse steps 5 and 13, and
+test=cutcorrections). All twelve passed, bench_throughput_gbps 425.02 as in release 1.0;
+the runs took 37.2 s together on a loaded machine (31.8 s one after another alone). The
+same bench passed release 1.0's nine runs on the released RTL.
+
+eco1-mut-2: mutants on the patched RTL with the 15-error stimulus
+-----------------------------------------------------------------
+
+``signoff run signoff/rsfec_eco1.toml --only mutants -j 3`` with the bench of 31737db:
+passed, 30 of 30 and 19 of 20 control (3 mutants equivalent), in 970 s. Survivor 30 of
+eco1-mut-1 is caught by test=errors, whose new phase puts the fifteenth correction on
+every slice position of both banks (design review OWN-26). Survivor 108 remains
+(OWN-18).
+
+eco1-trial: the ECO stage in a scratch clone
+--------------------------------------------
+
+Trial builds of ``make ECO=eco1 route`` before the stage was committed, on a copy of
+release 1.0's build folder. Cone finding by structural hashing alone flagged 16,860
+data pins (synthesis noise); random simulation alone found 65 of the 280 changed
+error_slice pins, since the change shows only in boundary slices. The committed matcher
+finds exactly the 280 (224 proved different, 56 by simulation). Timing, functional mode
+at SS, worst setup: routed repair alone -230.6 ps; repair at placement -219.0 to -5.1 ps
+on placement estimates, then -71.0 ps after routing and the routed repair of both modes;
+hold +9.1 ps (func FF) and +6.2 ps (shift FF). Detailed routing of the touched nets took
+504 to 1,130 s where the router met shorts among the new nets, and 21 s in rel-2.
