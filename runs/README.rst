@@ -803,3 +803,31 @@ at SS, worst setup: routed repair alone -230.6 ps; repair at placement -219.0 to
 on placement estimates, then -71.0 ps after routing and the routed repair of both modes;
 hold +9.1 ps (func FF) and +6.2 ps (shift FF). Detailed routing of the touched nets took
 504 to 1,130 s where the router met shorts among the new nets, and 21 s in rel-2.
+
+eco1-own-1: the project's own checks on ECO 1 (b718177)
+-------------------------------------------------------
+
+``make ECO=eco1 check-floorplan check-route check-power-sources scan-shift slvt-share
+utilization clock-tree-report crossing-report`` in a clone of c58a739 whose build folder
+started from rel-2's; since b718177 changed the ECO's placement (one free site beside
+each new cell), the stage rebuilt from placement on. Floorplan check passed (8 groups,
+42 chains whole, 68.7% over the L after the ECO's placement). Route check: 0 unrouted
+nets, 0 open supply pins, 0 router DRC, no slew, capacitance or fan-out violator; final
+timing func setup -19.6 ps at SS (listed, eco1_route_setup) and +184.7 ps at FF, func
+hold +29.7 ps at SS and +9.4 ps at FF, shift setup +477.4 ps at SS and hold +4.7 ps at
+FF. Feed points match the grid; scan shift passed; SLVT 9.52%; utilization at the
+floorplan 61.09%; clk_line / clk_h / clk_q insertion at most 310.9 / 280.5 / 276.2 ps
+and skew 25.5 / 38.4 / 17.8 ps at SS; skew at crossing registers 48.9 ps at SS and
+36.4 ps at FF; worst crossing hold +39.8 ps at SS and +13.2 ps at FF. Against release
+1.0: 11,630 cells added, 7,227 removed, 378 resized, 363 moved (by the routed repair),
+24,945 nets rerouted (eco_changes.rpt). Release 1.0 has no spare cells, so this is an
+all-layer change. Before b718177 the same stage gave -71.3 ps (rel-2's build: 9,107
+added, 0 resized, 0 moved, 20,722 nets).
+
+ci-eco1: the landing check with the ECO
+---------------------------------------
+
+.ci/run on a clean clone of f3f7ef9, 57 min 55 s (the machine also ran rel-2): every
+stage passed up to the last, the equivalence of ECO 1's routed netlist with the patched
+RTL, which ended with no answer after 767 s and was not yet listed; the row
+equivalence_eco1 was added in c387aea. Release 1.0's equivalence proved in about 75 s.

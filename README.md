@@ -14,87 +14,94 @@ over a 16-bit register ring.
 *Routed layout of run route-8 (commit 1ead5dc), drawn by `make picture-routed` and
 scaled down. The notch at the top right holds the neighbouring clock unit.*
 
-**Status: release 1.0, signed off.** Release 1.0 is commit 5aba265 (tag v1.0). A clean
-checkout's `make signoff` on that commit (run rel-1: layout to GDS, the project's own
-checks, then the whole sign-off with `--record`) ended SIGNOFF PASS, with 28 checks
-passed and frozen, antenna, rebuilt, levels, faults and record not applicable (record
-wrote runs/signoff.csv, committed after the run, which later runs compare against).
-Later commits change only documents, run records, the test suite's listed miss and
-that file.
+**Status: release 1.0 signed off; release 1.1 (functional ECO 1) built but not signed
+off, so v1.1 is not tagged.** Release 1.0 is commit 5aba265 (tag v1.0), signed off in
+run rel-1. Functional ECO 1 fixes the RTL fault that the sweep of test=phases found
+(design review OWN-24: error values of the codeword cut at alignment counted in
+LANE_ERRORS) as a patch, eco/eco1_rtl.patch, which make applies to a copy of rtl/ and
+builds as a layout ECO on release 1.0's routed database (`make ECO=eco1 route`). rtl/
+and release 1.0's flow are unchanged: `make route` still rebuilds release 1.0's DEF
+byte for byte (rel-2), and release 1.0 still signs off from this checkout (see below).
+The ECO misses functional setup at SS (-19.6 ps in eco1-own-1 at b718177, -71.3 ps in
+rel-2's build at 75191f2), so it is not signed off; see What is open.
 
-The level is built from this checkout through synthesis, scan, floorplan, placement,
-clock trees, routing, a timing ECO, fill, GDS and the hand-off views (`make views`).
-The layout figures below come from run route-8 (commit 1ead5dc), which the clean
-checkout of rel-1 rebuilt to the same DEF, and the sign-off figures from rel-1, unless
-the table says otherwise. Each sign-off figure was compared with rel-1's report
-(runs/excerpts/rel-1.txt). The earlier run whole-4 on the same layout gave the same
-figures but stopped its single-threaded timing audit at the default 60-minute limit;
-the configuration now sets patience 6.
-The block is flat, so flat timing across a hierarchy does not apply. Short report
-excerpts are in runs/excerpts; the run records are in runs/ (Runs).
+The release run rel-2 is a clean checkout's `make signoff` of commit 75191f2 (release
+1.0 and ECO 1 side by side). RELEASE_VERDICT
 
-| Target (specification) | Limit | Measured | Run |
-|---|---|---|---|
-| Throughput of the sustained workload | at least 420 Gb/s | 425.02 Gb/s | sign-off bench check (rel-1) |
-| Setup, func, 5% OCV | slack >= 0 | +19.0 ps at SS, +153.1 ps at TT, +195.9 ps at FF | rel-1 |
-| Hold, func | slack >= 0 | +28.2 ps at SS, +16.9 ps at TT, +8.7 ps at FF | rel-1 |
-| Setup, hold and removal, shift | slack >= 0 | setup +496.4 ps at SS; hold +8.7 ps at FF; removal +17.7 ps at FF | rel-1 |
-| Slew and capacitance, both modes | 0.32 ns; Liberty's | worst slew 0.306 ns at SS; no pin over | rel-1 |
-| Static IR drop per rail, 0.251 W at TT | at most 3% | 2.33% (16.3 mV) on VDD, 2.49% (17.4 mV) on VSS, 20 um bump array | rel-1 |
-| Insertion delay clk_line / clk_h / clk_q | 380 / 450 / 450 ps | at most 310.4 / 280.5 / 274.8 ps at SS | route-8 (clock-tree report) |
-| Skew within a domain | 60 ps | 25.8 / 38.4 / 16.4 ps at SS | route-8 (clock-tree report) |
-| Skew at crossing registers | 60 ps | 47.2 ps at SS, 35.0 ps at FF | route-8 (clock-tree report) |
-| Crossings among clk_line, clk_h, clk_q | slack >= 0 | worst setup +119.4 ps, worst hold +39.3 ps at SS, +13.0 ps at FF | route-8 (crossing report) |
-| SLVT share | at most 25% of cells | 7.41% of final cells | route-8 (slvt_share script) |
-| Starting utilization over the L | 62% | 61.09% at the floorplan | route-8 (utilization script) |
-| Die area (locked goal) | at most 80,000 um2 | 79,656 um2 | rel-1 (goals) |
-| Router DRC | none | 0 markers; global-route overflow 329 tracks, cleared by the router | route-8 |
-| Sign-off DRC and LVS | clean | DRC passes on 168 of 840 windows; LVS passes (macros as black boxes) | rel-1 |
-| Routing layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7, grid to M9 | rel-1 (routing) |
-| Scan | every flop but the divider's on a chain | 28,531 flops on 42 chains; the divider and the four asynchronous first stages off them | route-8 (scan shift) |
-| Equivalence with the RTL | proved | synthesized and routed netlists proved (unknown RTL values taken as don't-care) | rel-1 (equiv), CI |
-| Coverage of the top-level bench | 90% of lines and branches | 99.82% lines, 99.77% branches | rel-1 |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | rel-1 |
-| Power of the workload at TT | none set | 251.2 mW | rel-1 |
-| Cells | about 86,000 placed (estimate), corrected plan 197,103 synthesized and 228,900 placed (specification, Size) | 197,084 standard cells and 19 macros synthesized | rel-1 (size) |
+The layout figures of release 1.0 come from route-8 (commit 1ead5dc), which rel-1 and
+rel-2 rebuilt to the same DEF. Short report excerpts are in runs/excerpts; the run
+records are in runs/ (Runs). The block is flat, so flat timing across a hierarchy does
+not apply.
+
+| Target (specification) | Limit | Release 1.0 | Run | Functional ECO 1 | Run |
+|---|---|---|---|---|---|
+| Throughput of the sustained workload | at least 420 Gb/s | 425.02 Gb/s | rel-1, rel-2 (bench) | 425.02 Gb/s | eco1-bench-1 |
+| Setup, func, 5% OCV | slack >= 0 | +19.0 ps at SS, +153.1 ps at TT, +195.9 ps at FF | rel-1 | -19.6 ps at SS (missed), +184.7 ps at FF; -71.3 ps at SS in rel-2's build (75191f2) | eco1-own-1 |
+| Hold, func | slack >= 0 | +28.2 ps at SS, +16.9 ps at TT, +8.7 ps at FF | rel-1 | +29.7 ps at SS, +9.4 ps at FF | eco1-own-1 |
+| Setup, hold and removal, shift | slack >= 0 | setup +496.4 ps at SS; hold +8.7 ps at FF; removal +17.7 ps at FF | rel-1 | setup +477.4 ps at SS; hold +4.7 ps at FF | eco1-own-1 |
+| Slew and capacitance, both modes | 0.32 ns; Liberty's | worst slew 0.306 ns at SS; no pin over | rel-1 | no slew, capacitance or fan-out violator | eco1-own-1 (route check) |
+| Static IR drop per rail, 0.251 W at TT | at most 3% | 2.33% (16.3 mV) on VDD, 2.49% (17.4 mV) on VSS, 20 um bump array | rel-1 | not run | - |
+| Insertion delay clk_line / clk_h / clk_q | 380 / 450 / 450 ps | at most 310.4 / 280.5 / 274.8 ps at SS | route-8 (clock-tree report) | at most 310.9 / 280.5 / 276.2 ps at SS (no flop added) | eco1-own-1 |
+| Skew within a domain | 60 ps | 25.8 / 38.4 / 16.4 ps at SS | route-8 (clock-tree report) | 25.5 / 38.4 / 17.8 ps at SS | eco1-own-1 |
+| Skew at crossing registers | 60 ps | 47.2 ps at SS, 35.0 ps at FF | route-8 (clock-tree report) | 48.9 ps at SS, 36.4 ps at FF | eco1-own-1 |
+| Crossings among clk_line, clk_h, clk_q | slack >= 0 | worst setup +119.4 ps, worst hold +39.3 ps at SS, +13.0 ps at FF | route-8 (crossing report) | worst hold +39.8 ps at SS, +13.2 ps at FF | eco1-own-1 |
+| SLVT share | at most 25% of cells | 7.41% of final cells | route-8 (slvt_share script) | 9.52% of final cells | eco1-own-1 |
+| Starting utilization over the L | 62% | 61.09% at the floorplan | route-8 (utilization script) | 61.09% (floorplan kept); 68.7% after the ECO's placement | eco1-own-1 |
+| Die area (locked goal) | at most 80,000 um2 | 79,656 um2 | rel-1 (goals) | 79,656 um2 (outline kept) | - |
+| Router DRC | none | 0 markers; global-route overflow 329 tracks, cleared by the router | route-8 | 0 markers | eco1-own-1 (route check) |
+| Sign-off DRC and LVS | clean | DRC passes on 168 of 840 windows; LVS passes (macros as black boxes) | rel-1 | not run | - |
+| Scan | every flop but the divider's on a chain | 28,531 flops on 42 chains | route-8 (scan shift) | 42 chains whole; scan shift passes | eco1-own-1 |
+| Equivalence with the RTL | proved | synthesized and routed netlists proved | rel-1 (equiv), CI | own check undecided after 1,033 s (listed) | own equivalence |
+| Coverage of the top-level bench | 90% of lines and branches | 99.82% lines, 99.77% branches | rel-1 | passed (3 of 3) | eco1-mut-1 |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | rel-1 | 30 of 30, 19 of 20 | eco1-mut-2 |
+| Change against release 1.0 | set from the patch | - | - | 280 registers' next state changed, no flop added; 8,732 cone cells copied, 7,227 dead gates removed. With repair: 11,630 cells added, 378 resized, 363 start cells moved (goal 0, missed), 24,945 nets rerouted (eco1-own-1); 9,107 added, 0 resized, 0 moved, 20,722 nets in rel-2's build | ECO stage report |
+| Power of the workload at TT | none set | 251.2 mW | rel-1 | not run | - |
+| Cells | about 86,000 placed (estimate), corrected plan 197,103 synthesized and 228,900 placed (specification, Size) | 197,084 standard cells and 19 macros synthesized | rel-1 (size) | not judged | - |
 
 ## What is open
 
+- Functional ECO 1 is not signed off. Its routed layout misses functional setup at SS:
+  -19.6 ps in eco1-own-1 (b718177) and -71.3 ps in rel-2's build (own final timing;
+  listed as eco1_route_setup). b718177 leaves one free site beside each new cell instead
+  of two, which gained the difference. Two builds of b718177 from an empty folder gave
+  the same result. The routed repair of eco1-own-1 moved 363 start cells, against a
+  goal of none. The copied cones of the two
+  Chien units' error slices (8,732 cells) come from a synthesis of the whole patched
+  RTL that saw no layout, and their paths from u_delay.out_flags_n through the scatter
+  logic are long: the placement step's repair reached -51.7 ps, the routed repair of
+  both modes -71.0 ps. Attempts in the trial builds: routed repair alone (-230 ps);
+  repair at placement before routing (-5.1 ps on placement estimates, then -71 ps
+  routed); an unrestricted repair that closed it but resized 70,743 release cells, which
+  is no ECO. Not tried: a patch that keeps the scatter logic and gates only its output,
+  so that the copied cone is small.
+- ECO 1's whole sign-off did not run: in rel-2 its half stopped at the project's
+  floorplan check (fixed since in c58a739), and a partial sign-off started afterwards
+  was stopped to keep memory for release 1.0's run. Its IR drop, DRC, LVS, power,
+  frozen check and goals are therefore not judged. The equivalence checker did not
+  decide its routed netlist against the patched RTL in 1,033 s (listed as
+  equivalence_eco1).
+- RTL fault of release 1.0, listed: the 32 test=phases cases at sparse steps 3 to 14 and
+  test=cutcorrections fail on LANE_ERRORS (design review OWN-24). ECO 1's patch fixes
+  them in simulation (make ECO=eco1 test: 65 passed, 0 failed).
 - Sign-off ran its DRC deck on a sample of 168 of the die's 840 windows, as it draws
-  them; other windows can be drawn with --seed. The macros are black boxes at their
-  LEF pins in DRC and LVS, and the kit has no LVS deck (sign-off traces metal and vias).
-- RTL fault, listed: in test=phases with +sparse_step=13 (seed 8) a correction from the
-  codeword cut at alignment spills onto a marker symbol of the first aligned pair.
-  The output data are right (markers are regenerated), but LANE_ERRORS counts one
-  symbol too many (design review OWN-17). The RTL is frozen and not changed; the case
-  runs in make test as test_top_phases_sparse13 and is listed in signoff/pending.
-  With +sparse_step of 2 to 9 the bench's check of the framed pair cut by alignment
-  also fails; whether the bench or the RTL is at fault is not known.
-- Two mutants survive (rel-1: 29 of 30, 19 of 20 control). In the Chien unit, the
-  degree register's load condition inverted changes only the decision of a framed pair,
-  whose decision reaches no output or counter (OWN-18, with a bench check that an
-  aligned pair is never followed directly by a cut pair). One bank-1 entry's active flag
-  stuck shows only when a codeword cut by alignment has at least 13 corrections; no
-  stimulus that reaches it was found (OWN-16).
-- The shift mode is timed and reported after routing (make final-timing), and its
-  misses fail the route check, but the flow has no shift-mode repair step and no
-  shift-mode pass after the clock tree. In shift mode the three branches of clk_line
-  form one clock whose skew is 68.3 ps at SS and 45.8 ps at FF (route-8); the
-  specification sets 60 ps for each functional domain and no limit for the shift
-  clock, and shift-mode hold is met.
+  them. The macros are black boxes at their LEF pins in DRC and LVS, and the kit has no
+  LVS deck (sign-off traces metal and vias).
+- Mutant survivor 108 of both draws: the Chien unit's degree register load condition
+  inverted changes only the decision of a framed pair (OWN-18). Release 1.0's survivor
+  30 (a bank-1 entry's active flag) is reached by test=cutcorrections, which runs only
+  on the ECO, since release 1.0 fails it on OWN-24.
+- The flow has no shift-mode repair step and no shift-mode pass after the clock tree
+  (the ECO stage repairs the shift mode). In shift mode the three branches of clk_line
+  form one clock whose skew is 68.3 ps at SS (route-8); no limit is set for it.
 - The grid is sized for feeding from a 20 um bump (or bond pad) array over the whole L
-  (specification, Power grid); a sparser array does not meet 3% with the kit's M8 and
-  M9. The macros' power is their stated figure, so power and IR drop are estimates.
-- The AM_PERIOD crossing's reason in the sign-off configuration states the broader
-  software rule (no read while the datapath is in reset); the interface specification
-  states the narrower rule that the ring unit bench checks.
+  (specification, Power grid). The macros' power is their stated figure, so power and
+  IR drop are estimates.
 - The lane-specific marker bytes are placeholders until checked against IEEE 802.3
   Clause 119, whose text is not on this machine.
 - The equivalence proof takes values that the RTL leaves open as don't-care, and does
   not judge glitches or clock crossings (see tools/).
 - The flow repairs hold after the tree in one session with both corners, where a
-  divided clock takes the slow corner's latency at the fast one too, so some paths get
-  more hold padding than a single corner would ask for.
+  divided clock takes the slow corner's latency at the fast one too.
 
 ## RTL freeze
 
