@@ -133,8 +133,13 @@ fill) and `gds`. The project's own checks are `make check-floorplan`, `check-rou
 `make power-sources` writes the feed points of the drop analysis from the routed grid,
 `make pin-order` the PMA pin table, and `make views` the hand-off views (abstract LEF,
 Liberty at SS and FF, netlist, SPEF, GDS and stand-alone constraints of both modes).
-`make signoff` builds everything to GDS, runs those checks and then the whole sign-off
-(outside CI; `SIGNOFF_FLAGS=--record` records its figures). `make equivalence` proves
+`make ECO=eco1 TARGET` runs any of these on functional ECO 1 instead: the patch
+applied to a copy of the RTL (`rtl`), its synthesis, the cone copy into release 1.0's
+routed database, placement, routing, repair and fill (`route`), its test suite (`test`)
+and its checks, in build/rsfec_eco1; its sign-off configuration is
+signoff/rsfec_eco1.toml. `make signoff` builds release 1.0 to GDS, then runs the
+checks and the whole sign-off of release 1.0 and of the ECO side by side (outside CI;
+`SIGNOFF_FLAGS` and `SIGNOFF_ECO_FLAGS` pass `--record` and the like to each). `make equivalence` proves
 the last netlist of the flow against the RTL. The flow runs eight threads by default, as
 CI does; the stage hashes include the thread count. Build outputs go to build/ (make a
 link to a folder under /var/cache first if you like). The landing check is .ci/run.
@@ -158,6 +163,7 @@ and the ASAP7 platform under $FLOW_HOME.
 | constraints/ | SDC for the func and shift modes |
 | flow/ | floorplan, pins, power grid, scan, placement, clock tree, routing, ECO, fill and hand-off view scripts |
 | tools/ | the tool-specific make include, synthesis and equivalence scripts |
+| eco/ | functional ECO 1: the RTL patch, its make stages and its design description |
 | scripts/ | own checks and reports: floorplan and scan targets, route check, final timing, scan shift, utilization, SLVT share, clock tree, crossings, port delays; generators of the feed points, the PMA pin table and the size by unit; GDS merge; the test runner |
 | signoff/ | sign-off configuration, locked limits, generated feed points, pending list |
 | doc/ | specification, interface, integration notes, PMA pin table (generated), design review record, pictures |
