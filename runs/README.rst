@@ -831,3 +831,31 @@ ci-eco1: the landing check with the ECO
 stage passed up to the last, the equivalence of ECO 1's routed netlist with the patched
 RTL, which ended with no answer after 767 s and was not yet listed; the row
 equivalence_eco1 was added in c387aea. Release 1.0's equivalence proved in about 75 s.
+
+rel-2: the release run, not finished
+------------------------------------
+
+``make signoff SIGNOFF_CORES=6 SIGNOFF_ECO_FLAGS=--record`` in a clean clone of 75191f2,
+started 18:13. The flow rebuilt route-8's DEF byte for byte. Release 1.0's half passed
+its own checks and, by the end of the session, 24 sign-off checks, with frozen, rebuilt
+and antenna not applicable; mutants, DRC, the timing audit (clocks, sdc, constrained,
+exceptions), routing, goals and record had not reported. The ECO's half built the ECO
+(func setup -71.3 ps at SS in own final timing) and stopped at the project's floorplan
+check, whose wire walk failed on the ECO's placed database (fixed in c58a739); its
+sign-off did not start. An earlier attempt of the same run in a clone of a67c6bc was
+stopped after ten minutes: the ECO's sub-make had inherited release 1.0's build folder
+(fixed in 75191f2).
+
+eco1-part2: partial sign-off of ECO 1 (eco1-own-1's layout)
+-----------------------------------------------------------
+
+``signoff run signoff/rsfec_eco1.toml -j 6 --only lock,frozen,placement,grid,routing,
+macros,slack,electrical,goals``. Passed: lock, placement, grid, macros. Failed: slack
+(func SS setup -12.6 ps, release_bank to error_slice[40] of decoder 0; 130 of 58,637
+endpoints, -451.5 ps in all; the other 44 items passed), electrical (one scan-enable
+pin at 0.3202 ns against 0.32 ns in both modes at SS), frozen (ports, pins, pin order
+and outline kept; placement: 7,590 changes, the 7,227 removed gates not listed under
+except and 363 cells moved by the routed repair; clock tree: two leaf buffers moved by
+the repair; the except pattern FILLER_* matches no change). Routing and goals had not
+reported when the session stopped. An earlier partial run was stopped to keep memory for
+rel-2.

@@ -26,7 +26,14 @@ The ECO misses functional setup at SS (-19.6 ps in eco1-own-1 at b718177, -71.3 
 rel-2's build at 75191f2), so it is not signed off; see What is open.
 
 The release run rel-2 is a clean checkout's `make signoff` of commit 75191f2 (release
-1.0 and ECO 1 side by side). RELEASE_VERDICT
+1.0 and ECO 1 side by side). It did not end in this session: release 1.0's half passed
+24 checks (lock, size, placement, design, structure, grid, crossings, coverage, LVS,
+equiv, bench, macros, rtl, gatesim, power, electrical, parasitics, slack, corners, IR
+among them) and was still in its mutants, DRC and timing audit when the session
+stopped; the ECO's half stopped at the project's floorplan check before its sign-off
+(fixed since). A partial sign-off of the ECO (eco1-part2) failed setup at SS (-12.6 ps,
+130 endpoints), slew (one scan-enable pin at 0.3202 ns against 0.32) and the frozen
+check, and passed lock, placement, grid and macros.
 
 The layout figures of release 1.0 come from route-8 (commit 1ead5dc), which rel-1 and
 rel-2 rebuilt to the same DEF. Short report excerpts are in runs/excerpts; the run
