@@ -1,18 +1,13 @@
-# Functional ECO repairs with the layout tool's own options (eco/eco1.mk). Sourced by
-# flow/eco1_place.tcl and flow/eco1_repair.tcl, which lock every release 1.0 cell first, so
-# that only the ECO's own cells are sized, buffered or moved.
+# Functional ECO's routed repair with the layout tool's own options (eco/eco1.mk), sourced
+# by flow/eco1_repair.tcl, which locks every release 1.0 cell and sets them and the clock
+# nets dont_touch first, so that only the ECO's own cells are sized, buffered or moved.
 #
-# The tool weighs area against slack: on the ECO's first builds both repairs stopped with
-# setup missed by 14 to 20 ps, as further steps "gained less than they cost" (RSZ-9933).
-# The ECO's cells are few, so area is cheap here.
+# The tool weighs area against slack: in the ECO's first builds the routed repair stopped
+# with setup missed by 14 to 20 ps, as further steps "gained less than they cost"
+# (RSZ-9933). The ECO's cells are few, so area is cheap here.
 set_opt_config -area_per_period 20
 
-proc eco_place_repair {margin} {
-    repair_timing -setup -setup_margin $margin
-}
-
-# Routed rounds as in layout_eco.tcl. No changes to the clock tree: its cells are locked
-# and its nets dont_touch in the calling script, and -skip_cell_moves keeps the repair
+# Routed rounds as in layout_eco.tcl, six at most; -skip_cell_moves keeps the repair
 # from moving cells along late paths.
 proc eco_routed_repair {setup_margin hold_margin build} {
     repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -rounds 6 \
