@@ -206,6 +206,7 @@ SIGNOFF_ECO_FLAGS ?= $(SIGNOFF_FLAGS)
 SIGNOFF_ECOS ?= eco1
 SIGNOFF_CONFIG = signoff/$(TOP)$(if $(ECO),_$(ECO)).toml
 OWN_CHECKS := gds check-floorplan check-route check-power-sources scan-shift slvt-share utilization clock-tree-report crossing-report
+OWN_CHECKS += $(if $(ECO),check-frozen-except)
 .PHONY: signoff-config
 signoff-config: $(OWN_CHECKS)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)

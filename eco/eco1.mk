@@ -91,7 +91,7 @@ $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/route.hash
 	$(call timed,route,SDC_FILE=$(FUNC_SDC) $(LAYOUT_COMMAND) flow/eco1_route.tcl)
 
 # timing repair at SS and FF, in the functional mode and then in the shift mode
-ECO_REPAIR_SCRIPTS := flow/eco1_repair.tcl flow/settings.tcl $(LAYOUT_HOOKS) $(LAYOUT_ECO)
+ECO_REPAIR_SCRIPTS := flow/eco1_repair.tcl flow/settings.tcl $(LAYOUT_HOOKS) $(ECO_LAYOUT)
 
 $(BUILD_DIR)/eco_func.hash: $(BUILD_DIR)/5_2_route.odb FORCE
 	$(call hash_inputs,$@,$(BUILD_DIR)/5_2_route.odb $(ECO_REPAIR_SCRIPTS) $(FUNC_SDC),$(LAYOUT_VERSION) $(THREADS))
@@ -115,3 +115,16 @@ $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/finish.hash
 	$(call timed,finish,STAGE=finish SDC_FILE=$(FUNC_SDC) $(LAYOUT_COMMAND) flow/stage.tcl)
 	python3 scripts/eco_cones.py changes --release-def $(RELEASE_DIR)/6_final.def \
 		--eco-def $(BUILD_DIR)/6_final.def --report $(BUILD_DIR)/eco_changes.rpt
+
+# The [frozen] table of the ECO's sign-off configuration, with the release gates that the
+# placement step swept as dead under except (scripts/eco_frozen.py). check-frozen-except
+# fails where the committed file is not the one this build gives.
+FROZEN_TOML := signoff/$(TOP)_$(ECO).frozen.toml
+.PHONY: frozen-except check-frozen-except
+frozen-except: $(BUILD_DIR)/3_3_placed.odb
+	python3 scripts/eco_frozen.py $(BUILD_DIR)/eco_place.rpt $(RELEASE_DIR)/6_final.def $(FROZEN_TOML)
+
+check-frozen-except: $(BUILD_DIR)/3_3_placed.odb
+	python3 scripts/eco_frozen.py $(BUILD_DIR)/eco_place.rpt $(RELEASE_DIR)/6_final.def $(BUILD_DIR)/frozen.toml
+	cmp $(BUILD_DIR)/frozen.toml $(FROZEN_TOML) \
+		|| { echo "$(FROZEN_TOML) is not this build's: run make ECO=$(ECO) frozen-except"; exit 1; }

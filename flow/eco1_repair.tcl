@@ -1,5 +1,5 @@
 # Functional ECO: routed timing repair at SS and FF in one mode (ECO_MODE, with its SDC in
-# SDC_FILE), by the release ECO stage's repair command (LAYOUT_ECO). The functional mode
+# SDC_FILE), by the layout tool's routed repair (ECO_LAYOUT). The functional mode
 # runs first, from the routed ECO, and the shift mode then repairs what the functional
 # repair left or broke.
 set flow_dir $::env(FLOW_DIR)
@@ -33,6 +33,54 @@ proc report_slack {name} {
         worst hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
 }
 
+# Release 1.0's cells keep their places, masters and wires, clock nets included: they are
+# locked and dont_touch, so that the repair sizes, buffers and moves only the ECO's own
+# cells. With them free, the routed repair of the first builds moved 363 release cells
+# and two clock leaf buffers by a site, which the frozen placement forbids.
+set block [ord::get_db_block]
+set release_cells [dict create]
+set def [open [file rootname $::env(RELEASE_DB)].def]
+set inside 0
+while {[gets $def line] >= 0} {
+    if {!$inside} {
+        set inside [string match "COMPONENTS *" $line]
+        continue
+    }
+    if {[string match "END COMPONENTS*" $line]} {
+        break
+    }
+    if {[regexp {^\s*-\s+(\S+)\s+(\S+)\s} $line -> name master]} {
+        dict set release_cells [string map {\\ {}} $name] $master
+    }
+}
+close $def
+set release_insts {}
+foreach inst [$block getInsts] {
+    if {[dict exists $release_cells [string map {\\ {}} [$inst getName]]]} {
+        lappend release_insts $inst
+    }
+}
+set kept_cells {}
+set untouched {}
+foreach inst $release_insts {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend kept_cells $inst
+    }
+    if {![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend untouched $inst
+    }
+}
+set kept_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend kept_nets $net
+    }
+}
+puts "eco $mode: [llength $release_insts] release cells, [llength $kept_cells] locked, [llength $untouched] dont_touch, [llength $kept_nets] clock nets kept"
+
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 report_slack "eco $mode before"
 
@@ -41,7 +89,59 @@ report_slack "eco $mode before"
 if {$mode eq "func"} {
     file delete -force $build/5_3_eco_drc.rpt
 }
-source $::env(LAYOUT_ECO)
+# The late paths of the new cones start and end in release cells: the release gates that
+# the cones reuse, their launching and capturing registers. A release cell on a path that
+# misses setup takes the SLVT flavour of its master where that has the same width, which
+# moves no cell and no wire. This runs before the repair, in the functional mode only, on
+# paths under 5 ps of slack, for at most 1,000 cells (the ECO's goal allows 1,300 resized).
+set eco_vt_margin 5
+set eco_vt_most 1000
+if {$mode eq "func"} {
+    set db [ord::get_db]
+    set swapped [dict create]
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        set count 0
+        foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $eco_vt_margin] {
+            foreach point [get_property $path points] {
+                set inst [sta::sta_to_db_inst [[get_property $point pin] instance]]
+                if {$inst eq "NULL" || [dict exists $swapped $inst] || [dict size $swapped] >= $eco_vt_most
+                    || ![dict exists $release_cells [string map {\\ {}} [$inst getName]]]} {
+                    continue
+                }
+                set master [$inst getMaster]
+                if {![regsub {_ASAP7_75t_(L|R)$} [$master getName] {_ASAP7_75t_SL} name]} {
+                    continue
+                }
+                set faster [$db findMaster $name]
+                if {$faster eq "NULL" || [$faster getWidth] != [$master getWidth]} {
+                    continue
+                }
+                set kept [$inst isDoNotTouch]
+                $inst setDoNotTouch 0
+                $inst swapMaster $faster
+                $inst setDoNotTouch $kept
+                dict set swapped $inst 1
+                incr count
+            }
+        }
+        puts "eco $mode: threshold pass $pass, [format %d $count] release cells to SLVT, worst setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
+        if {$count == 0} {
+            break
+        }
+    }
+}
+
+source $::env(ECO_LAYOUT)
+eco_routed_repair $setup_margin $hold_margin $build
+foreach inst $untouched {
+    $inst setDoNotTouch 0
+}
+foreach inst $kept_cells {
+    $inst setPlacementStatus PLACED
+}
+foreach net $kept_nets {
+    $net setDoNotTouch 0
+}
 if {![file exists $build/5_3_eco_drc.rpt]} {
     file copy $build/5_2_route_drc.rpt $build/5_3_eco_drc.rpt
 }

@@ -2,8 +2,9 @@
 # copy of rtl/ in build/rsfec_eco1/rtl), its netlist, and the layout that the ECO stage
 # (eco/eco1.mk) made from release 1.0's routed database. The specification's limits stand in
 # the locked file, the feed points in the same generated file as release 1.0's, since the
-# grid is unchanged. Macros, modes, scan and crossings are release 1.0's.
-include = ["signoff/rsfec_eco1.limits.toml", "signoff/rsfec.power.toml"]
+# grid is unchanged, and the [frozen] table in a file generated from the ECO stage's
+# placement report. Macros, modes, scan and crossings are release 1.0's.
+include = ["signoff/rsfec_eco1.limits.toml", "signoff/rsfec.power.toml", "signoff/rsfec_eco1.frozen.toml"]
 design = "eco/eco1_design.json"
 # the timing audit runs single-threaded for about an hour, as for release 1.0
 patience = 6
@@ -12,15 +13,6 @@ patience = 6
 synth = "build/rsfec_eco1/synth.v"
 def = "build/rsfec_eco1/6_final.def"
 gds = "build/rsfec_eco1/6_final.gds"
-
-# What the ECO keeps of release 1.0's routed database. The patch adds no flip-flop, so the
-# clock tree stays; every start cell keeps its place but the dead gates of the replaced
-# cones, and the fill, which is taken out and placed again around the new cells.
-[frozen]
-start = "build/rsfec/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER_*"]
-reason = "the patch changes the next state of the 280 error_slice registers of the two Chien units; their old fan-in gates that nothing else reads are removed, and fill cells are removed and placed again around the new cells"
 
 # Targets of the change, set from the patch before the first sign-off run: the cone copy
 # needs 8,732 new cells and leaves 7,227 release gates dead (eco_registers.rpt of the ECO
