@@ -89,48 +89,6 @@ report_slack "eco $mode before"
 if {$mode eq "func"} {
     file delete -force $build/5_3_eco_drc.rpt
 }
-# The late paths of the new cones start and end in release cells: the release gates that
-# the cones reuse, their launching and capturing registers. A release cell on a path that
-# misses setup takes the SLVT flavour of its master where that has the same width, which
-# moves no cell and no wire. This runs before the repair, in the functional mode only, on
-# paths under 5 ps of slack, for at most 1,000 cells (the ECO's goal allows 1,300 resized).
-set eco_vt_margin 5
-set eco_vt_most 1000
-if {$mode eq "func"} {
-    set db [ord::get_db]
-    set swapped [dict create]
-    for {set pass 1} {$pass <= 3} {incr pass} {
-        set count 0
-        foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $eco_vt_margin] {
-            foreach point [get_property $path points] {
-                set inst [sta::sta_to_db_inst [[get_property $point pin] instance]]
-                if {$inst eq "NULL" || [dict exists $swapped $inst] || [dict size $swapped] >= $eco_vt_most
-                    || ![dict exists $release_cells [string map {\\ {}} [$inst getName]]]} {
-                    continue
-                }
-                set master [$inst getMaster]
-                if {![regsub {_ASAP7_75t_(L|R)$} [$master getName] {_ASAP7_75t_SL} name]} {
-                    continue
-                }
-                set faster [$db findMaster $name]
-                if {$faster eq "NULL" || [$faster getWidth] != [$master getWidth]} {
-                    continue
-                }
-                set kept [$inst isDoNotTouch]
-                $inst setDoNotTouch 0
-                $inst swapMaster $faster
-                $inst setDoNotTouch $kept
-                dict set swapped $inst 1
-                incr count
-            }
-        }
-        puts "eco $mode: threshold pass $pass, [format %d $count] release cells to SLVT, worst setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
-        if {$count == 0} {
-            break
-        }
-    }
-}
-
 source $::env(ECO_LAYOUT)
 eco_routed_repair $setup_margin $hold_margin $build
 foreach inst $untouched {
