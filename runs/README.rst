@@ -859,3 +859,50 @@ except and 363 cells moved by the routed repair; clock tree: two leaf buffers mo
 the repair; the except pattern FILLER_* matches no change). Routing and goals had not
 reported when the session stopped. An earlier partial run was stopped to keep memory for
 rel-2.
+
+eco1-lock: the ECO's repair with release 1.0's cells kept
+---------------------------------------------------------
+
+Builds of ``make ECO=eco1 route`` in the working copy, from the placement step on, with
+the first form of the patch (the cone report and netlist of eco1-own-1). Own final timing
+(``check-route``) or the repair's last round, functional mode at SS:
+
+* every release cell locked and ``dont_touch`` in the routed repair, clock nets too,
+  placement repair aiming at 40 ps: placement -27.7 ps, routed -40.4 ps; 0 cells moved,
+  0 resized, 12,449 added, 25,441 nets rerouted (over the goal of 25,000);
+* the same with the placement repair aiming at 0 (as before, -14.2 ps placed) and the
+  SLVT twin of the same width for 104 release cells on failing paths (f287ff7): -33.7 ps
+  in own final timing, hold +9.4 ps (func FF) and +4.7 ps (shift FF), route check passed
+  with the listed miss; 11,916 added, 7,227 removed, 104 resized, 0 moved, 24,578 nets
+  rerouted. The layout tool's own extraction at the repair's start read -52.8 ps with
+  and without the swap, and hold before the repair fell from +9.4 to -7.1 ps;
+* the same without the swap (8e9d4f7, in a scratch folder): the repair's last round
+  -31.9 ps;
+* release cells free in the functional repair (clock cells and clock nets kept), then
+  each shifted release cell returned to its release site and overlapping resized ones
+  given their release masters, before legalizing the ECO cells: the repair reached
+  -28.5 ps, and the legalization stopped on 29 overlaps (DPL-0033); not pursued;
+* ``-all_gains`` on the locked repair: -33.0 ps after three rounds; not adopted.
+
+The placement step's repair at the layout tool's higher price of area for slack reached
+-24.4 ps, against -14.2 ps at its default.
+
+eco1-v2: a second form of the patch, not adopted
+-------------------------------------------------
+
+The patch was rewritten to keep release 1.0's scatter of both banks whole (a kept net)
+and to choose, for the slice positions from twice the start offset on in a boundary
+slice, the starting bank's values alone, so that the ECO could reuse the released scatter
+logic. Yosys's equivalence passes (``equiv_make``, ``equiv_simple``, ``equiv_status
+-assert``, arrays as registers) proved both forms' 140 error-slice bits equal, and failed
+on a variant with ``>`` for ``>=``. On it: ``make ECO=eco1 test`` 65 passed, 0 failed;
+test=phases at steps 15 to 19 with seeds 1, 3 and 8 passed; ``signoff run
+signoff/rsfec_eco1.toml --only lock,design,bench,coverage,mutants`` passed (bench 16 of
+16, 425.02 Gb/s; mutants with one control survivor, decoder 1's Chien unit loading the
+degree of Lambda with the solver's done flag inverted, which loads it a cycle late as in
+OWN-18). In the layout it did worse: with the kept nets matched to the release's data
+nets (231 proved by the prover, 49 by name), the starting bank's scatter still added
+10,812 cells, while only 575 release gates were swept, and the worst path at placement
+ran over nets of up to 48 fF between new cells; placement repair left -322 ps (-391 ps with a buffer on each release net that fed
+new cells). The first form stayed; the second form, its proof script and the matcher's
+option for kept nets were not committed.
