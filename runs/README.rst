@@ -906,3 +906,57 @@ nets (231 proved by the prover, 49 by name), the starting bank's scatter still a
 ran over nets of up to 48 fF between new cells; placement repair left -322 ps (-391 ps with a buffer on each release net that fed
 new cells). The first form stayed; the second form, its proof script and the matcher's
 option for kept nets were not committed.
+
+rel-3: both configurations from a clean checkout of 8e9d4f7
+-----------------------------------------------------------
+
+``make signoff SIGNOFF_CORES=6 SIGNOFF_ECO_FLAGS=--record`` in a clean clone of 8e9d4f7,
+started 23:25. The flow rebuilt route-8's DEF byte for byte. Release 1.0's half: the
+project's own checks passed, and sign-off gave SIGNOFF PASS (29 checks passed; frozen,
+antenna, rebuilt, levels and faults not applicable) with the same figures as rel-1:
+setup +19.0 ps at SS, hold +8.7 ps at FF, IR drop 2.49%, power 251.2 mW at TT, 0 DRC
+violations, 425.02 Gb/s; mutants 96.7% and 95.0% of control mutants (survivors 30 and
+108 as before); runs/signoff.csv unchanged (excerpt in runs/excerpts/rel-3.txt).
+
+The ECO's half built the ECO (synthesis 83 s, cones 383 s, placement 59 s, routing
+358 s, functional repair 267 s, shift repair 21 s, fill 16 s, GDS 199 s) and passed its
+own checks: floorplan check (8 groups, 42 chains whole, 68.7% over the L after the ECO's
+placement), route check with the listed miss (own final timing: func setup -32.0 ps at
+SS and +184.2 ps at FF, func hold +29.7 ps at SS and +9.4 ps at FF, shift setup
++477.3 ps at SS, shift hold +4.7 ps at FF; 0 router DRC), feed points, scan shift, SLVT
+9.51%, utilization 61.09% at the floorplan, clock trees (insertion at most 310.9 /
+280.5 / 276.2 ps at SS, skew 25.5 / 38.3 / 17.7 ps, 48.8 ps at crossing registers at SS
+and 36.3 ps at FF), crossings (worst hold +39.8 ps at SS and +13.1 ps at FF) and the
+generated frozen table. Against release 1.0: 11,909 cells added, 7,227 removed, 0
+resized, 0 moved, 24,558 nets rerouted (eco_changes.rpt). Its sign-off passed lock,
+size, design, placement, structure, grid and crossings; its main process (17.6 GB
+resident) was then killed by the kernel when memory ran out, with release 1.0's run
+beside it, so it gave no verdict and recorded nothing. rel3-eco1 below took its place.
+
+rel3-eco1: partial sign-off of ECO 1 in rel-3's clone
+------------------------------------------------------
+
+``signoff run signoff/rsfec_eco1.toml -j 8 --only lock,design,frozen,placement,grid,
+macros,structure,crossings,slack,electrical,parasitics,corners,power,ir,lvs,equiv,rtl,
+routing,goals`` on rel-3's ECO build, started 01:56 after release 1.0's half had passed.
+Passed: lock, placement, structure, grid, design, crossings, macros, frozen (7 of 7:
+ports, pins, pin order, outline, clock tree and placement kept, the 7,227 swept gates
+matched by the generated except list, which lists nothing else), LVS (7 of 7),
+parasitics, corners and routing (6 of 6, 0 violations, no open net). Failed: slack
+(func SS setup -24.0 ps, release_bank of decoder 0's Chien unit to error_slice[15], 206
+of 58,637 endpoints; the other 44 items passed), electrical (lanes[0].u_am_lock.
+aligned_word[0]/SE at 0.3206 ns against 0.32 ns at SS, both modes) and equiv (270 of
+the 280 changed error_slice registers' next states differ from the ECO's synthesized
+netlist; the other 28,270 registers and all outputs but the scan outputs proved). Power,
+IR, rtl and goals had not reported when the session's work was landed. All failures are
+listed in signoff/pending.
+
+ci-3: the landing check
+-----------------------
+
+.ci/run on a clean clone of 9e83ab1 with an empty HOME, 59 min 33 s beside rel-3 and
+rel3-eco1: test suite passed (release 1.0: the 33 listed cases failed as listed), ECO test
+suite 65 passed, sign-off lock/design/bench/mutants/coverage passed, flow through
+routing with its checks, scan shift, early sign-off, ECO route and route check (-32.0 ps,
+listed), the frozen table check, release 1.0's equivalence proved; ECO 1's equivalence
+undecided within 900 s and listed.

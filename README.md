@@ -16,77 +16,93 @@ scaled down. The notch at the top right holds the neighbouring clock unit.*
 
 **Status: release 1.0 signed off; release 1.1 (functional ECO 1) built but not signed
 off, so v1.1 is not tagged.** Release 1.0 is commit 5aba265 (tag v1.0), signed off in
-run rel-1. Functional ECO 1 fixes the RTL fault that the sweep of test=phases found
+run rel-1, and signed off again from a clean checkout of 8e9d4f7 in run rel-3 (SIGNOFF
+PASS, 29 checks passed, the same figures; `make route` rebuilt release 1.0's DEF byte
+for byte). Functional ECO 1 fixes the RTL fault that the sweep of test=phases found
 (design review OWN-24: error values of the codeword cut at alignment counted in
 LANE_ERRORS) as a patch, eco/eco1_rtl.patch, which make applies to a copy of rtl/ and
 builds as a layout ECO on release 1.0's routed database (`make ECO=eco1 route`). rtl/
-and release 1.0's flow are unchanged: `make route` still rebuilds release 1.0's DEF
-byte for byte (rel-2), and release 1.0 still signs off from this checkout (see below).
-The ECO misses functional setup at SS (-19.6 ps in eco1-own-1 at b718177, -71.3 ps in
-rel-2's build at 75191f2), so it is not signed off; see What is open.
+and release 1.0's flow are unchanged. The ECO keeps every release 1.0 cell in its
+place, with its master and wires, and misses functional setup at SS by 32.0 ps (own
+final timing in rel-3), so it is not signed off; see What is open.
 
-The release run rel-2 is a clean checkout's `make signoff` of commit 75191f2 (release
-1.0 and ECO 1 side by side). It did not end in this session: release 1.0's half passed
-24 checks (lock, size, placement, design, structure, grid, crossings, coverage, LVS,
-equiv, bench, macros, rtl, gatesim, power, electrical, parasitics, slack, corners, IR
-among them) and was still in its mutants, DRC and timing audit when the session
-stopped; the ECO's half stopped at the project's floorplan check before its sign-off
-(fixed since). A partial sign-off of the ECO (eco1-part2) failed setup at SS (-12.6 ps,
-130 endpoints), slew (one scan-enable pin at 0.3202 ns against 0.32) and the frozen
-check, and passed lock, placement, grid and macros.
+The ECO's half of rel-3 built the ECO and passed the project's own checks (route check
+with the listed setup miss, floorplan and scan, feed points, scan shift, SLVT share,
+utilization, clock trees, crossings, the generated frozen table), but its sign-off was
+killed when memory ran out beside release 1.0's run. A partial sign-off of the same
+layout in its place (rel3-eco1: lock, design, placement, structure, grid, crossings,
+macros, frozen, equiv, LVS, parasitics, electrical, slack, corners, power, IR, rtl,
+routing and goals) passed the frozen check (ports, pins, pin order, outline, clock tree
+and placement kept; the 7,227 swept gates listed under except), LVS, macros, corners
+and the rest it finished, and failed three checks, all listed in signoff/pending:
+setup at SS (-24.0 ps, 206 endpoints), the slew of one scan-enable pin (0.3206 ns
+against 0.32 ns) and, most serious, equiv: the final netlist's next state of 270 of the
+280 changed error_slice registers differs from the ECO's synthesized netlist, so the
+ECO's layout does not yet carry the patch correctly. Power, IR, rtl, routing and goals
+had not reported when this README was written; runs/README.rst (rel3-eco1) says how
+far the run came.
 
-The layout figures of release 1.0 come from route-8 (commit 1ead5dc), which rel-1 and
-rel-2 rebuilt to the same DEF. Short report excerpts are in runs/excerpts; the run
+
+The layout figures of release 1.0 come from route-8 (commit 1ead5dc), which rel-1, rel-2
+and rel-3 rebuilt to the same DEF; those of the ECO from rel-3's build of 8e9d4f7. Short report excerpts are in runs/excerpts; the run
 records are in runs/ (Runs). The block is flat, so flat timing across a hierarchy does
 not apply.
 
 | Target (specification) | Limit | Release 1.0 | Run | Functional ECO 1 | Run |
 |---|---|---|---|---|---|
 | Throughput of the sustained workload | at least 420 Gb/s | 425.02 Gb/s | rel-1, rel-2 (bench) | 425.02 Gb/s | eco1-bench-1 |
-| Setup, func, 5% OCV | slack >= 0 | +19.0 ps at SS, +153.1 ps at TT, +195.9 ps at FF | rel-1 | -19.6 ps at SS (missed), +184.7 ps at FF; -71.3 ps at SS in rel-2's build (75191f2) | eco1-own-1 |
-| Hold, func | slack >= 0 | +28.2 ps at SS, +16.9 ps at TT, +8.7 ps at FF | rel-1 | +29.7 ps at SS, +9.4 ps at FF | eco1-own-1 |
-| Setup, hold and removal, shift | slack >= 0 | setup +496.4 ps at SS; hold +8.7 ps at FF; removal +17.7 ps at FF | rel-1 | setup +477.4 ps at SS; hold +4.7 ps at FF | eco1-own-1 |
-| Slew and capacitance, both modes | 0.32 ns; Liberty's | worst slew 0.306 ns at SS; no pin over | rel-1 | no slew, capacitance or fan-out violator | eco1-own-1 (route check) |
-| Static IR drop per rail, 0.251 W at TT | at most 3% | 2.33% (16.3 mV) on VDD, 2.49% (17.4 mV) on VSS, 20 um bump array | rel-1 | not run | - |
-| Insertion delay clk_line / clk_h / clk_q | 380 / 450 / 450 ps | at most 310.4 / 280.5 / 274.8 ps at SS | route-8 (clock-tree report) | at most 310.9 / 280.5 / 276.2 ps at SS (no flop added) | eco1-own-1 |
-| Skew within a domain | 60 ps | 25.8 / 38.4 / 16.4 ps at SS | route-8 (clock-tree report) | 25.5 / 38.4 / 17.8 ps at SS | eco1-own-1 |
-| Skew at crossing registers | 60 ps | 47.2 ps at SS, 35.0 ps at FF | route-8 (clock-tree report) | 48.9 ps at SS, 36.4 ps at FF | eco1-own-1 |
-| Crossings among clk_line, clk_h, clk_q | slack >= 0 | worst setup +119.4 ps, worst hold +39.3 ps at SS, +13.0 ps at FF | route-8 (crossing report) | worst hold +39.8 ps at SS, +13.2 ps at FF | eco1-own-1 |
-| SLVT share | at most 25% of cells | 7.41% of final cells | route-8 (slvt_share script) | 9.52% of final cells | eco1-own-1 |
-| Starting utilization over the L | 62% | 61.09% at the floorplan | route-8 (utilization script) | 61.09% (floorplan kept); 68.7% after the ECO's placement | eco1-own-1 |
+| Setup, func, 5% OCV | slack >= 0 | +19.0 ps at SS, +153.1 ps at TT, +195.9 ps at FF | rel-1   | -32.0 ps at SS in own final timing, -24.0 ps (206 endpoints) in sign-off (missed; listed); +184.2 ps at FF | rel-3 (own final timing), rel3-eco1 |
+| Hold, func | slack >= 0 | +28.2 ps at SS, +16.9 ps at TT, +8.7 ps at FF | rel-1  | +29.7 ps at SS, +9.4 ps at FF | rel-3 (own final timing) |
+| Setup, hold and removal, shift | slack >= 0 | setup +496.4 ps at SS; hold +8.7 ps at FF; removal +17.7 ps at FF | rel-1  | setup +477.3 ps at SS; hold +4.7 ps at FF | rel-3 (own final timing) |
+| Slew and capacitance, both modes | 0.32 ns; Liberty's | worst slew 0.306 ns at SS; no pin over | rel-1   | one scan-enable pin at 0.3206 ns at SS in sign-off (listed); no violator in the own route check | rel3-eco1, rel-3 |
+| Static IR drop per rail, 0.251 W at TT | at most 3% | 2.33% (16.3 mV) on VDD, 2.49% (17.4 mV) on VSS, 20 um bump array | rel-1  | not finished | rel3-eco1 |
+| Insertion delay clk_line / clk_h / clk_q | 380 / 450 / 450 ps | at most 310.4 / 280.5 / 274.8 ps at SS | route-8 (clock-tree report)  | at most 310.9 / 280.5 / 276.2 ps at SS (no flop added) | rel-3 (clock-tree report) |
+| Skew within a domain | 60 ps | 25.8 / 38.4 / 16.4 ps at SS | route-8 (clock-tree report)  | 25.5 / 38.3 / 17.7 ps at SS | rel-3 (clock-tree report) |
+| Skew at crossing registers | 60 ps | 47.2 ps at SS, 35.0 ps at FF | route-8 (clock-tree report)  | 48.8 ps at SS, 36.3 ps at FF | rel-3 (clock-tree report) |
+| Crossings among clk_line, clk_h, clk_q | slack >= 0 | worst setup +119.4 ps, worst hold +39.3 ps at SS, +13.0 ps at FF | route-8 (crossing report)  | worst setup +115.1 ps, worst hold +39.8 ps at SS, +13.1 ps at FF | rel-3 (crossing report) |
+| SLVT share | at most 25% of cells | 7.41% of final cells | route-8 (slvt_share script)  | 9.51% of final cells | rel-3 (slvt_share script) |
+| Starting utilization over the L | 62% | 61.09% at the floorplan | route-8 (utilization script)  | 61.09% (floorplan kept); 68.7% after the ECO's placement | rel-3 (utilization script, floorplan check) |
 | Die area (locked goal) | at most 80,000 um2 | 79,656 um2 | rel-1 (goals) | 79,656 um2 (outline kept) | - |
-| Router DRC | none | 0 markers; global-route overflow 329 tracks, cleared by the router | route-8 | 0 markers | eco1-own-1 (route check) |
-| Sign-off DRC and LVS | clean | DRC passes on 168 of 840 windows; LVS passes (macros as black boxes) | rel-1 | not run | - |
-| Scan | every flop but the divider's on a chain | 28,531 flops on 42 chains | route-8 (scan shift) | 42 chains whole; scan shift passes | eco1-own-1 |
-| Equivalence with the RTL | proved | synthesized and routed netlists proved | rel-1 (equiv), CI | own check undecided after 1,033 s (listed) | own equivalence |
+| Router DRC | none | 0 markers; global-route overflow 329 tracks, cleared by the router | route-8  | 0 markers | rel-3 (route check) |
+| Sign-off DRC and LVS | clean | DRC passes on 168 of 840 windows; LVS passes (macros as black boxes) | rel-1  | LVS passes (7 of 7); DRC not run | rel3-eco1 |
+| Scan | every flop but the divider's on a chain | 28,531 flops on 42 chains | route-8 (scan shift)  | 42 chains whole; scan shift passes | rel-3 (floorplan check, scan shift) |
+| Equivalence with the RTL | proved | synthesized and routed netlists proved | rel-1 (equiv), CI  | sign-off equiv fails: 270 of 280 changed registers differ from the resynthesized netlist (listed); own check undecided in 900 s (listed) | rel3-eco1, ci-3 |
 | Coverage of the top-level bench | 90% of lines and branches | 99.82% lines, 99.77% branches | rel-1 | passed (3 of 3) | eco1-mut-1 |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | rel-1 | 30 of 30, 19 of 20 | eco1-mut-2 |
-| Change against release 1.0 | set from the patch | - | - | 280 registers' next state changed, no flop added; 8,732 cone cells copied, 7,227 dead gates removed. With repair: 11,630 cells added, 378 resized, 363 start cells moved (goal 0, missed), 24,945 nets rerouted (eco1-own-1); 9,107 added, 0 resized, 0 moved, 20,722 nets in rel-2's build | ECO stage report |
-| Power of the workload at TT | none set | 251.2 mW | rel-1 | not run | - |
+| Change against release 1.0 | set from the patch | - | -  | 280 registers' next state changed, no flop added; 8,732 cone cells copied, 7,227 dead gates removed (listed under the frozen table's except). With repair: 11,909 cells added, 0 resized, 0 start cells moved, 24,558 nets rerouted | rel-3 (ECO stage report) |
+| Power of the workload at TT | none set | 251.2 mW | rel-1  | not finished | rel3-eco1 |
 | Cells | about 86,000 placed (estimate), corrected plan 197,103 synthesized and 228,900 placed (specification, Size) | 197,084 standard cells and 19 macros synthesized | rel-1 (size) | not judged | - |
 
 ## What is open
 
 - Functional ECO 1 is not signed off. Its routed layout misses functional setup at SS:
-  -19.6 ps in eco1-own-1 (b718177) and -71.3 ps in rel-2's build (own final timing;
-  listed as eco1_route_setup). b718177 leaves one free site beside each new cell instead
-  of two, which gained the difference. Two builds of b718177 from an empty folder gave
-  the same result. The routed repair of eco1-own-1 moved 363 start cells, against a
-  goal of none. The copied cones of the two
-  Chien units' error slices (8,732 cells) come from a synthesis of the whole patched
-  RTL that saw no layout, and their paths from u_delay.out_flags_n through the scatter
-  logic are long: the placement step's repair reached -51.7 ps, the routed repair of
-  both modes -71.0 ps. Attempts in the trial builds: routed repair alone (-230 ps);
-  repair at placement before routing (-5.1 ps on placement estimates, then -71 ps
-  routed); an unrestricted repair that closed it but resized 70,743 release cells, which
-  is no ECO. Not tried: a patch that keeps the scatter logic and gates only its output,
-  so that the copied cone is small.
-- ECO 1's whole sign-off did not run: in rel-2 its half stopped at the project's
-  floorplan check (fixed since in c58a739), and a partial sign-off started afterwards
-  was stopped to keep memory for release 1.0's run. Its IR drop, DRC, LVS, power,
-  frozen check and goals are therefore not judged. The equivalence checker did not
-  decide its routed netlist against the patched RTL in 1,033 s (listed as
-  equivalence_eco1).
+  -32.0 ps in own final timing of rel-3's build of 8e9d4f7 (listed as
+  eco1_route_setup). The ECO stage now keeps every release 1.0 cell as it was (place,
+  master, wires; clock nets dont_touch), which the frozen placement asks for: 0 start
+  cells moved or resized. The late paths run from release_bank and the datapath reset's
+  flags through release gates into the copied cones of the two Chien units' error slices
+  (8,732 cells from a synthesis of the patched RTL that saw no layout), and a repair that
+  may change only the ECO's own cells did not close them. Attempts (runs eco1-trial,
+  eco1-lock, eco1-v2): release cells free in the routed repair reached -19.6 ps but
+  moved 363 of them and two clock leaf buffers; returning them to their sites stopped on
+  overlaps; SLVT twins for 104 release cells gained nothing in the tool's extraction;
+  a higher price of area for slack, -all_gains and more rounds gained a few ps; a second
+  form of the patch that keeps the released scatter whole and chooses the starting
+  bank's values before each register is proved equal to the first form and passes the
+  bench and the mutants, but its new scatter (10,812 cells) placed far worse (-322 ps).
+  Not tried: useful skew at the error-slice registers, which the frozen clock tree
+  forbids.
+- ECO 1's layout netlist is not equal to its resynthesized netlist: sign-off's equiv
+  check (rel3-eco1) found the next state of 270 of the 280 changed error_slice registers
+  different. The cone finder proves each reused release net against release 1.0's
+  synthesized netlist, while the gates it reuses are taken by name from the routed
+  database, whose repairs rebuilt cones of logic; that the two can differ is a
+  candidate cause, not yet checked. The own equivalence check (eqcheck) gave no answer
+  on such netlists (equivalence_eco1), which hid this until sign-off ran equiv. The
+  gate-level bench (gatesim), DRC, mutants and the timing audit of the ECO were not run
+  in this session.
+- ECO 1: one scan-enable pin's slew is 0.3206 ns at SS against 0.32 ns (listed); its
+  net and driver are release 1.0's, unchanged in the netlist.
 - RTL fault of release 1.0, listed: the 32 test=phases cases at sparse steps 3 to 14 and
   test=cutcorrections fail on LANE_ERRORS (design review OWN-24). ECO 1's patch fixes
   them in simulation (make ECO=eco1 test: 65 passed, 0 failed).
@@ -144,7 +160,8 @@ Liberty at SS and FF, netlist, SPEF, GDS and stand-alone constraints of both mod
 applied to a copy of the RTL (`rtl`), its synthesis, the cone copy into release 1.0's
 routed database, placement, routing, repair and fill (`route`), its test suite (`test`)
 and its checks, in build/rsfec_eco1; its sign-off configuration is
-signoff/rsfec_eco1.toml. `make signoff` builds release 1.0 to GDS, then runs the
+signoff/rsfec_eco1.toml, whose [frozen] table is generated from the ECO's placement
+report (`make ECO=eco1 frozen-except`; `check-frozen-except` compares). `make signoff` builds release 1.0 to GDS, then runs the
 checks and the whole sign-off of release 1.0 and of the ECO side by side (outside CI;
 `SIGNOFF_FLAGS` and `SIGNOFF_ECO_FLAGS` pass `--record` and the like to each). `make equivalence` proves
 the last netlist of the flow against the RTL. The flow runs eight threads by default, as
