@@ -97,7 +97,7 @@ not apply.
   different. The cone finder proves each reused release net against release 1.0's
   synthesized netlist, while the gates it reuses are taken by name from the routed
   database, whose repairs rebuilt cones of logic; that the two can differ is a
-  candidate cause, not yet checked. The own equivalence check (eqcheck) gave no answer
+  candidate cause, not yet checked. The own equivalence check (tools/) gave no answer
   on such netlists (equivalence_eco1), which hid this until sign-off ran equiv. The
   gate-level bench (gatesim), DRC, mutants and the timing audit of the ECO were not run
   in this session.
