@@ -947,9 +947,12 @@ parasitics, corners and routing (6 of 6, 0 violations, no open net). Failed: sla
 of 58,637 endpoints; the other 44 items passed), electrical (lanes[0].u_am_lock.
 aligned_word[0]/SE at 0.3206 ns against 0.32 ns at SS, both modes) and equiv (270 of
 the 280 changed error_slice registers' next states differ from the ECO's synthesized
-netlist; the other 28,270 registers and all outputs but the scan outputs proved). Power,
-IR, rtl and goals had not reported when the session's work was landed. All failures are
-listed in signoff/pending.
+netlist; the other 28,270 registers and all outputs but the scan outputs proved), rtl
+(the same 270 registers differ from the patched RTL), power and IR (the workload, seed 1,
+fails on the final netlist at pair 36, so no activity file was made). Goals: all five
+figures of the change met (11,909 added, 7,227 removed, 0 resized, 0 moved, 24,557 nets
+rerouted) and the die area; the throughput goal had no figure, since bench was not in
+the list. Verdict SIGNOFF FAIL. All failures are listed in signoff/pending.
 
 ci-3: the landing check
 -----------------------

@@ -34,13 +34,14 @@ layout in its place (rel3-eco1: lock, design, placement, structure, grid, crossi
 macros, frozen, equiv, LVS, parasitics, electrical, slack, corners, power, IR, rtl,
 routing and goals) passed the frozen check (ports, pins, pin order, outline, clock tree
 and placement kept; the 7,227 swept gates listed under except), LVS, macros, corners
-and the rest it finished, and failed three checks, all listed in signoff/pending:
+and routing, and failed these, all listed in signoff/pending:
 setup at SS (-24.0 ps, 206 endpoints), the slew of one scan-enable pin (0.3206 ns
 against 0.32 ns) and, most serious, equiv: the final netlist's next state of 270 of the
-280 changed error_slice registers differs from the ECO's synthesized netlist, so the
-ECO's layout does not yet carry the patch correctly. Power, IR, rtl, routing and goals
-had not reported when this README was written; runs/README.rst (rel3-eco1) says how
-far the run came.
+280 changed error_slice registers differs from the ECO's synthesized netlist, and rtl
+finds the same 270 different from the patched RTL: the ECO's layout does not yet carry
+the patch correctly, and the workload fails on its final netlist, so power and IR could
+not run. Routing passed, and every goal of the change (cells added, removed, resized,
+moved, nets rerouted) was met. The verdict of the partial run was SIGNOFF FAIL.
 
 
 The layout figures of release 1.0 come from route-8 (commit 1ead5dc), which rel-1, rel-2
@@ -55,7 +56,7 @@ not apply.
 | Hold, func | slack >= 0 | +28.2 ps at SS, +16.9 ps at TT, +8.7 ps at FF | rel-1  | +29.7 ps at SS, +9.4 ps at FF | rel-3 (own final timing) |
 | Setup, hold and removal, shift | slack >= 0 | setup +496.4 ps at SS; hold +8.7 ps at FF; removal +17.7 ps at FF | rel-1  | setup +477.3 ps at SS; hold +4.7 ps at FF | rel-3 (own final timing) |
 | Slew and capacitance, both modes | 0.32 ns; Liberty's | worst slew 0.306 ns at SS; no pin over | rel-1   | one scan-enable pin at 0.3206 ns at SS in sign-off (listed); no violator in the own route check | rel3-eco1, rel-3 |
-| Static IR drop per rail, 0.251 W at TT | at most 3% | 2.33% (16.3 mV) on VDD, 2.49% (17.4 mV) on VSS, 20 um bump array | rel-1  | not finished | rel3-eco1 |
+| Static IR drop per rail, 0.251 W at TT | at most 3% | 2.33% (16.3 mV) on VDD, 2.49% (17.4 mV) on VSS, 20 um bump array | rel-1  | not run: the workload fails on the final netlist (listed) | rel3-eco1 |
 | Insertion delay clk_line / clk_h / clk_q | 380 / 450 / 450 ps | at most 310.4 / 280.5 / 274.8 ps at SS | route-8 (clock-tree report)  | at most 310.9 / 280.5 / 276.2 ps at SS (no flop added) | rel-3 (clock-tree report) |
 | Skew within a domain | 60 ps | 25.8 / 38.4 / 16.4 ps at SS | route-8 (clock-tree report)  | 25.5 / 38.3 / 17.7 ps at SS | rel-3 (clock-tree report) |
 | Skew at crossing registers | 60 ps | 47.2 ps at SS, 35.0 ps at FF | route-8 (clock-tree report)  | 48.8 ps at SS, 36.3 ps at FF | rel-3 (clock-tree report) |
@@ -70,7 +71,7 @@ not apply.
 | Coverage of the top-level bench | 90% of lines and branches | 99.82% lines, 99.77% branches | rel-1 | passed (3 of 3) | eco1-mut-1 |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | rel-1 | 30 of 30, 19 of 20 | eco1-mut-2 |
 | Change against release 1.0 | set from the patch | - | -  | 280 registers' next state changed, no flop added; 8,732 cone cells copied, 7,227 dead gates removed (listed under the frozen table's except). With repair: 11,909 cells added, 0 resized, 0 start cells moved, 24,558 nets rerouted | rel-3 (ECO stage report) |
-| Power of the workload at TT | none set | 251.2 mW | rel-1  | not finished | rel3-eco1 |
+| Power of the workload at TT | none set | 251.2 mW | rel-1  | not run: the workload fails on the final netlist (listed) | rel3-eco1 |
 | Cells | about 86,000 placed (estimate), corrected plan 197,103 synthesized and 228,900 placed (specification, Size) | 197,084 standard cells and 19 macros synthesized | rel-1 (size) | not judged | - |
 
 ## What is open
