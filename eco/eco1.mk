@@ -17,7 +17,7 @@ ECO_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 ECO_LIBS = $(foreach flavour,LVT SLVT RVT,$(foreach group,INVBUF SIMPLE AO OA,\
 	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib.gz)))
-ECO_PLACE_SCRIPTS := flow/eco1_place.tcl flow/settings.tcl $(LAYOUT_HOOKS)
+ECO_PLACE_SCRIPTS := flow/eco1_place.tcl flow/eco1_place_repair.tcl flow/settings.tcl $(LAYOUT_HOOKS) $(ECO_LAYOUT)
 ECO_ROUTE_SCRIPTS := flow/eco1_route.tcl flow/settings.tcl $(LAYOUT_HOOKS)
 export RELEASE_DB ECO
 
@@ -56,13 +56,21 @@ $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.hash
 	$(call timed,synth,SYNTH_OUT=$(BUILD_DIR) SYNTH_THREADS=$(THREADS) SYNTH_TOP=$(TOP) \
 		SYNTH_FILES="$(RTL_FILES)" SYNTH_INCLUDES="$(RTL_INCLUDES)" SYNTH_SDC=$(FUNC_SDC) $(SYNTH_COMMAND))
 
+# the routed release database as a netlist, whose gates the cone step checks before reuse
+$(BUILD_DIR)/release_layout.hash: FORCE
+	$(call hash_inputs,$@,$(RELEASE_DB) flow/eco_netlist.tcl,$(LAYOUT_VERSION))
+
+$(BUILD_DIR)/release_layout.v: $(BUILD_DIR)/release_layout.hash
+	$(call timed,release_netlist,ECO_DB=$(RELEASE_DB) ECO_NETLIST=$@ $(LAYOUT_COMMAND) flow/eco_netlist.tcl)
+
 # changed registers and the patch of their cones
-$(BUILD_DIR)/cones.hash: $(BUILD_DIR)/synth.v FORCE
-	$(call hash_inputs,$@,$(BUILD_DIR)/synth.v $(RELEASE_DIR)/synth.v $(RELEASE_DIR)/6_final.def scripts/eco_cones.py,$(ECO))
+$(BUILD_DIR)/cones.hash: $(BUILD_DIR)/synth.v $(BUILD_DIR)/release_layout.v FORCE
+	$(call hash_inputs,$@,$(BUILD_DIR)/synth.v $(RELEASE_DIR)/synth.v $(RELEASE_DIR)/6_final.def $(BUILD_DIR)/release_layout.v scripts/eco_cones.py,$(ECO))
 
 $(BUILD_DIR)/eco_cones.tsv: $(BUILD_DIR)/cones.hash
 	$(call timed,cones,python3 scripts/eco_cones.py cones --release $(RELEASE_DIR)/synth.v \
-		--eco $(BUILD_DIR)/synth.v --release-def $(RELEASE_DIR)/6_final.def --lef $(ECO_LEFS) --liberty $(ECO_LIBS) \
+		--eco $(BUILD_DIR)/synth.v --release-def $(RELEASE_DIR)/6_final.def \
+		--release-layout $(BUILD_DIR)/release_layout.v --lef $(ECO_LEFS) --liberty $(ECO_LIBS) \
 		--prefix $(ECO) --report $(BUILD_DIR)/eco_registers.rpt --patch $@)
 	@cat $(BUILD_DIR)/eco_registers.rpt
 
@@ -82,6 +90,7 @@ $(BUILD_DIR)/place.hash: $(BUILD_DIR)/eco_cones.tsv $(BUILD_DIR)/2_floorplan.odb
 
 $(BUILD_DIR)/3_3_placed.odb: $(BUILD_DIR)/place.hash
 	$(call timed,place,SDC_FILE=$(FUNC_SDC) $(LAYOUT_COMMAND) flow/eco1_place.tcl)
+	$(call timed,place_repair,SDC_FILE=$(FUNC_SDC) $(LAYOUT_COMMAND) flow/eco1_place_repair.tcl)
 
 # incremental global and detailed routing of the changed nets
 $(BUILD_DIR)/route.hash: $(BUILD_DIR)/3_3_placed.odb FORCE

@@ -351,6 +351,5 @@ set file [open $build/eco_nets.txt w]
 puts $file [join [lsort $unrouted] \n]
 close $file
 
-write_db $build/3_3_placed.odb
-write_def $build/3_3_placed.def
-puts "saved 3_3_placed"
+write_db $build/3_2_eco_placed.odb
+puts "saved 3_2_eco_placed"

@@ -714,7 +714,14 @@ def cones(args):
     prover.close()
 
     # the routed database's instances: a matched release net serves where its driver is there
+    # and its output, in the routed netlist, still has the synthesized function. Timing repair
+    # keeps instance names but may hand a gate's loads to an inverter pair that it adds, so
+    # that the gate's own output becomes the complement (seen on release 1.0: 278 inverters);
+    # each candidate is simulated on the shared leaf values, and one that differs is rebuilt.
     placed = read_def_components(args.release_def)
+    layout = Netlist(args.release_layout, directions, widths)
+    layout_simulator = Simulator(layout, Hasher(layout, directions), functions, leaf_values)
+    rejected = set()
 
     def in_database(old_net):
         old_net = matcher.source(old_net)
@@ -725,11 +732,16 @@ def cones(args):
         if instance == '<port>':
             return ('port', pin)
         master = release.cells[instance]
-        if instance not in placed:
+        if instance not in placed or instance not in layout.cells:
             return None
-        if SEQUENTIAL.match(master) or function_of(placed[instance]) == function_of(master):
-            return ('pin', instance, pin)
-        return None
+        if not (SEQUENTIAL.match(master) or function_of(placed[instance]) == function_of(master)):
+            return None
+        layout_net = layout.pins[instance].get(pin)
+        if layout_net is None or layout.driver.get(layout_net) != (instance, pin) or \
+                layout_simulator.value(layout_net) != release_simulator.value(old_net):
+            rejected.add((instance, pin))
+            return None
+        return ('pin', instance, pin)
 
     # patch: new gates for every node that the database does not compute yet
     cells = []
@@ -794,7 +806,8 @@ def cones(args):
         file.write(f'# data pins {len(release_points)}, structurally different {len(candidates)}: '
                    + ', '.join(f'{outcome} {count}' for outcome, count in sorted(tally.items())) + '\n')
         file.write(f'# changed data pins: {len(changed)}; new cells: {len(cells)}; '
-                   f'database gates reused: {len(reused)}\n')
+                   f'database gates reused: {len(reused)}; gates whose routed function differs, not reused: '
+                   f'{len(rejected)}\n')
         file.write('register\tpin\trelease_cone\teco_cone\tcells_added\tproof\n')
         for row in report:
             file.write('\t'.join(str(item) for item in row) + '\n')
@@ -808,7 +821,8 @@ def cones(args):
         for row in rewires:
             file.write('rewire\t' + '\t'.join(row) + '\n')
 
-    print(f'eco_cones: {len(changed)} changed data pins, {len(cells)} new cells')
+    print(f'eco_cones: {len(changed)} changed data pins, {len(cells)} new cells, {len(reused)} database gates '
+          f'reused, {len(rejected)} not reused since their routed function differs')
     for row in report:
         print('  {}/{}: cone {} gates in the release, {} now, {} added ({})'.format(*row))
     for fault in faults:
@@ -904,6 +918,8 @@ def main():
     cone_parser.add_argument('--release', required=True, help='release synthesized netlist')
     cone_parser.add_argument('--eco', required=True, help='ECO synthesized netlist')
     cone_parser.add_argument('--release-def', required=True, help='routed DEF whose gates may be reused')
+    cone_parser.add_argument('--release-layout', required=True,
+                             help='netlist of the same routed database, to check each reused gate')
     cone_parser.add_argument('--lef', nargs='+', required=True)
     cone_parser.add_argument('--liberty', nargs='+', required=True, help='Liberty files with the cell functions')
     cone_parser.add_argument('--timeout-ms', type=int, default=10000)
