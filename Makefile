@@ -197,13 +197,16 @@ utilization: $(BUILD_DIR)/2_floorplan.odb
 	UTILIZATION_LIMIT=62 UTILIZATION_DEF=$(BUILD_DIR)/2_floorplan.def $(VIEW_COMMAND) scripts/utilization.tcl
 
 # Whole sign-off from this checkout: release 1.0's layout to GDS, then release 1.0 and
-# functional ECO 1 side by side, each with the project's own checks and reports first and
+# functional ECO 1 one after the other, each with the project's own checks and reports first and
 # then the sign-off command on its configuration. Outside CI; its misses are the next work.
 # SIGNOFF_FLAGS go to release 1.0's run, SIGNOFF_ECO_FLAGS to the ECO's.
 SIGNOFF_CORES ?= 4
 SIGNOFF_FLAGS ?=
 SIGNOFF_ECO_FLAGS ?= $(SIGNOFF_FLAGS)
 SIGNOFF_ECOS ?= eco1
+# One configuration after the other: two side by side (SIGNOFF_SIDE_BY_SIDE=1) took more than
+# the machine's 47 GB in rel-3, and the kernel ended the ECO's run.
+SIGNOFF_SIDE_BY_SIDE ?= 0
 SIGNOFF_CONFIG = signoff/$(TOP)$(if $(ECO),_$(ECO)).toml
 OWN_CHECKS := gds check-floorplan check-route check-power-sources scan-shift slvt-share utilization clock-tree-report crossing-report
 OWN_CHECKS += $(if $(ECO),check-frozen-except)
@@ -215,13 +218,22 @@ signoff-config: $(OWN_CHECKS)
 signoff:
 	$(MAKE) BUILD_DIR=$(RELEASE_DIR) route
 	@mkdir -p build
-	@pids=; \
-	$(MAKE) BUILD_DIR=$(RELEASE_DIR) signoff-config > build/signoff_$(TOP).log 2>&1 & pids="$$pids $$!"; \
-	for eco in $(SIGNOFF_ECOS); do \
-		$(MAKE) ECO=$$eco BUILD_DIR=$(RELEASE_DIR)_$$eco signoff-config SIGNOFF_FLAGS="$(SIGNOFF_ECO_FLAGS)" \
-			> build/signoff_$(TOP)_$$eco.log 2>&1 & pids="$$pids $$!"; \
-	done; \
-	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	@if [ "$(SIGNOFF_SIDE_BY_SIDE)" = 1 ]; then \
+		pids=; \
+		$(MAKE) BUILD_DIR=$(RELEASE_DIR) signoff-config > build/signoff_$(TOP).log 2>&1 & pids="$$pids $$!"; \
+		for eco in $(SIGNOFF_ECOS); do \
+			$(MAKE) ECO=$$eco BUILD_DIR=$(RELEASE_DIR)_$$eco signoff-config SIGNOFF_FLAGS="$(SIGNOFF_ECO_FLAGS)" \
+				> build/signoff_$(TOP)_$$eco.log 2>&1 & pids="$$pids $$!"; \
+		done; \
+		status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	else \
+		status=0; \
+		$(MAKE) BUILD_DIR=$(RELEASE_DIR) signoff-config > build/signoff_$(TOP).log 2>&1 || status=1; \
+		for eco in $(SIGNOFF_ECOS); do \
+			$(MAKE) ECO=$$eco BUILD_DIR=$(RELEASE_DIR)_$$eco signoff-config SIGNOFF_FLAGS="$(SIGNOFF_ECO_FLAGS)" \
+				> build/signoff_$(TOP)_$$eco.log 2>&1 || status=1; \
+		done; \
+	fi; \
 	for log in build/signoff_$(TOP).log $(foreach eco,$(SIGNOFF_ECOS),build/signoff_$(TOP)_$(eco).log); do \
 		echo "== $$log"; tail -40 $$log; \
 	done; \
