@@ -209,7 +209,7 @@ SIGNOFF_ECOS ?= eco1
 SIGNOFF_SIDE_BY_SIDE ?= 0
 SIGNOFF_CONFIG = signoff/$(TOP)$(if $(ECO),_$(ECO)).toml
 OWN_CHECKS := gds check-floorplan check-route check-power-sources scan-shift slvt-share utilization clock-tree-report crossing-report
-OWN_CHECKS += $(if $(ECO),check-frozen-except)
+OWN_CHECKS += $(if $(ECO),check-frozen-except check-next-state)
 .PHONY: signoff-config
 signoff-config: $(OWN_CHECKS)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)

@@ -137,3 +137,15 @@ check-frozen-except: $(BUILD_DIR)/3_3_placed.odb
 	python3 scripts/eco_frozen.py $(BUILD_DIR)/eco_place.rpt $(RELEASE_DIR)/6_final.def $(BUILD_DIR)/frozen.toml
 	cmp $(BUILD_DIR)/frozen.toml $(FROZEN_TOML) \
 		|| { echo "$(FROZEN_TOML) is not this build's: run make ECO=$(ECO) frozen-except"; exit 1; }
+
+# Next state of the final netlist against the ECO's synthesized netlist, by simulation on
+# random values (scripts/eco_cones.py compare): finds a cone carried wrongly in a minute,
+# where the proof (make equivalence) can take hours on this netlist.
+$(BUILD_DIR)/final_netlist.v: $(BUILD_DIR)/6_final.odb
+	ECO_DB=$(BUILD_DIR)/6_final.odb ECO_NETLIST=$@ $(LAYOUT_COMMAND) flow/eco_netlist.tcl \
+		> $(BUILD_DIR)/final_netlist.log 2>&1 || { tail -20 $(BUILD_DIR)/final_netlist.log; exit 1; }
+
+.PHONY: check-next-state
+check-next-state: $(BUILD_DIR)/final_netlist.v
+	python3 scripts/eco_cones.py compare --reference $(BUILD_DIR)/synth.v --netlist $< \
+		--lef $(ECO_LEFS) --liberty $(ECO_LIBS) --hold-low scan_en test_mode --report $(BUILD_DIR)/next_state.rpt

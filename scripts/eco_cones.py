@@ -911,6 +911,65 @@ def changes(args):
                                                          'cells_moved', 'nets_rerouted')))
 
 
+# next-state comparison of a layout netlist with the synthesized netlist
+
+
+def compare(args):
+    """Every register's and clock gate's data inputs, the macros' inputs and the outputs,
+    simulated in both netlists on the same random values of ports and register outputs
+    (4,096 patterns a round; the held ports low). Equal values are no proof; a difference is."""
+    directions, widths = read_lef_pins(args.lef)
+    reference = Netlist(args.reference, directions, widths)
+    netlist = Netlist(args.netlist, directions, widths)
+    functions = read_liberty_functions(args.liberty)
+    for port in args.hold_low:
+        if port not in reference.inputs:
+            sys.exit(f'eco_cones compare: no input port {port} in {args.reference}')
+    skipped_pins = re.compile(args.skip_pins)
+    skipped_outputs = re.compile(args.skip_outputs)
+    points = []
+    missing = []
+    for instance, master in sorted(reference.cells.items()):
+        if not SEQUENTIAL.match(master):
+            continue
+        for pin, net in sorted(reference.pins[instance].items()):
+            if directions[master].get(pin) != 'INPUT' or skipped_pins.match(pin):
+                continue
+            if instance not in netlist.cells or pin not in netlist.pins[instance]:
+                missing.append(f'{instance}/{pin}')
+                continue
+            points.append((f'{instance}/{pin}', net, netlist.pins[instance][pin]))
+    for port in reference.outputs:
+        if skipped_outputs.match(port):
+            continue
+        if port not in netlist.outputs:
+            missing.append(port)
+            continue
+        points.append((port, port, port))
+    different = set()
+    for round_ in range(args.rounds):
+        leaf_values = {'<mask>': (1 << SIMULATION_BITS) - 1, '<random>': random.Random(round_ + 1)}
+        for port in args.hold_low:
+            leaf_values[('port', port)] = 0
+        reference_simulator = Simulator(reference, Hasher(reference, directions), functions, leaf_values)
+        netlist_simulator = Simulator(netlist, Hasher(netlist, directions), functions, leaf_values)
+        different |= {name for name, old, new in points
+                      if reference_simulator.value(old) != netlist_simulator.value(new)}
+    different = sorted(different)
+    with open(args.report, 'w') as file:
+        file.write(f'# compared {len(points)}, different {len(different)}, missing {len(missing)}\n')
+        for name in different:
+            file.write(f'different\t{name}\n')
+        for name in missing:
+            file.write(f'missing\t{name}\n')
+    print(f'next state: {len(points)} data inputs and outputs compared on {args.rounds * SIMULATION_BITS} random patterns, '
+          f'{len(different)} different, {len(missing)} missing in {args.netlist}')
+    for name in (different + missing)[:10]:
+        print(f'  {name}')
+    if different or missing or not points:
+        sys.exit(1)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     commands = parser.add_subparsers(dest='command', required=True)
@@ -930,8 +989,18 @@ def main():
     change_parser.add_argument('--release-def', required=True)
     change_parser.add_argument('--eco-def', required=True)
     change_parser.add_argument('--report', required=True)
+    compare_parser = commands.add_parser('compare')
+    compare_parser.add_argument('--reference', required=True, help='synthesized netlist')
+    compare_parser.add_argument('--netlist', required=True, help='netlist of a layout database')
+    compare_parser.add_argument('--lef', nargs='+', required=True)
+    compare_parser.add_argument('--liberty', nargs='+', required=True)
+    compare_parser.add_argument('--hold-low', nargs='*', default=[], help='input ports held at 0')
+    compare_parser.add_argument('--skip-pins', default=r'^(CLK|clk|SE|SI)$', help='register pins not compared')
+    compare_parser.add_argument('--skip-outputs', default=r'^scan_out\b', help='output ports not compared')
+    compare_parser.add_argument('--rounds', type=int, default=16, help='rounds of 4,096 random patterns')
+    compare_parser.add_argument('--report', required=True)
     args = parser.parse_args()
-    cones(args) if args.command == 'cones' else changes(args)
+    {'cones': cones, 'changes': changes, 'compare': compare}[args.command](args)
 
 
 if __name__ == '__main__':
