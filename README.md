@@ -14,96 +14,98 @@ over a 16-bit register ring.
 *Routed layout of run route-8 (commit 1ead5dc), drawn by `make picture-routed` and
 scaled down. The notch at the top right holds the neighbouring clock unit.*
 
-**Status: release 1.0 signed off; release 1.1 (functional ECO 1) built but not signed
-off, so v1.1 is not tagged.** Release 1.0 is commit 5aba265 (tag v1.0), signed off in
-run rel-1, and signed off again from a clean checkout of 8e9d4f7 in run rel-3 (SIGNOFF
-PASS, 29 checks passed, the same figures; `make route` rebuilt release 1.0's DEF byte
-for byte). Functional ECO 1 fixes the RTL fault that the sweep of test=phases found
-(design review OWN-24: error values of the codeword cut at alignment counted in
-LANE_ERRORS) as a patch, eco/eco1_rtl.patch, which make applies to a copy of rtl/ and
-builds as a layout ECO on release 1.0's routed database (`make ECO=eco1 route`). rtl/
-and release 1.0's flow are unchanged. The ECO keeps every release 1.0 cell in its
-place, with its master and wires, and misses functional setup at SS by 32.0 ps (own
-final timing in rel-3), so it is not signed off; see What is open.
+**Status: release 1.0 signed off; release 1.1 (functional ECO 1) built and carrying its
+fix correctly in the layout, but not signed off, so v1.1 is not tagged.** Release 1.0 is
+commit 5aba265 (tag v1.0), signed off in run rel-1 and again from a clean checkout of
+8e9d4f7 in run rel-3 (SIGNOFF PASS, 29 checks passed, the same figures); its inputs are
+unchanged since, and `make route` still rebuilds its DEF byte for byte (rel-4). Its half
+of `make signoff` was not rerun in this session. Functional ECO 1 fixes the RTL fault
+that the sweep of test=phases found (design review OWN-24: error values of the codeword
+cut at alignment counted in LANE_ERRORS) as a patch, eco/eco1_rtl.patch, which make
+applies to a copy of rtl/ and builds as an all-layer layout ECO on release 1.0's routed
+database (`make ECO=eco1 route`). rtl/ and release 1.0's flow are unchanged.
 
-The ECO's half of rel-3 built the ECO and passed the project's own checks (route check
-with the listed setup miss, floorplan and scan, feed points, scan shift, SLVT share,
-utilization, clock trees, crossings, the generated frozen table), but its sign-off was
-killed when memory ran out beside release 1.0's run. A partial sign-off of the same
-layout in its place (rel3-eco1: lock, design, placement, structure, grid, crossings,
-macros, frozen, equiv, LVS, parasitics, electrical, slack, corners, power, IR, rtl,
-routing and goals) passed the frozen check (ports, pins, pin order, outline, clock tree
-and placement kept; the 7,227 swept gates listed under except), LVS, macros, corners
-and routing, and failed these, all listed in signoff/pending:
-setup at SS (-24.0 ps, 206 endpoints), the slew of one scan-enable pin (0.3206 ns
-against 0.32 ns) and, most serious, equiv: the final netlist's next state of 270 of the
-280 changed error_slice registers differs from the ECO's synthesized netlist, and rtl
-finds the same 270 different from the patched RTL: the ECO's layout does not yet carry
-the patch correctly, and the workload fails on its final netlist, so power and IR could
-not run. Routing passed, and every goal of the change (cells added, removed, resized,
-moved, nets rerouted) was met. The verdict of the partial run was SIGNOFF FAIL.
+The ECO's whole sign-off from a clean checkout of d76eb8e (rel-4) ended SIGNOFF FAIL
+with 22 checks passed. The ECO keeps every release 1.0 cell in its place with its
+master and wires, and passes the frozen check, LVS, DRC, routing, the bench (425.02
+Gb/s), gatesim, coverage, mutants, the timing audit, and in substance rtl, power (253
+mW) and IR drop (2.33% / 2.49%), which failed only on pending rows that the run showed
+stale. It misses functional setup at SS by 8.0 ps (19 endpoints), one scan-enable pin's
+slew (0.3253 ns against 0.32 ns) and the goal on rerouted nets (26,132 against 25,000);
+sign-off's equiv left 8 registers outside the change undecided, none different, and
+the ECO has no recorded reference figures yet. The fault that rel-3's sign-off found
+(270 changed registers wrong in the layout) is found and fixed: the cone step reused
+release gates by name whose routed outputs the release's repair had complemented (run
+eco1-fix-1). The own equivalence check now proves the ECO's final netlist equal to the
+patched RTL in CI. See What is open.
 
-
-The layout figures of release 1.0 come from route-8 (commit 1ead5dc), which rel-1, rel-2
-and rel-3 rebuilt to the same DEF; those of the ECO from rel-3's build of 8e9d4f7. Short report excerpts are in runs/excerpts; the run
+The layout figures of release 1.0 come from route-8 (commit 1ead5dc), which rel-1, rel-2,
+rel-3 and rel-4 rebuilt to the same DEF; those of the ECO from rel-4's clean build of
+d76eb8e (the layout of a2388bb and later commits, byte for byte). Short report excerpts are in runs/excerpts; the run
 records are in runs/ (Runs). The block is flat, so flat timing across a hierarchy does
 not apply.
 
 | Target (specification) | Limit | Release 1.0 | Run | Functional ECO 1 | Run |
 |---|---|---|---|---|---|
-| Throughput of the sustained workload | at least 420 Gb/s | 425.02 Gb/s | rel-1, rel-2 (bench) | 425.02 Gb/s | eco1-bench-1 |
-| Setup, func, 5% OCV | slack >= 0 | +19.0 ps at SS, +153.1 ps at TT, +195.9 ps at FF | rel-1   | -32.0 ps at SS in own final timing, -24.0 ps (206 endpoints) in sign-off (missed; listed); +184.2 ps at FF | rel-3 (own final timing), rel3-eco1 |
-| Hold, func | slack >= 0 | +28.2 ps at SS, +16.9 ps at TT, +8.7 ps at FF | rel-1  | +29.7 ps at SS, +9.4 ps at FF | rel-3 (own final timing) |
-| Setup, hold and removal, shift | slack >= 0 | setup +496.4 ps at SS; hold +8.7 ps at FF; removal +17.7 ps at FF | rel-1  | setup +477.3 ps at SS; hold +4.7 ps at FF | rel-3 (own final timing) |
-| Slew and capacitance, both modes | 0.32 ns; Liberty's | worst slew 0.306 ns at SS; no pin over | rel-1   | one scan-enable pin at 0.3206 ns at SS in sign-off (listed); no violator in the own route check | rel3-eco1, rel-3 |
-| Static IR drop per rail, 0.251 W at TT | at most 3% | 2.33% (16.3 mV) on VDD, 2.49% (17.4 mV) on VSS, 20 um bump array | rel-1  | not run: the workload fails on the final netlist (listed) | rel3-eco1 |
-| Insertion delay clk_line / clk_h / clk_q | 380 / 450 / 450 ps | at most 310.4 / 280.5 / 274.8 ps at SS | route-8 (clock-tree report)  | at most 310.9 / 280.5 / 276.2 ps at SS (no flop added) | rel-3 (clock-tree report) |
-| Skew within a domain | 60 ps | 25.8 / 38.4 / 16.4 ps at SS | route-8 (clock-tree report)  | 25.5 / 38.3 / 17.7 ps at SS | rel-3 (clock-tree report) |
-| Skew at crossing registers | 60 ps | 47.2 ps at SS, 35.0 ps at FF | route-8 (clock-tree report)  | 48.8 ps at SS, 36.3 ps at FF | rel-3 (clock-tree report) |
-| Crossings among clk_line, clk_h, clk_q | slack >= 0 | worst setup +119.4 ps, worst hold +39.3 ps at SS, +13.0 ps at FF | route-8 (crossing report)  | worst setup +115.1 ps, worst hold +39.8 ps at SS, +13.1 ps at FF | rel-3 (crossing report) |
-| SLVT share | at most 25% of cells | 7.41% of final cells | route-8 (slvt_share script)  | 9.51% of final cells | rel-3 (slvt_share script) |
-| Starting utilization over the L | 62% | 61.09% at the floorplan | route-8 (utilization script)  | 61.09% (floorplan kept); 68.7% after the ECO's placement | rel-3 (utilization script, floorplan check) |
-| Die area (locked goal) | at most 80,000 um2 | 79,656 um2 | rel-1 (goals) | 79,656 um2 (outline kept) | - |
-| Router DRC | none | 0 markers; global-route overflow 329 tracks, cleared by the router | route-8  | 0 markers | rel-3 (route check) |
-| Sign-off DRC and LVS | clean | DRC passes on 168 of 840 windows; LVS passes (macros as black boxes) | rel-1  | LVS passes (7 of 7); DRC not run | rel3-eco1 |
-| Scan | every flop but the divider's on a chain | 28,531 flops on 42 chains | route-8 (scan shift)  | 42 chains whole; scan shift passes | rel-3 (floorplan check, scan shift) |
-| Equivalence with the RTL | proved | synthesized and routed netlists proved | rel-1 (equiv), CI  | sign-off equiv fails: 270 of 280 changed registers differ from the resynthesized netlist (listed); own check undecided in 900 s (listed) | rel3-eco1, ci-3 |
-| Coverage of the top-level bench | 90% of lines and branches | 99.82% lines, 99.77% branches | rel-1 | passed (3 of 3) | eco1-mut-1 |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | rel-1 | 30 of 30, 19 of 20 | eco1-mut-2 |
-| Change against release 1.0 | set from the patch | - | -  | 280 registers' next state changed, no flop added; 8,732 cone cells copied, 7,227 dead gates removed (listed under the frozen table's except). With repair: 11,909 cells added, 0 resized, 0 start cells moved, 24,558 nets rerouted | rel-3 (ECO stage report) |
-| Power of the workload at TT | none set | 251.2 mW | rel-1  | not run: the workload fails on the final netlist (listed) | rel3-eco1 |
-| Cells | about 86,000 placed (estimate), corrected plan 197,103 synthesized and 228,900 placed (specification, Size) | 197,084 standard cells and 19 macros synthesized | rel-1 (size) | not judged | - |
+| Throughput of the sustained workload | at least 420 Gb/s | 425.02 Gb/s | rel-1, rel-2 (bench) | 425.02 Gb/s | rel-4 (bench) |
+| Setup, func, 5% OCV | slack >= 0 | +19.0 ps at SS, +153.1 ps at TT, +195.9 ps at FF | rel-1   | -8.0 ps at SS, 19 endpoints (missed; listed); -14.5 ps in own final timing; +133.0 ps at TT, +180.9 ps at FF | rel-4 |
+| Hold, func | slack >= 0 | +28.2 ps at SS, +16.9 ps at TT, +8.7 ps at FF | rel-1  | +30.6 ps at SS, +16.9 ps at TT, +8.6 ps at FF | rel-4 |
+| Setup, hold and removal, shift | slack >= 0 | setup +496.4 ps at SS; hold +8.7 ps at FF; removal +17.7 ps at FF | rel-1  | setup +496.5 ps at SS; hold +8.6 ps at FF (sign-off); own hold +4.7 ps at FF | rel-4 |
+| Slew and capacitance, both modes | 0.32 ns; Liberty's | worst slew 0.306 ns at SS; no pin over | rel-1   | one scan-enable pin at 0.3253 ns at SS, both modes (listed); no capacitance violator | rel-4 |
+| Static IR drop per rail, 0.251 W at TT | at most 3% | 2.33% (16.3 mV) on VDD, 2.49% (17.4 mV) on VSS, 20 um bump array | rel-1  | 2.33% (16.3 mV) on VDD, 2.49% (17.4 mV) on VSS at 253 mW | rel-4 |
+| Insertion delay clk_line / clk_h / clk_q | 380 / 450 / 450 ps | at most 310.4 / 280.5 / 274.8 ps at SS | route-8 (clock-tree report)  | at most 311.1 / 280.5 / 276.5 ps at SS (no flop added) | rel-4 (clock-tree report) |
+| Skew within a domain | 60 ps | 25.8 / 38.4 / 16.4 ps at SS | route-8 (clock-tree report)  | 25.6 / 38.3 / 18.0 ps at SS | rel-4 (clock-tree report) |
+| Skew at crossing registers | 60 ps | 47.2 ps at SS, 35.0 ps at FF | route-8 (clock-tree report)  | 49.1 ps at SS, 36.6 ps at FF | rel-4 (clock-tree report) |
+| Crossings among clk_line, clk_h, clk_q | slack >= 0 | worst setup +119.4 ps, worst hold +39.3 ps at SS, +13.0 ps at FF | route-8 (crossing report)  | worst setup +114.6 ps at SS, worst hold +13.1 ps at FF | rel-4 (crossing report) |
+| SLVT share | at most 25% of cells | 7.41% of final cells | route-8 (slvt_share script)  | 9.23% of final cells | rel-4 (slvt_share script) |
+| Starting utilization over the L | 62% | 61.09% at the floorplan | route-8 (utilization script)  | 61.09% (floorplan kept) | rel-4 (utilization script) |
+| Die area (locked goal) | at most 80,000 um2 | 79,656 um2 | rel-1 (goals) | 79,656 um2 (outline kept) | rel-4 (goals) |
+| Router DRC | none | 0 markers; global-route overflow 329 tracks, cleared by the router | route-8  | 0 markers | rel-4 (route check, routing) |
+| Sign-off DRC and LVS | clean | DRC passes on 168 of 840 windows; LVS passes (macros as black boxes) | rel-1  | DRC passes on 168 of 840 windows; LVS passes (7 of 7) | rel-4 |
+| Scan | every flop but the divider's on a chain | 28,531 flops on 42 chains | route-8 (scan shift)  | 42 chains whole; scan shift passes | rel-4 (floorplan check, scan shift) |
+| Equivalence with the RTL | proved | synthesized and routed netlists proved | rel-1 (equiv), CI  | own check: final netlist proved equal to the patched RTL; sign-off equiv: 8 registers outside the change undecided, none different (listed); next-state comparison 0 of 32,297 different | ci-4, rel-4 |
+| Coverage of the top-level bench | 90% of lines and branches | 99.82% lines, 99.77% branches | rel-1 | 99.82% lines, 99.77% branches | rel-4 |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | rel-1 | 30 of 30, 19 of 20 | rel-4 |
+| Change against release 1.0 | set from the patch | - | -  | 280 registers' next state changed, no flop added; 8,748 cone cells copied, 7,237 dead gates removed (listed under the frozen table's except). With repair: 13,199 cells added, 0 resized, 0 moved; 26,132 nets rerouted, over the goal of 25,000 (listed) | rel-4 (goals) |
+| Power of the workload at TT | none set | 251.2 mW | rel-1  | 253.0 mW | rel-4 |
+| Cells | about 86,000 placed (estimate), corrected plan 197,103 synthesized and 228,900 placed (specification, Size) | 197,084 standard cells and 19 macros synthesized | rel-1 (size) | about 197,080 synthesized (sign-off figure 1.9708e5); size check passed | rel-4 (size) |
 
 ## What is open
 
-- Functional ECO 1 is not signed off. Its routed layout misses functional setup at SS:
-  -32.0 ps in own final timing of rel-3's build of 8e9d4f7 (listed as
-  eco1_route_setup). The ECO stage now keeps every release 1.0 cell as it was (place,
-  master, wires; clock nets dont_touch), which the frozen placement asks for: 0 start
-  cells moved or resized. The late paths run from release_bank and the datapath reset's
-  flags through release gates into the copied cones of the two Chien units' error slices
-  (8,732 cells from a synthesis of the patched RTL that saw no layout), and a repair that
-  may change only the ECO's own cells did not close them. Attempts (runs eco1-trial,
-  eco1-lock, eco1-v2): release cells free in the routed repair reached -19.6 ps but
-  moved 363 of them and two clock leaf buffers; returning them to their sites stopped on
-  overlaps; SLVT twins for 104 release cells gained nothing in the tool's extraction;
-  a higher price of area for slack, -all_gains and more rounds gained a few ps; a second
-  form of the patch that keeps the released scatter whole and chooses the starting
-  bank's values before each register is proved equal to the first form and passes the
-  bench and the mutants, but its new scatter (10,812 cells) placed far worse (-322 ps).
-  Not tried: useful skew at the error-slice registers, which the frozen clock tree
-  forbids.
-- ECO 1's layout netlist is not equal to its resynthesized netlist: sign-off's equiv
-  check (rel3-eco1) found the next state of 270 of the 280 changed error_slice registers
-  different. The cone finder proves each reused release net against release 1.0's
-  synthesized netlist, while the gates it reuses are taken by name from the routed
-  database, whose repairs rebuilt cones of logic; that the two can differ is a
-  candidate cause, not yet checked. The own equivalence check (tools/) gave no answer
-  on such netlists (equivalence_eco1), which hid this until sign-off ran equiv. The
-  gate-level bench (gatesim), DRC, mutants and the timing audit of the ECO were not run
-  in this session.
-- ECO 1: one scan-enable pin's slew is 0.3206 ns at SS against 0.32 ns (listed); its
-  net and driver are release 1.0's, unchanged in the netlist.
+- Functional ECO 1 is not signed off (rel-4, SIGNOFF FAIL). Functional setup at SS
+  misses by 8.0 ps in sign-off (19 endpoints) and by 14.5 ps in own final timing (listed
+  as rsfec_eco1:slack:setup/func/SS and eco1_route_setup). Every release 1.0 cell keeps
+  its place, master and wires, as the frozen placement asks. The late paths run from
+  release_bank and the datapath reset's flags through about 450 ps of release gates,
+  which the ECO may not change, into the last cells of the copied cones of the two Chien
+  units' error slices; the error-slice registers are clocked about 44 ps before
+  release_bank by the frozen tree. Attempts (runs eco1-lock, eco1-v2, eco1-place2):
+  repair with release cells free (closed it, but moved or resized tens of thousands of
+  them), SLVT twins of release cells, a second form of the patch, a higher price of
+  area, and a second placed repair in a session of its own with only the patch's cells
+  free (adopted: -30.7 to -14.5 ps own, -8.0 ps sign-off); in-place upsizing of release
+  gates gained nothing at the worst end. Next step, measured at placement only: the
+  high-effort repair alone in a fresh session reached +10.4 ps against its margin,
+  6.9 ps more than the adopted form.
+- ECO 1 reroutes 26,132 nets against its goal of 25,000 (listed as
+  rsfec_eco1:goals:nets_rerouted): the second placed repair adds about 2,000 cells;
+  without it the change stays at 23,811 nets but setup misses by 30.7 ps. No variant
+  measured met both.
+- ECO 1: one scan-enable pin's slew is 0.3253 ns at SS against 0.32 ns in both modes
+  (listed). Its net keeps its pins, driver and length but was routed again among the
+  ECO's wires; the layout tool's extraction reads no violation there, so its repair does
+  not act; a buffer on that scan-enable net was not tried.
+- ECO 1: sign-off's equiv left 8 parity-encoder registers, outside the change,
+  undecided (none different; listed); the own check proves the same final netlist
+  equal to the patched RTL (ci-4), and the next-state comparison finds no difference.
+  rel3-eco1's fault (270 changed registers wrong) had its cause in the cone step, which
+  reused release gates by name whose routed output the release's repair had
+  complemented (run eco1-fix-1); fixed in a2388bb.
+- ECO 1 has no reference figures in runs/signoff.csv (record fails; listed): a recording
+  run is to follow the first run that signs it off.
+- Release 1.0's half of `make signoff` was not rerun from a clean checkout in this
+  session (its inputs are unchanged since rel-3); `make signoff` now runs the two
+  configurations one after the other, which takes about four hours.
 - RTL fault of release 1.0, listed: the 32 test=phases cases at sparse steps 3 to 14 and
   test=cutcorrections fail on LANE_ERRORS (design review OWN-24). ECO 1's patch fixes
   them in simulation (make ECO=eco1 test: 65 passed, 0 failed).
@@ -162,8 +164,8 @@ applied to a copy of the RTL (`rtl`), its synthesis, the cone copy into release 
 routed database, placement, routing, repair and fill (`route`), its test suite (`test`)
 and its checks, in build/rsfec_eco1; its sign-off configuration is
 signoff/rsfec_eco1.toml, whose [frozen] table is generated from the ECO's placement
-report (`make ECO=eco1 frozen-except`; `check-frozen-except` compares). `make signoff` builds release 1.0 to GDS, then runs the
-checks and the whole sign-off of release 1.0 and of the ECO side by side (outside CI;
+report (`make ECO=eco1 frozen-except`; `check-frozen-except` compares), and `make ECO=eco1 check-next-state` compares the final netlist's next state with the synthesized netlist's on random values. `make signoff` builds release 1.0 to GDS, then runs the
+checks and the whole sign-off of release 1.0 and then of the ECO (SIGNOFF_SIDE_BY_SIDE=1 runs them side by side where memory allows; outside CI;
 `SIGNOFF_FLAGS` and `SIGNOFF_ECO_FLAGS` pass `--record` and the like to each). `make equivalence` proves
 the last netlist of the flow against the RTL. The flow runs eight threads by default, as
 CI does; the stage hashes include the thread count. Build outputs go to build/ (make a
