@@ -84,9 +84,9 @@ not apply.
   them), SLVT twins of release cells, a second form of the patch, a higher price of
   area, and a second placed repair in a session of its own with only the patch's cells
   free (adopted: -30.7 to -14.5 ps own, -8.0 ps sign-off); in-place upsizing of release
-  gates gained nothing at the worst end. Next step, measured at placement only: the
-  high-effort repair alone in a fresh session reached +10.4 ps against its margin,
-  6.9 ps more than the adopted form.
+  gates gained nothing at the worst end. The high-effort repair alone in a fresh
+  session reached +10.4 ps at placement, 6.9 ps more than the adopted form, but left
+  4,340 router DRC violations after six routing calls (eco1-place2).
 - ECO 1 reroutes 26,132 nets against its goal of 25,000 (listed as
   rsfec_eco1:goals:nets_rerouted): the second placed repair adds about 2,000 cells;
   without it the change stays at 23,811 nets but setup misses by 30.7 ps. No variant
