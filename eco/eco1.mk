@@ -17,7 +17,7 @@ ECO_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 ECO_LIBS = $(foreach flavour,LVT SLVT RVT,$(foreach group,INVBUF SIMPLE AO OA,\
 	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib.gz)))
-ECO_PLACE_SCRIPTS := flow/eco1_place.tcl flow/eco1_place_repair.tcl flow/settings.tcl $(LAYOUT_HOOKS) $(ECO_LAYOUT)
+ECO_PLACE_SCRIPTS := flow/eco1_place.tcl flow/eco1_place_repair.tcl flow/eco_vt.tcl flow/settings.tcl $(LAYOUT_HOOKS) $(ECO_LAYOUT)
 ECO_ROUTE_SCRIPTS := flow/eco1_route.tcl flow/settings.tcl $(LAYOUT_HOOKS)
 export RELEASE_DB ECO
 
