@@ -105,14 +105,21 @@ if {[dict size $unmapped]} {
     error "report: cells without a $corner timing view: $unmapped"
 }
 
-read_sdc $sdc_file
-
-# parasitics; the clocks are propagated first, or the estimate leaves the clock nets out
-set_propagated_clock [all_clocks]
+# Extracted parasitics are read ahead of the constraints, as sign-off reads them: the port
+# budgets count from the register nearest the tree's mean arrival, which the constraints
+# choose when they are read, and without wires they chose one that is nearest only on the
+# unwired tree (ECO 1 on 25 Dec, shift mode at FF: a register clocked 216.3 ps late, about
+# 27 ps after the mean with wires, which read as a hold miss of -11.9 ps at pma_tx_data).
 if {$spef_file ne ""} {
     read_spef $spef_file
     set parasitics "extracted, $spef_file"
-} else {
+}
+read_sdc $sdc_file
+
+# estimated parasitics; the clocks are propagated first, or the estimate leaves the clock
+# nets out
+set_propagated_clock [all_clocks]
+if {$spef_file eq ""} {
     source $platform/setRC.tcl
     # clock nets priced on M5, as the placement and tree stages do
     set_wire_rc -clock -layer M5
