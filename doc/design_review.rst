@@ -3,7 +3,7 @@ Design review record
 
 The plan was reviewed before design work by reading it against the requirements and
 working concrete cases through it. A second review of the plan added cases R2-1 to
-R2-3, and rows OWN-1 to OWN-26 are faults found while building the block. Each row gives the failing case, its severity, the fix that the specification
+R2-3, and rows OWN-1 to OWN-27 are faults found while building the block. Each row gives the failing case, its severity, the fix that the specification
 now carries, and the test or run that covers it. A run name such as ``test=skew`` is a
 run of the top-level testbench; the unit benches are under tests/unit.
 
@@ -261,3 +261,8 @@ run of the top-level testbench; the unit benches are under tests/unit.
      - minor
      - None in the design. ``test=errors`` adds 28 pairs whose codewords both carry exactly 15 errors, the last on message symbol 513 in the first 14 pairs and on 512 in the next 14. Each pair starts two slice positions earlier than the one before, and a decoder's codewords alternate between its result banks, so the fifteenth correction falls on every slice position of both banks in both decoders. The run checks 28 more pairs and counts those it checked. A probe of the Chien units, run on the ECO patch outside the repository, saw the fifteenth correction on all 56 combinations of decoder, bank and slice position.
      - ``test=errors +seed=2`` passes on release 1.0 and on the ECO patch. With the survivor on, the sign-off mutants build of the patched RTL fails it at pair 110, symbol 513 of codeword A. The sign-off mutants check has not been rerun.
+   * - OWN-27
+     - The project's final-timing and report scripts read the constraints before the extracted parasitics. The constraints' port budgets count from the register nearest the tree's mean arrival, which they pick when they are read, so the pick was made on a tree without wires. On ECO 1's layout it fell on a register clocked 216.3 ps late at FF in shift mode, about 27 ps after the mean with wires, and the route check read a hold miss of -11.9 ps at pma_tx_data that sign-off, which reads the parasitics first, does not see (eco1-vt).
+     - minor
+     - The scripts read the parasitics first, as sign-off does. A variant that repaired the shift mode at FF alone, to meet the wrong budget, would have added 2,884 hold buffers; it was not adopted.
+     - Route check of ECO 1 (shift FF hold +2.3 ps) and of release 1.0 (+1.7 ps, 5.1 before), eco1-vt; sign-off slack check of both (rel-5, rel-6).
