@@ -14,98 +14,81 @@ over a 16-bit register ring.
 *Routed layout of run route-8 (commit 1ead5dc), drawn by `make picture-routed` and
 scaled down. The notch at the top right holds the neighbouring clock unit.*
 
-**Status: release 1.0 signed off; release 1.1 (functional ECO 1) built and carrying its
-fix correctly in the layout, but not signed off, so v1.1 is not tagged.** Release 1.0 is
-commit 5aba265 (tag v1.0), signed off in run rel-1 and again from a clean checkout of
-8e9d4f7 in run rel-3 (SIGNOFF PASS, 29 checks passed, the same figures); its inputs are
-unchanged since, and `make route` still rebuilds its DEF byte for byte (rel-4). Its half
-of `make signoff` was not rerun in this session. Functional ECO 1 fixes the RTL fault
-that the sweep of test=phases found (design review OWN-24: error values of the codeword
-cut at alignment counted in LANE_ERRORS) as a patch, eco/eco1_rtl.patch, which make
-applies to a copy of rtl/ and builds as an all-layer layout ECO on release 1.0's routed
-database (`make ECO=eco1 route`). rtl/ and release 1.0's flow are unchanged.
+**Status: release 1.0 signed off, and signed off again by a whole `make signoff` from a
+clean checkout of 2d3d922 (run rel-7: SIGNOFF PASS, 29 checks passed, the same figures).
+Release 1.1 (functional ECO 1) is not signed off, so v1.1 is not tagged:** in the same
+run ECO 1 ended SIGNOFF FAIL with 26 checks passed, failed only on a pending row for setup that the run showed stale, and open on the two listed rows below. Release 1.0 is commit 5aba265 (tag v1.0), signed off in run rel-1
+and again in rel-3 and rel-7; `make route` still rebuilds its DEF byte for byte. Functional
+ECO 1 fixes the RTL fault that the sweep of test=phases found (design review OWN-24:
+error values of the codeword cut at alignment counted in LANE_ERRORS) as a patch,
+eco/eco1_rtl.patch, which make applies to a copy of rtl/ and builds as an all-layer
+layout ECO on release 1.0's routed database (`make ECO=eco1 route`). rtl/ and release
+1.0's flow are unchanged.
 
-The ECO's whole sign-off from a clean checkout of d76eb8e (rel-4) ended SIGNOFF FAIL
-with 22 checks passed. The ECO keeps every release 1.0 cell in its place with its
-master and wires, and passes the frozen check, LVS, DRC, routing, the bench (425.02
-Gb/s), gatesim, coverage, mutants, the timing audit, and in substance rtl, power (253
-mW) and IR drop (2.33% / 2.49%), which failed only on pending rows that the run showed
-stale. It misses functional setup at SS by 8.0 ps (19 endpoints), one scan-enable pin's
-slew (0.3253 ns against 0.32 ns) and the goal on rerouted nets (26,132 against 25,000);
-sign-off's equiv left 8 registers outside the change undecided, none different, and
-the ECO has no recorded reference figures yet. The fault that rel-3's sign-off found
-(270 changed registers wrong in the layout) is found and fixed: the cone step reused
-release gates by name whose routed outputs the release's repair had complemented (run
-eco1-fix-1). The own equivalence check now proves the ECO's final netlist equal to the
-patched RTL in CI. See What is open.
+In rel-7 the ECO keeps every release 1.0 cell in its place and wires (323 of them take
+the SLVT flavour of the same cell, counted as resized) and passes the frozen check, LVS,
+DRC, routing, the bench (425.02 Gb/s), gatesim, coverage, mutants, rtl, power, IR drop,
+electrical (the scan-enable slew miss of rel-4 is gone) and slack in both modes at SS, TT
+and FF (functional setup +0.4 ps at SS, hold +8.4 ps at FF). Open, listed: the goal on rerouted nets (26,248 against 25,000) and sign-off equiv's 12 undecided parity-encoder registers outside the change (a tool: row; the own proof stands in). The run wrote the ECO's figures to runs/signoff.csv. The project's own
+final timing reads the ECO's functional setup at SS as -8.3 ps (listed); sign-off reads
+the same layout 8.7 ps better. See What is open.
 
 The layout figures of release 1.0 come from route-8 (commit 1ead5dc), which rel-1, rel-2,
-rel-3 and rel-4 rebuilt to the same DEF; those of the ECO from rel-4's clean build of
-d76eb8e (the layout of a2388bb and later commits, byte for byte). Short report excerpts are in runs/excerpts; the run
-records are in runs/ (Runs). The block is flat, so flat timing across a hierarchy does
-not apply.
+rel-3, rel-4 and rel-7 rebuilt to the same DEF; those of the ECO from rel-7's clean build
+of 2d3d922 (the layout of dc37814 and later commits, byte for byte), and its sign-off
+figures from rel-7. Short report excerpts are in runs/excerpts; the run records are in
+runs/ (Runs). The block is flat, so flat timing across a hierarchy does not apply.
 
 | Target (specification) | Limit | Release 1.0 | Run | Functional ECO 1 | Run |
 |---|---|---|---|---|---|
-| Throughput of the sustained workload | at least 420 Gb/s | 425.02 Gb/s | rel-1, rel-2 (bench) | 425.02 Gb/s | rel-4 (bench) |
-| Setup, func, 5% OCV | slack >= 0 | +19.0 ps at SS, +153.1 ps at TT, +195.9 ps at FF | rel-1   | -8.0 ps at SS, 19 endpoints (missed; listed); -14.5 ps in own final timing; +133.0 ps at TT, +180.9 ps at FF | rel-4 |
-| Hold, func | slack >= 0 | +28.2 ps at SS, +16.9 ps at TT, +8.7 ps at FF | rel-1  | +30.6 ps at SS, +16.9 ps at TT, +8.6 ps at FF | rel-4 |
-| Setup, hold and removal, shift | slack >= 0 | setup +496.4 ps at SS; hold +8.7 ps at FF; removal +17.7 ps at FF | rel-1  | setup +496.5 ps at SS; hold +8.6 ps at FF (sign-off); own hold +4.7 ps at FF | rel-4 |
-| Slew and capacitance, both modes | 0.32 ns; Liberty's | worst slew 0.306 ns at SS; no pin over | rel-1   | one scan-enable pin at 0.3253 ns at SS, both modes (listed); no capacitance violator | rel-4 |
-| Static IR drop per rail, 0.251 W at TT | at most 3% | 2.33% (16.3 mV) on VDD, 2.49% (17.4 mV) on VSS, 20 um bump array | rel-1  | 2.33% (16.3 mV) on VDD, 2.49% (17.4 mV) on VSS at 253 mW | rel-4 |
-| Insertion delay clk_line / clk_h / clk_q | 380 / 450 / 450 ps | at most 310.4 / 280.5 / 274.8 ps at SS | route-8 (clock-tree report)  | at most 311.1 / 280.5 / 276.5 ps at SS (no flop added) | rel-4 (clock-tree report) |
-| Skew within a domain | 60 ps | 25.8 / 38.4 / 16.4 ps at SS | route-8 (clock-tree report)  | 25.6 / 38.3 / 18.0 ps at SS | rel-4 (clock-tree report) |
-| Skew at crossing registers | 60 ps | 47.2 ps at SS, 35.0 ps at FF | route-8 (clock-tree report)  | 49.1 ps at SS, 36.6 ps at FF | rel-4 (clock-tree report) |
-| Crossings among clk_line, clk_h, clk_q | slack >= 0 | worst setup +119.4 ps, worst hold +39.3 ps at SS, +13.0 ps at FF | route-8 (crossing report)  | worst setup +114.6 ps at SS, worst hold +13.1 ps at FF | rel-4 (crossing report) |
-| SLVT share | at most 25% of cells | 7.41% of final cells | route-8 (slvt_share script)  | 9.23% of final cells | rel-4 (slvt_share script) |
-| Starting utilization over the L | 62% | 61.09% at the floorplan | route-8 (utilization script)  | 61.09% (floorplan kept) | rel-4 (utilization script) |
-| Die area (locked goal) | at most 80,000 um2 | 79,656 um2 | rel-1 (goals) | 79,656 um2 (outline kept) | rel-4 (goals) |
-| Router DRC | none | 0 markers; global-route overflow 329 tracks, cleared by the router | route-8  | 0 markers | rel-4 (route check, routing) |
-| Sign-off DRC and LVS | clean | DRC passes on 168 of 840 windows; LVS passes (macros as black boxes) | rel-1  | DRC passes on 168 of 840 windows; LVS passes (7 of 7) | rel-4 |
-| Scan | every flop but the divider's on a chain | 28,531 flops on 42 chains | route-8 (scan shift)  | 42 chains whole; scan shift passes | rel-4 (floorplan check, scan shift) |
-| Equivalence with the RTL | proved | synthesized and routed netlists proved | rel-1 (equiv), CI  | own check: final netlist proved equal to the patched RTL; sign-off equiv: 8 registers outside the change undecided, none different (listed); next-state comparison 0 of 32,297 different | ci-4, rel-4 |
-| Coverage of the top-level bench | 90% of lines and branches | 99.82% lines, 99.77% branches | rel-1 | 99.82% lines, 99.77% branches | rel-4 |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | rel-1 | 30 of 30, 19 of 20 | rel-4 |
-| Change against release 1.0 | set from the patch | - | -  | 280 registers' next state changed, no flop added; 8,748 cone cells copied, 7,237 dead gates removed (listed under the frozen table's except). With repair: 13,199 cells added, 0 resized, 0 moved; 26,132 nets rerouted, over the goal of 25,000 (listed) | rel-4 (goals) |
-| Power of the workload at TT | none set | 251.2 mW | rel-1  | 253.0 mW | rel-4 |
-| Cells | about 86,000 placed (estimate), corrected plan 197,103 synthesized and 228,900 placed (specification, Size) | 197,084 standard cells and 19 macros synthesized | rel-1 (size) | about 197,080 synthesized (sign-off figure 1.9708e5); size check passed | rel-4 (size) |
+| Throughput of the sustained workload | at least 420 Gb/s | 425.02 Gb/s | rel-1, rel-2 (bench) | 425.02 Gb/s | rel-7 (bench) |
+| Setup, func, 5% OCV | slack >= 0 | +19.0 ps at SS, +153.1 ps at TT, +195.9 ps at FF | rel-1   | +0.4 ps at SS, +130.9 ps at TT, +180.9 ps at FF; own final timing -8.3 ps at SS (listed) | rel-7 |
+| Hold, func | slack >= 0 | +28.2 ps at SS, +16.9 ps at TT, +8.7 ps at FF | rel-1  | +26.0 ps at SS, +14.7 ps at TT, +8.4 ps at FF | rel-7 |
+| Setup, hold and removal, shift | slack >= 0 | setup +496.4 ps at SS; hold +8.7 ps at FF; removal +17.7 ps at FF | rel-1  | setup +496.5 ps at SS; hold +8.4 ps at FF (sign-off); own hold +2.3 ps at FF | rel-7 |
+| Slew and capacitance, both modes | 0.32 ns; Liberty's | worst slew 0.306 ns at SS; no pin over | rel-1   | no pin over (electrical 13 of 13); net2629 split by an ECO buffer | rel-7 |
+| Static IR drop per rail, 0.251 W at TT | at most 3% | 2.33% (16.3 mV) on VDD, 2.49% (17.4 mV) on VSS, 20 um bump array | rel-1  | 2.49% (17.4 mV), the worse rail, at 253.2 mW | rel-7 |
+| Insertion delay clk_line / clk_h / clk_q | 380 / 450 / 450 ps | at most 310.4 / 280.5 / 274.8 ps at SS | route-8 (clock-tree report)  | at most 311.1 / 280.5 / 276.7 ps at SS (no flop added) | rel-7 (clock-tree report) |
+| Skew within a domain | 60 ps | 25.8 / 38.4 / 16.4 ps at SS | route-8 (clock-tree report)  | 25.6 / 38.4 / 18.3 ps at SS | rel-7 (clock-tree report) |
+| Skew at crossing registers | 60 ps | 47.2 ps at SS, 35.0 ps at FF | route-8 (clock-tree report)  | 49.1 ps at SS, 36.6 ps at FF | rel-7 (clock-tree report) |
+| Crossings among clk_line, clk_h, clk_q | slack >= 0 | worst setup +119.4 ps, worst hold +39.3 ps at SS, +13.0 ps at FF | route-8 (crossing report)  | worst setup +112.9 ps at SS, worst hold +12.9 ps at FF | rel-7 (crossing report) |
+| SLVT share | at most 25% of cells | 7.41% of final cells | route-8 (slvt_share script)  | 9.43% of final cells | rel-7 (slvt_share script) |
+| Starting utilization over the L | 62% | 61.09% at the floorplan | route-8 (utilization script)  | 61.09% (floorplan kept) | rel-7 (utilization script) |
+| Die area (locked goal) | at most 80,000 um2 | 79,656 um2 | rel-1 (goals) | 79,656 um2 (outline kept) | rel-7 (goals) |
+| Router DRC | none | 0 markers; global-route overflow 329 tracks, cleared by the router | route-8  | 0 markers | rel-7 (route check, routing) |
+| Sign-off DRC and LVS | clean | DRC passes on 168 of 840 windows; LVS passes (macros as black boxes) | rel-1  | DRC passes (0 violations); LVS passes (7 of 7) | rel-7 |
+| Scan | every flop but the divider's on a chain | 28,531 flops on 42 chains | route-8 (scan shift)  | 42 chains whole; scan shift passes | rel-7 (floorplan check, scan shift) |
+| Equivalence with the RTL | proved | synthesized and routed netlists proved | rel-1 (equiv), CI  | own check: final netlist proved equal to the patched RTL; sign-off equiv: 12 registers outside the change undecided, none different (tool: row); next-state comparison 0 of 32,297 different | ci-6, rel-7 |
+| Coverage of the top-level bench | 90% of lines and branches | 99.82% lines, 99.77% branches | rel-1 | 99.82% lines, 99.77% branches | rel-7 |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | rel-1 | 30 of 30, 19 of 20 | rel-7 |
+| Change against release 1.0 | set from the patch | - | -  | 280 registers' next state changed, no flop added; 8,748 cone cells copied, 7,237 dead gates removed (listed under the frozen table's except). With repair: 13,253 cells added, 323 resized (SLVT twins), 0 moved; 26,248 nets rerouted, over the goal of 25,000 (listed) | rel-7 (goals) |
+| Power of the workload at TT | none set | 251.2 mW | rel-1  | 253.2 mW | rel-7 |
+| Cells | about 86,000 placed (estimate), corrected plan 197,103 synthesized and 228,900 placed (specification, Size) | 197,084 standard cells and 19 macros synthesized | rel-1 (size) | 197,084 synthesized (size check passed); 235,036 placed cells (sign-off figure) | rel-7 (size) |
 
 ## What is open
 
-- Functional ECO 1 is not signed off (rel-4, SIGNOFF FAIL). Functional setup at SS
-  misses by 8.0 ps in sign-off (19 endpoints) and by 14.5 ps in own final timing (listed
-  as rsfec_eco1:slack:setup/func/SS and eco1_route_setup). Every release 1.0 cell keeps
-  its place, master and wires, as the frozen placement asks. The late paths run from
-  release_bank and the datapath reset's flags through about 450 ps of release gates,
-  which the ECO may not change, into the last cells of the copied cones of the two Chien
-  units' error slices; the error-slice registers are clocked about 44 ps before
-  release_bank by the frozen tree. Attempts (runs eco1-lock, eco1-v2, eco1-place2):
-  repair with release cells free (closed it, but moved or resized tens of thousands of
-  them), SLVT twins of release cells, a second form of the patch, a higher price of
-  area, and a second placed repair in a session of its own with only the patch's cells
-  free (adopted: -30.7 to -14.5 ps own, -8.0 ps sign-off); in-place upsizing of release
-  gates gained nothing at the worst end. The high-effort repair alone in a fresh
-  session reached +10.4 ps at placement, 6.9 ps more than the adopted form, but left
-  4,340 router DRC violations after six routing calls (eco1-place2).
-- ECO 1 reroutes 26,132 nets against its goal of 25,000 (listed as
-  rsfec_eco1:goals:nets_rerouted): the second placed repair adds about 2,000 cells;
-  without it the change stays at 23,811 nets but setup misses by 30.7 ps. No variant
-  measured met both.
-- ECO 1: one scan-enable pin's slew is 0.3253 ns at SS against 0.32 ns in both modes
-  (listed). Its net keeps its pins, driver and length but was routed again among the
-  ECO's wires; the layout tool's extraction reads no violation there, so its repair does
-  not act; a buffer on that scan-enable net was not tried.
-- ECO 1: sign-off's equiv left 8 parity-encoder registers, outside the change,
-  undecided (none different; listed); the own check proves the same final netlist
-  equal to the patched RTL (ci-4), and the next-state comparison finds no difference.
-  rel3-eco1's fault (270 changed registers wrong) had its cause in the cone step, which
-  reused release gates by name whose routed output the release's repair had
-  complemented (run eco1-fix-1); fixed in a2388bb.
-- ECO 1 has no reference figures in runs/signoff.csv (record fails; listed): a recording
-  run is to follow the first run that signs it off.
-- Release 1.0's half of `make signoff` was not rerun from a clean checkout in this
-  session (its inputs are unchanged since rel-3); `make signoff` now runs the two
-  configurations one after the other, which takes about four hours.
+- Functional ECO 1 is not signed off: rel-7 (commit 2d3d922) ended SIGNOFF FAIL for it, with 26 checks passed, the goals and equiv checks open on listed rows, and slack failed only on a stale pending row. Setup is met at sign-off
+  (+0.4 ps at func SS) since the registers at both ends of the late paths take the SLVT
+  flavour of the same cell (run eco1-vt); the pending row for it, written before the run
+  from rel-4's -8.0 ps, was stale and is removed. A new whole run on the commit without
+  that row has not been made, so v1.1 is not tagged.
+- ECO 1 reroutes 26,248 nets against its goal of 25,000 (listed as
+  rsfec_eco1:goals:nets_rerouted). Three attempts did not close it: the change without
+  the second placed repair (23,811 nets, but setup 30.7 ps short in own timing), the
+  repair variants of eco1-place2, and the SLVT swaps ahead of the repair (eco1-vt), after
+  which the repair still adds about 2,000 cells. The cone copy alone brings 8,748 new
+  cells, because the fix gates the innermost condition of each lane's scatter and so
+  changes every gate after it; a patch that gates release 1.0's own match nets in place
+  would need a few hundred cells, and is not written.
+- ECO 1: sign-off's equiv leaves 12 parity-encoder registers outside the change
+  undecided, none different (rel-7; listed as a tool: row): the check's SAT sweep stops
+  at its fixed conflict limit on the encoder's XOR sums, whose structure in the ECO's
+  resynthesis differs from the one that the layout keeps. The own proof stands in: the
+  final netlist is proved equal to the patched RTL (ci-6), and the next-state comparison
+  finds none of 32,297 points different (rel-7).
+- ECO 1's own final timing reads functional setup at SS as -8.3 ps (listed as
+  eco1_route_setup), where sign-off reads +0.4 ps on the same layout: the layout tool's
+  extraction and delay calculation read these paths about 8.7 ps slower (rel-4: -14.5
+  against -8.0 ps).
 - RTL fault of release 1.0, listed: the 32 test=phases cases at sparse steps 3 to 14 and
   test=cutcorrections fail on LANE_ERRORS (design review OWN-24). ECO 1's patch fixes
   them in simulation (make ECO=eco1 test: 65 passed, 0 failed).
