@@ -35,8 +35,8 @@ is no valid signal: every clk_q cycle carries 280 bits on each lane.
 
 ``pma_tx_data`` carries the framed error pairs described in the specification while
 the receive side is not aligned, and after ``rst_line_n`` until it aligns again. The
-first clk_q words after a reset carry no frame at all until the transmit pipeline has
-filled (about 40 clk_q cycles).
+first framed pair begins within 40 clk_q cycles after ``rst_line_n`` rises, and the
+content of the clk_q words before it is free.
 
 Alignment after a datapath reset
 --------------------------------
@@ -44,7 +44,12 @@ Alignment after a datapath reset
 After ``rst_line_n`` the receive side locks its lanes again, and until it is aligned the
 transmit side sends framed error pairs on a pair and AM cadence of its own. Alignment
 restarts that cadence at the first aligned pair, which is always an AM pair, so the framed
-pair in progress is cut short where that pair begins. The cut pair is sent up to the cut.
+pair in progress is cut short where that pair begins. The cut pair is sent up to the cut,
+except that its symbols in the same quarter of a clk_q word as the first aligned pair's
+first symbol are sent as zeros, marked headers and parity included. The quarters are the
+word's 112 symbols in time order (lanes 0 to 15 of each symbol time) in four groups of 28.
+For example, when the first aligned pair starts at bit 60 of lane 0's clk_q word, the cut
+pair's last 12 symbols are zeros.
 Its message is zero apart from the marked block headers. If it is an AM pair, its markers
 are sent up to the start of the clk_q word in which the first aligned pair begins, and
 marker symbols of the cut pair in that word are sent as zeros. For example, an AM pair cut
@@ -110,6 +115,7 @@ Register map
 ------------
 
 Unlisted addresses read as 0 and ignore writes. RO registers ignore writes.
+Bits not listed in a register's row read as 0 and ignore writes.
 
 ============  ==================  ====  ===================  ====================================================================
 Address       Name                Type  Reset                Contents
@@ -126,7 +132,7 @@ Address       Name                Type  Reset                Contents
 0x020         PAIRS               RO    0                    pairs received aligned
 0x021         CORRECTED           RO    0                    codewords with 1 to 15 corrected symbols
 0x022         UNCORRECTABLE       RO    0                    codewords found uncorrectable
-0x030..0x03F  ERRORS_n            RO    0                    codewords with exactly n corrected symbols (n = 0 to 15)
+0x030..0x03F  ERRORS_n            RO    0                    correctable codewords with exactly n corrected symbols (n = 0 to 15)
 0x040         ERRORS_OVER         RO    0                    codewords with more than 15 errors (uncorrectable)
 ============  ==================  ====  ===================  ====================================================================
 
@@ -145,6 +151,7 @@ clk_line, where every live counter is copied into the snapshot in one cycle and 
 counts on from that cycle's increments, so no event is lost or counted twice. The
 acknowledge returns to clk_ring and sets complete. Software polls SNAPSHOT until
 complete is 1 and then reads the counters.
+A snapshot completes three or four clk_ring cycles after its write is taken.
 
 ========================================================  ======================================================================
 Case                                                      Outcome
@@ -171,6 +178,8 @@ Configuration
 AM_PERIOD is written into a ring register and reaches the datapath only while the
 datapath is in reset or when a lock restart (CONTROL bit 0) takes effect. Reads return
 the value in use, so a read after a write and before the restart returns the old value.
+After a restart the framed error pairs keep the old spacing up to their next AM pair, and
+the new period applies from that pair on.
 The lower bound of 8 pairs keeps marker groups unambiguous against 38 ns of skew, which
 is under two pairs on a lane. Software must not write AM_PERIOD in the same request
 sequence as the restart that should take it: a write followed by a restart in the next

@@ -211,6 +211,8 @@ the payload of the previous data block, which the marking never changes. For the
 data block of a pair (block 0, or block 8 of an AM pair) they reach back into the last
 58 message bits of the previous pair. This reading of Clause 119 is not yet checked
 against the standard's text.
+When the first aligned pair after an alignment is marked, the header bits of its first
+data block are free, because the pair before it was cut short.
 
 While the receive side is not aligned, the retimer sends framed error pairs: the
 message is all zeros before marking, markers are inserted on schedule, and parity is
@@ -366,6 +368,8 @@ one half. The next marker is then expected exactly 68 P symbols later; when it m
 too and both markers carry the same lane number (UM0 in the table and UM3 its
 complement), the lane is locked. A locked lane tags the marker at every predicted
 position and loses lock after three predicted markers in a row fail to match.
+With error-free markers the receive side is aligned within 16 alignment periods after
+``rst_line_n`` rises or a restart takes effect.
 
 Decoders
 ~~~~~~~~
