@@ -15,6 +15,3 @@ LAYOUT_HOOKS := tools/layout_hooks.tcl
 export LAYOUT_HOOKS
 LAYOUT_ECO := tools/layout_eco.tcl
 export LAYOUT_ECO
-# the functional ECO's placement and routed repairs (eco/eco1.mk)
-ECO_LAYOUT := tools/layout_eco1.tcl
-export ECO_LAYOUT
