@@ -4,18 +4,8 @@
 include tools/tools.mk
 
 TOP          ?= rsfec
-# ECO names a functional ECO on release 1.0's routed database (eco/$(ECO).mk), built in a
-# folder of its own; empty, make builds release 1.0. Every check and report target below
-# judges the layout of the folder in use: make ECO=eco1 check-route, for example.
-ECO          ?=
-RELEASE_DIR  := build/$(TOP)
-ifeq ($(ECO),)
-BUILD_DIR    ?= $(RELEASE_DIR)
+BUILD_DIR    ?= build/$(TOP)
 DESIGN_JSON  ?= design.json
-else
-BUILD_DIR    ?= build/$(TOP)_$(ECO)
-DESIGN_JSON  ?= eco/$(ECO)_design.json
-endif
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 THREADS      ?= 8
 FUNC_SDC     ?= constraints/rsfec_func.sdc
@@ -53,7 +43,6 @@ endef
 .PHONY: all test synth floorplan place cts route eco gds picture picture-routed signoff clock-tree-report crossing-report slvt-share utilization check-route check-floorplan final-timing views pin-order clean FORCE
 all: place
 
-ifeq ($(ECO),)
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 place: $(BUILD_DIR)/3_3_placed.odb
@@ -105,10 +94,6 @@ $(BUILD_DIR)/finish.hash: $(BUILD_DIR)/5_3_eco.odb FORCE
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/finish.hash
 	$(call timed,finish,STAGE=finish SDC_FILE=$(FUNC_SDC) $(LAYOUT_COMMAND) flow/stage.tcl)
-else
-# the ECO's stages, from release 1.0's routed database
-include eco/$(ECO).mk
-endif
 
 # GDS: the routed DEF with the cells' own layouts; the SRAM abstracts have none
 CELL_GDS := $(foreach flavour,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
@@ -145,7 +130,7 @@ check-floorplan: $(BUILD_DIR)/3_3_placed.odb
 
 # routed design: wires, supplies, macros, router DRC and final slack against the pending list
 check-route: final-timing
-	ROUTE_DEF=$(BUILD_DIR)/6_final.def ROUTE_DRC=$(BUILD_DIR)/5_3_eco_drc.rpt ROUTE_KEY_PREFIX=$(if $(ECO),$(ECO)_) \
+	ROUTE_DEF=$(BUILD_DIR)/6_final.def ROUTE_DRC=$(BUILD_DIR)/5_3_eco_drc.rpt \
 		ROUTE_TIMING="$(foreach mode,func shift,$(foreach corner,SS FF,$(BUILD_DIR)/final_$(mode)_$(corner).timing.rpt))" \
 		$(VIEW_COMMAND) scripts/check_route.tcl
 
@@ -196,53 +181,20 @@ slvt-share: $(BUILD_DIR)/6_final.odb
 utilization: $(BUILD_DIR)/2_floorplan.odb
 	UTILIZATION_LIMIT=62 UTILIZATION_DEF=$(BUILD_DIR)/2_floorplan.def $(VIEW_COMMAND) scripts/utilization.tcl
 
-# Whole sign-off from this checkout: release 1.0's layout to GDS, then release 1.0 and
-# functional ECO 1 one after the other, each with the project's own checks and reports first and
-# then the sign-off command on its configuration. Outside CI; its misses are the next work.
-# SIGNOFF_FLAGS go to release 1.0's run, SIGNOFF_ECO_FLAGS to the ECO's.
+# Whole sign-off from this checkout: the layout to GDS, the project's own checks and
+# reports, then the sign-off command. Outside CI; its misses are the next work.
 SIGNOFF_CORES ?= 4
 SIGNOFF_FLAGS ?=
-SIGNOFF_ECO_FLAGS ?= $(SIGNOFF_FLAGS)
-SIGNOFF_ECOS ?= eco1
-# One configuration after the other: two side by side (SIGNOFF_SIDE_BY_SIDE=1) took more than
-# the machine's 47 GB in rel-3, and the kernel ended the ECO's run.
-SIGNOFF_SIDE_BY_SIDE ?= 0
-SIGNOFF_CONFIG = signoff/$(TOP)$(if $(ECO),_$(ECO)).toml
 OWN_CHECKS := gds check-floorplan check-route check-power-sources scan-shift slvt-share utilization clock-tree-report crossing-report
-OWN_CHECKS += $(if $(ECO),check-frozen-except check-next-state)
-.PHONY: signoff-config
-signoff-config: $(OWN_CHECKS)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-
-# BUILD_DIR is exported for the layout scripts, so each sub-make gets its folder by name.
 signoff:
-	$(MAKE) BUILD_DIR=$(RELEASE_DIR) route
-	@mkdir -p build
-	@if [ "$(SIGNOFF_SIDE_BY_SIDE)" = 1 ]; then \
-		pids=; \
-		$(MAKE) BUILD_DIR=$(RELEASE_DIR) signoff-config > build/signoff_$(TOP).log 2>&1 & pids="$$pids $$!"; \
-		for eco in $(SIGNOFF_ECOS); do \
-			$(MAKE) ECO=$$eco BUILD_DIR=$(RELEASE_DIR)_$$eco signoff-config SIGNOFF_FLAGS="$(SIGNOFF_ECO_FLAGS)" \
-				> build/signoff_$(TOP)_$$eco.log 2>&1 & pids="$$pids $$!"; \
-		done; \
-		status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	else \
-		status=0; \
-		$(MAKE) BUILD_DIR=$(RELEASE_DIR) signoff-config > build/signoff_$(TOP).log 2>&1 || status=1; \
-		for eco in $(SIGNOFF_ECOS); do \
-			$(MAKE) ECO=$$eco BUILD_DIR=$(RELEASE_DIR)_$$eco signoff-config SIGNOFF_FLAGS="$(SIGNOFF_ECO_FLAGS)" \
-				> build/signoff_$(TOP)_$$eco.log 2>&1 || status=1; \
-		done; \
-	fi; \
-	for log in build/signoff_$(TOP).log $(foreach eco,$(SIGNOFF_ECOS),build/signoff_$(TOP)_$(eco).log); do \
-		echo "== $$log"; tail -40 $$log; \
-	done; \
+	$(MAKE) route
+	status=0; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
-# the test suite, on the patched design where ECO is set
 test:
-	SIM_COMMAND="$(SIM_COMMAND)" TEST_LOG_DIR=$(BUILD_DIR)/tests DESIGN_JSON=$(DESIGN_JSON) \
-		TEST_PREFIX=$(if $(ECO),$(ECO)_) scripts/run_tests.sh
+	SIM_COMMAND="$(SIM_COMMAND)" TEST_LOG_DIR=$(BUILD_DIR)/tests DESIGN_JSON=$(DESIGN_JSON) scripts/run_tests.sh
 
 clean:
 	rm -rf $(BUILD_DIR)
