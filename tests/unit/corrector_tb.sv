@@ -1,13 +1,15 @@
-// Corrector unit test: scrambled pair streams with AM pairs, restarts, a lock loss and a
-// reset; every output bit is compared, and every marked header is descrambled
+// Corrector unit test: scrambled pair streams with AM pairs, restarts, lock losses at
+// chosen points of a pair and a reset; every output bit is compared, and every marked
+// header is descrambled
 `timescale 1ns / 1ps
 
 module corrector_tb;
 
-    localparam BEATS = 2720;
+    localparam BEATS = 4400;
     localparam SYMBOLS = 28 * BEATS;
     localparam BITS = 10 * SYMBOLS;
-    localparam MAX_PAIRS = 96;
+    localparam MAX_PAIRS = 128;
+    localparam CUT_KINDS = 5;
     localparam MAX_HEADERS = 40 * MAX_PAIRS;
     localparam AM_PERIOD = 3;
     localparam RESET_LENGTH = 64;
@@ -20,6 +22,7 @@ module corrector_tb;
     reg  [1:0]   line_phase;
     reg  [279:0] beat_in;
     reg  [5:0]   flags_in;
+    reg          pair_cut;
     reg  [139:0] error_slice0;
     reg  [139:0] error_slice1;
     reg          release_first0;
@@ -45,6 +48,7 @@ module corrector_tb;
         .line_phase             (line_phase),
         .beat_in                (beat_in),
         .flags_in               (flags_in),
+        .pair_cut               (pair_cut),
         .release_boundary       (release_boundary),
         .release_half           (release_half),
         .error_slice0           (error_slice0),
@@ -71,6 +75,7 @@ module corrector_tb;
         line_phase = 2'd0;
         beat_in = 280'd0;
         flags_in = 6'd0;
+        pair_cut = 1'b0;
         error_slice0 = 140'd0;
         error_slice1 = 140'd0;
         release_first0 = 1'b0;
@@ -114,6 +119,8 @@ module corrector_tb;
     bit [3:0] pair_errors0 [0:MAX_PAIRS-1];
     bit [3:0] pair_errors1 [0:MAX_PAIRS-1];
     bit       pair_marked [0:MAX_PAIRS-1];
+    bit       pair_cut_by [0:MAX_PAIRS-1];
+    int       pair_cut_kind [0:MAX_PAIRS-1];
     bit       pair_skip_first [0:MAX_PAIRS-1];
     bit       pair_tail_error [0:MAX_PAIRS-1];
 
@@ -173,6 +180,8 @@ module corrector_tb;
         pair_missing[p] = 2'b00;
         pair_skip_first[p] = 1'b0;
         pair_tail_error[p] = 1'b0;
+        pair_cut_by[p] = 1'b0;
+        pair_cut_kind[p] = -1;
         pair_errors0[p] = 4'($urandom);
         pair_errors1[p] = 4'($urandom);
 
@@ -183,7 +192,7 @@ module corrector_tb;
             kind = (j / 2) % 5;
         if (segment == 2 && (j == 0 || ($urandom % 2) == 0))
             kind = $urandom % 5;
-        if (segment == 3 && (j == 0 || ($urandom % 3) == 0))
+        if (segment >= 3 && (j == 0 || ($urandom % 3) == 0))
             kind = $urandom % 5;
         case (kind)
             0: pair_uncorrectable[p] = 2'b01;
@@ -217,6 +226,9 @@ module corrector_tb;
         bit aligned;
         bit restart_now;
         int new_start;
+        int next_pair_beat;
+        int cut;
+        int cut_segment;
 
         pair_count = 0;
         segment = 0;
@@ -228,6 +240,7 @@ module corrector_tb;
         drop_beat = BEATS;
         glitch_beat = BEATS;
         reset_beat = BEATS;
+        cut_segment = -1;
         aligned = 1'b0;
         for (b = 0; b < BEATS + 16; b = b + 1)
             reset_cycle[b] = (b < 4);
@@ -274,6 +287,31 @@ module corrector_tb;
                 if (segment == 3 && segment_index == 3) begin
                     glitch_beat = b + 15;
                 end
+                // Segments 3 to 7 each lose lock once in their sixth pair, which is otherwise
+                // clean, and restart: in the beat after the start beat, at pair symbol 1004,
+                // in the beat before the next pair's start beat, in that start beat itself
+                // (which only takes parity of this pair), and at symbol 500.
+                if (segment >= 3 && segment < 3 + CUT_KINDS && segment_index >= 6 && cut_segment != segment) begin
+                    cut = segment - 3;
+                    next_pair_beat = next_start / 28;
+                    if ((cut == 2 && (next_start % 28) == 0) || (cut == 3 && (next_start % 28) != 0) ||
+                            (cut != 2 && cut != 3)) begin
+                        case (cut)
+                            0: drop_beat = b + 1;
+                            1: drop_beat = (next_start - 1088 + 1004) / 28;
+                            2: drop_beat = next_pair_beat - 1;
+                            3: drop_beat = next_pair_beat;
+                            default: drop_beat = (next_start - 1088 + 500) / 28;
+                        endcase
+                        pair_cut_kind[pair_count-1] = cut;
+                        pair_uncorrectable[pair_count-1] = 2'b00;
+                        pair_missing[pair_count-1] = 2'b00;
+                        pair_marked[pair_count-1] = !aligned;
+                        cut_segment = segment;
+                        restart_request = drop_beat + 45;
+                        restart_offset = cut + 1;
+                    end
+                end
                 if (segment == 2 && segment_index == 13) begin
                     reset_beat = b + 9;
                     restart_request = reset_beat + RESET_LENGTH;
@@ -285,12 +323,15 @@ module corrector_tb;
             end
         end
 
-        // first beat after each alignment loss inside a pair
+        // First beat after each alignment loss inside a pair. An aligned pair with an
+        // unaligned beat before the next pair's start beat is cut and marked whole.
         for (int p = 0; p < pair_count; p = p + 1) begin
             for (b = pair_start_beat[p] + 1; b < BEATS && 28 * b < pair_start[p] + pair_length[p]; b = b + 1) begin
                 if (!beat_aligned[b] && pair_drop_beat[p] == BEATS)
                     pair_drop_beat[p] = b;
             end
+            next_pair_beat = (p + 1 < pair_count) ? pair_start_beat[p+1] : (pair_start[p] + pair_length[p] + 27) / 28;
+            pair_cut_by[p] = pair_aligned[p] && pair_drop_beat[p] < next_pair_beat;
         end
     endtask
 
@@ -429,7 +470,7 @@ module corrector_tb;
                     kind = 2;
                 else if (pair_skip_first[p] && n == first_block)
                     kind = 3;
-                else if (pair_marked[p] || pair_drop_beat[p] <= first_beat)
+                else if (pair_marked[p] || pair_cut_by[p])
                     kind = 1;
                 else if (pair_drop_beat[p] <= last_beat)
                     kind = 2;
@@ -566,6 +607,9 @@ module corrector_tb;
             beat_in = 280'd0;
             flags_in = 6'd0;
         end
+        // The cut bit only counts with a start flag, so other beats get noise.
+        p = (b < BEATS) ? pair_starting(b) : -1;
+        pair_cut = (p >= 0) ? pair_cut_by[p] : random_bit();
         b = c - 1;
         error_slice0 = 140'd0;
         error_slice1 = 140'd0;
@@ -606,6 +650,9 @@ module corrector_tb;
     integer after_restart = 0;
     integer after_reset = 0;
     integer unaligned_headers = 0;
+    integer cut_headers [0:CUT_KINDS-1];
+    integer cut_early_headers = 0;
+    integer shared_clean_headers = 0;
 
     task automatic check_headers();
         int h;
@@ -627,9 +674,14 @@ module corrector_tb;
             am_first[k] = 0;
         end
 
+        for (int k = 0; k < CUT_KINDS; k = k + 1)
+            cut_headers[k] = 0;
+
         for (h = 0; h < header_count; h = h + 1) begin
             if (header_class[h] == 0)
                 clean_headers = clean_headers + 1;
+            if (header_class[h] == 0 && pair_cut_kind[header_pair[h]] == 3)
+                shared_clean_headers = shared_clean_headers + 1;
             if (header_class[h] == 3) begin
                 dp = header_position[h];
                 ok = 1'b1;
@@ -695,6 +747,10 @@ module corrector_tb;
                 after_restart = after_restart + 1;
             if (!pair_aligned[p])
                 unaligned_headers = unaligned_headers + 1;
+            if (pair_cut_by[p] && pair_cut_kind[p] >= 0)
+                cut_headers[pair_cut_kind[p]] = cut_headers[pair_cut_kind[p]] + 1;
+            if (pair_cut_by[p] && header_last_beat[h] < pair_drop_beat[p])
+                cut_early_headers = cut_early_headers + 1;
         end
     endtask
 
@@ -737,6 +793,16 @@ module corrector_tb;
         verdict(covered_offsets == 7, "first blocks of marked plain and AM pairs after clean pairs, at all offsets");
         verdict(straddled > 10, $sformatf("only %0d marked headers across beats", straddled));
         verdict(after_drop > 10, $sformatf("only %0d headers marked after a lock loss", after_drop));
+        $display("cut pairs: %0d, %0d, %0d, %0d headers marked by kind, %0d ahead of the loss; %0d clean with the loss in the next start beat",
+                 cut_headers[0], cut_headers[1], cut_headers[2], cut_headers[4], cut_early_headers, shared_clean_headers);
+        verdict(cut_early_headers > 100, $sformatf("only %0d headers of cut pairs marked ahead of the loss",
+                cut_early_headers));
+        for (int k = 0; k < CUT_KINDS; k = k + 1)
+            if (k != 3)
+                verdict(cut_headers[k] >= 32, $sformatf("lock loss of kind %0d: %0d headers of the cut pair marked",
+                        k, cut_headers[k]));
+        verdict(shared_clean_headers >= 32, $sformatf("lock loss in the next pair's start beat: %0d headers left clean",
+                shared_clean_headers));
         verdict(after_missing > 10, $sformatf("only %0d headers marked for a missing decision", after_missing));
         verdict(after_tail_error > 3, $sformatf("only %0d first blocks after a corrected tail", after_tail_error));
         verdict(after_restart > 0, "first block after a truncated pair");
