@@ -131,8 +131,13 @@ Address       Name                Type  Reset                Contents
 ============  ==================  ====  ===================  ====================================================================
 
 All counters are 32 bits and saturate at 0xFFFF_FFFF. Counter reads return the last
-complete snapshot, not the live count, and 0 while a snapshot is pending. Only pairs
-that arrived aligned are counted, and each codeword is counted once.
+complete snapshot, not the live count, and 0 while a snapshot is pending. A pair is
+counted when it starts aligned, and each of its codewords once. The pair in progress
+when alignment ends is sent with every block header marked and is counted once in
+PAIRS. Its codewords and their corrections can land in any class, because the decoders
+take the symbols received after the loss as errors. When alignment ends in the beat in
+which the next pair starts, the pair before it loses only parity and is sent whole
+unless a codeword is found uncorrectable (specification, Scrambling and error marking).
 
 Snapshot
 ~~~~~~~~

@@ -212,6 +212,17 @@ data block of a pair (block 0, or block 8 of an AM pair) they reach back into th
 58 message bits of the previous pair. This reading of Clause 119 is not yet checked
 against the standard's text.
 
+A pair that starts aligned and loses alignment before the beat in which the next pair
+starts did not arrive aligned, so every header of it is marked, those that passed before
+the loss too. The decisions can't be trusted for such a pair. For example, a restart
+that takes effect at pair symbol 1004 leaves symbols 1004 to 1087 changed, and the
+decoders may still find both codewords correctable, because the receive registers repeat
+their last word after the loss. The delay buffer keeps one bit a pair that tells the
+corrector at the pair's first beat (see Delay buffer). Alignment that ends in the next
+pair's start beat costs the pair before it at most its last 24 parity symbols, 12 a
+codeword. The decoders take those as errors, and the encoders regenerate the parity, so
+that pair is sent unmarked unless a codeword is found uncorrectable.
+
 While the receive side is not aligned, the retimer sends framed error pairs: the
 message is all zeros before marking, markers are inserted on schedule, and parity is
 valid.
@@ -453,6 +464,17 @@ and for the roots of the next codeword that wait behind them. Two result banks s
 a codeword's bank is last read at E+120 and is reused no earlier than E+126. The Chien
 unit bench asserts both conditions at the worst offset and at the longest queue, and
 D = 116 fails it.
+
+Beside the lines the buffer keeps one bit a pair, set when a beat of the pair ahead of
+the next pair's start beat arrives unaligned. The bit is complete when the next pair
+starts, at most 39 beats after the pair's own start, and it is read when the pair's first
+beat leaves D = 120 beats after it came in, so it is always ready. The bits wait in a
+queue of four entries. A pair's bit waits from the next pair's start until its own first
+beat leaves, so every waiting pair and the pair after it have started within the last D
+beats. Whole pairs start 38.86 beats apart, so three waiting pairs fit. The only shorter
+pair is the one that alignment cuts short where it begins, which happens at a marker,
+at least eight pairs after the last such pair. That makes four. The delay buffer unit
+bench reaches four waiting pairs at D = 124 with a one-beat pair.
 
 From the buffer output to ``tx_stripe`` the corrector adds four cycles, ``tx_frame``
 none and the encoders four, so the whole delay from ``rx_interleave`` is 128 cycles and
