@@ -20,6 +20,7 @@ module counters_tb;
     reg           snapshot_request;
     reg           ring_reset_n;
     wire          snapshot_ack;
+    wire          snapshot_ack_held;
     wire [1151:0] snapshot;
 
     counters dut (
@@ -34,6 +35,7 @@ module counters_tb;
         .snapshot_request       (snapshot_request),
         .ring_reset_n           (ring_reset_n),
         .snapshot_ack           (snapshot_ack),
+        .snapshot_ack_held      (snapshot_ack_held),
         .snapshot               (snapshot)
     );
 
@@ -145,6 +147,7 @@ module counters_tb;
     reg        model_ring_meta;
     reg        model_ring;
     reg        model_ack;
+    reg        model_ack_held;
     reg [31:0] model_live [0:COUNTERS-1];
     reg [31:0] model_copy [0:COUNTERS-1];
     wire       model_snapshot;
@@ -170,6 +173,9 @@ module counters_tb;
             model_ack <= 1'b0;
         else if (model_snapshot)
             model_ack <= ~model_ack;
+        // the acknowledge as the ring reset finds it, held until the reset ends
+        if (model_ring)
+            model_ack_held <= model_ack ^ model_snapshot;
         if (model_snapshot)
             snapshots_taken = snapshots_taken + 1;
         for (int k = 0; k < COUNTERS; k = k + 1) begin
@@ -180,7 +186,8 @@ module counters_tb;
                 model_live[k] <= {30'd0, step[2*k +: 2]};
             else
                 model_live[k] <= (sum > longint'(FULL)) ? FULL : sum[31:0];
-            if (!rst_n || model_snapshot)
+            // the bank changes only at a copy, never in a datapath reset
+            if (model_snapshot)
                 model_copy[k] <= model_live[k];
             if (tally_on && model_snapshot)
                 tally_out[k] = tally_out[k] + longint'(model_live[k]);
@@ -191,6 +198,7 @@ module counters_tb;
 
     // Every cycle: acknowledge and snapshot against the model
     integer ack_errors = 0;
+    integer held_errors = 0;
     integer copy_errors = 0;
     integer compared_cycles = 0;
     integer live_cycles = 0;
@@ -202,6 +210,11 @@ module counters_tb;
                 ack_errors = ack_errors + 1;
                 if (ack_errors < 5)
                     $display("%0t: acknowledge %b, expected %b", $time, snapshot_ack, model_ack);
+            end
+            if (snapshot_ack_held !== model_ack_held) begin
+                held_errors = held_errors + 1;
+                if (held_errors < 5)
+                    $display("%0t: held acknowledge %b, expected %b", $time, snapshot_ack_held, model_ack_held);
             end
             for (int k = 0; k < COUNTERS; k = k + 1) begin
                 if (snapshot[32*k +: 32] !== model_copy[k]) begin
@@ -264,7 +277,9 @@ module counters_tb;
     integer completions_before;
     bit     tally_ok;
     bit     saturated_ok;
-    bit     cleared_ok;
+    bit     kept_ok;
+    bit     ack_before_reset;
+    reg [1151:0] bank_before;
 
     initial begin
         for (index = 0; index < COUNTERS; index = index + 1) begin
@@ -364,18 +379,24 @@ module counters_tb;
         end
 
         // Datapath reset in the cycle after the acknowledge rises, before the ring sees it:
-        // the snapshot clears and the acknowledge keeps its level
+        // the snapshot keeps its copy, which the ring end may still be reading, and the
+        // acknowledge keeps its level
         ring_auto = 1'b1;
         wait_ack_toggle();
         if (snapshot_ack !== 1'b1)
             wait_ack_toggle();
         ring_auto = 1'b0;
-        line_reset(LINE_RESET_CYCLES);
-        cleared_ok = 1'b1;
-        for (index = 0; index < COUNTERS; index = index + 1)
-            if (snapshot[32*index +: 32] !== 32'd0)
-                cleared_ok = 1'b0;
-        verdict(cleared_ok, "snapshot not cleared by the datapath reset");
+        bank_before = snapshot;
+        kept_ok = 1'b1;
+        fork
+            line_reset(LINE_RESET_CYCLES);
+            repeat (LINE_RESET_CYCLES + 4) begin
+                @(negedge clk);
+                if (snapshot !== bank_before)
+                    kept_ok = 1'b0;
+            end
+        join
+        verdict(kept_ok, "snapshot changed by the datapath reset");
         verdict(snapshot_ack === 1'b1, "acknowledge level 1 not kept through the datapath reset");
         line_cycles(120, 4);
 
@@ -394,8 +415,11 @@ module counters_tb;
         ring_auto = 1'b1;
         wait_ack_toggle();
         ring_auto = 1'b0;
+        ack_before_reset = snapshot_ack;
         ring_reset_hold = RING_RESET_CYCLES;
-        line_cycles(80, 4);
+        line_cycles(8, 4);
+        verdict(snapshot_ack_held === ack_before_reset, "held acknowledge lost its level in a ring reset");
+        line_cycles(72, 4);
         verdict(snapshot_ack === 1'b0, "acknowledge not cleared by a ring reset after it toggled");
 
         // Both resets together, then requests again
@@ -408,6 +432,8 @@ module counters_tb;
         line_cycles(60, 6);
 
         verdict(ack_errors == 0, $sformatf("%0d acknowledge mismatches in %0d cycles", ack_errors, compared_cycles));
+        verdict(held_errors == 0, $sformatf("%0d held acknowledge mismatches in %0d cycles", held_errors,
+                                            compared_cycles));
         verdict(copy_errors == 0, $sformatf("%0d snapshot mismatches in %0d cycles", copy_errors, compared_cycles));
         verdict(ring_completions > 200, $sformatf("only %0d handshakes completed", ring_completions));
 

@@ -104,6 +104,7 @@ module ring_tb;
     wire          lock_restart;
     wire          snapshot_request;
     wire          snapshot_ack;
+    wire          snapshot_ack_held;
     wire [1151:0] snapshot;
     reg           count_pair = 1'b0;
     reg  [1:0]    codeword_event = 2'd0;
@@ -143,8 +144,9 @@ module ring_tb;
         .am_period        (am_period),
         .lock_restart     (lock_restart),
         .snapshot_request (snapshot_request),
-        .snapshot_ack     (snapshot_ack),
-        .snapshot         (snapshot)
+        .snapshot_ack      (snapshot_ack),
+        .snapshot_ack_held (snapshot_ack_held),
+        .snapshot          (snapshot)
     );
 
     counters u_counters (
@@ -159,6 +161,7 @@ module ring_tb;
         .snapshot_request       (snapshot_request),
         .ring_reset_n           (rst_ring_sync_n),
         .snapshot_ack           (snapshot_ack),
+        .snapshot_ack_held      (snapshot_ack_held),
         .snapshot               (snapshot)
     );
 
@@ -766,6 +769,46 @@ module ring_tb;
         snapshot_status = 3'b001;
         shadow_from_tally();
         check_counters(label);
+    endtask
+
+    // The first SNAPSHOT write after a ring reset that cut off an unread copy completes at
+    // once with that copy, and takes no new one.
+    task automatic snapshot_kept(input string label);
+        int write_id;
+        int read_id;
+        int events;
+        events = snapshot_events;
+        write_id = push_write(ADDRESS_SNAPSHOT, $urandom);
+        read_id = push_read(ADDRESS_SNAPSHOT);
+        wait_done(read_id);
+        verdict(result(read_id) === 32'h1,
+                $sformatf("%s: SNAPSHOT read right behind the write: expected 00000001, got %h", label,
+                          result(read_id)));
+        ring_cycles(12);
+        verdict(snapshot_events == events,
+                $sformatf("%s: %0d copies taken, expected none", label, snapshot_events - events));
+        snapshot_status = 3'b001;
+        shadow_from_tally();
+        check_counters(label);
+    endtask
+
+    // a snapshot polled to completion with no counter read
+    task automatic snapshot_unread(input string label);
+        int         polls;
+        logic [2:0] status;
+        snapshot_expected = snapshot_expected + 1;
+        write_register(ADDRESS_SNAPSHOT, 32'd0);
+        poll_snapshot(100, status, polls);
+        verdict(status === 3'b001, $sformatf("%s: snapshot ended with status %b", label, status));
+        snapshot_status = 3'b001;
+        shadow_from_tally();
+    endtask
+
+    task automatic ring_reset_alone();
+        ring_reset_start();
+        ring_release(RING_RESET_CYCLES);
+        ring_reset_end();
+        ring_cycles(40);
     endtask
 
     task automatic line_reset(input int cycles);
@@ -1469,6 +1512,7 @@ module ring_tb;
             if (snapshot_ack !== 1'b0)
                 snapshot_normal("making the count even");
             wait_queue_empty();
+            events = snapshot_events;
             snapshot_expected = snapshot_expected + 1;
             id = push_write(ADDRESS_SNAPSHOT, 32'd0);
             repeat (3 + offset) @(negedge clk_ring);
@@ -1476,11 +1520,37 @@ module ring_tb;
             ring_release(RING_RESET_CYCLES);
             ring_reset_end();
             ring_cycles(40);
+            took = (snapshot_events != events);
             check_register(ADDRESS_SNAPSHOT);
             check_counters({label, ", counters"});
             expect_no_spurious(label);
+            if (took)
+                snapshot_kept({label, ", copy taken before the reset"});
             snapshot_normal({label, ", next snapshot"});
         end
+
+        // A completed snapshot with no counter read is kept through a ring reset, and through
+        // a second one; one with a counter read is not. A datapath reset drops a kept copy.
+        snapshot_unread("completed, unread");
+        ring_reset_alone();
+        check_register(ADDRESS_SNAPSHOT);
+        check_counters("completed, unread, after a ring reset");
+        ring_reset_alone();
+        snapshot_kept("completed, unread, after two ring resets");
+        ring_reset_alone();
+        snapshot_normal("kept copy read, then a ring reset");
+        snapshot_unread("completed, one counter read");
+        check_register(12'h020);
+        ring_reset_alone();
+        snapshot_normal("completed, one counter read, after a ring reset");
+        snapshot_unread("completed, unread, before a datapath reset");
+        ring_reset_alone();
+        line_reset(LINE_RESET_CYCLES);
+        aligned = 1'b1;
+        ring_cycles(8);
+        check_counters("kept copy after a datapath reset");
+        snapshot_normal("kept copy dropped by a datapath reset");
+        expect_no_spurious("kept copies");
 
         // ring reset in the middle of requests (DR-4), then the two-idle rule
         phase = "DR-4";
@@ -1614,6 +1684,41 @@ module ring_tb;
             $display("restart edges in clk_q phase eighths %b, %0d AM_PERIOD reads latched so far", eighths,
                      am_captures);
         end
+
+        // A PAIRS read latched around the start of a datapath reset returns the last snapshot
+        // or 0, never the live count. The read is pushed on a falling clk_ring edge; its header
+        // is driven on the next rising edge and sampled on the one after, and the read latches
+        // on the third, 10 ns from the push.
+        phase = "read at a datapath reset";
+        traffic = 1;
+        cases = 0;
+        for (int step = 0; step < 36; step = step + 1) begin
+            logic [31:0] held_count;
+            real         lead;
+            string       label;
+            snapshot_normal("before a read at a datapath reset");
+            held_count = shadow[16];
+            ring_cycles(30);
+            wait_queue_empty();
+            lead = 0.1 + step * LINE_PERIOD / 3.0;
+            label = $sformatf("PAIRS read latched %0.2f ns after rst_line_n falls", lead);
+            cases = cases + 1;
+            @(negedge clk_ring);
+            id = push_read(12'h020);
+            fork
+                begin
+                    #(10.0 - lead);
+                    line_reset(LINE_RESET_CYCLES);
+                end
+                wait_done(id);
+            join
+            sweep_check(result(id) === held_count || result(id) === 32'd0, "read at reset: live count returned",
+                        $sformatf("%s: got %h, snapshot %h", label, result(id), held_count));
+            aligned = 1'b1;
+            ring_cycles(8);
+        end
+        sweep_report("read at reset", cases);
+        expect_no_spurious("read at a datapath reset");
 
         // summary
         phase = "end";
