@@ -536,6 +536,34 @@ module ring_tb;
         ring_edge_before = $realtime;
     end
 
+    // The ring's AM_PERIOD register reaches clk_q with no common clock. For one clk_q period
+    // after each change, the bound on that crossing, its bits are shown as X, so a clk_q flop
+    // that takes them then becomes X, as a flop of the chip could take old bits, new bits or
+    // go metastable. The value in use must never be unknown.
+    bit          period_in_flight = 1'b0;
+    logic [15:0] period_arrived;
+    int          am_period_unknown = 0;
+
+    always @(u_regs.period_setting) begin
+        if (!period_in_flight && !$isunknown(u_regs.period_setting)) begin
+            period_in_flight = 1'b1;
+            period_arrived = u_regs.period_setting;
+            force u_regs.period_setting = 16'hxxxx;
+            #(Q_PERIOD);
+            force u_regs.period_setting = period_arrived;
+            release u_regs.period_setting;
+            period_in_flight = 1'b0;
+        end
+    end
+
+    always @(posedge clk_q) begin
+        if ($isunknown(am_period) && rst_ring_n === 1'b1 && $realtime > 100.0) begin
+            am_period_unknown = am_period_unknown + 1;
+            if (am_period_unknown <= 5)
+                $display("FAIL [%s]: am_period %h in use at %0t", phase, am_period, $realtime);
+        end
+    end
+
     // clk_q phase of the clk_ring edge that takes a lock restart
     realtime q_rise = 0.0;
     realtime restart_phase = -1.0;
@@ -1720,6 +1748,90 @@ module ring_tb;
         sweep_report("read at reset", cases);
         expect_no_spurious("read at a datapath reset");
 
+        // AM_PERIOD written while the datapath is in reset, with 4,096 in use and the reset
+        // released from 6 ns before to 16 ns after the clk_ring edge that takes the write.
+        // The value in use must be the old or the new value, never a mix.
+        phase = "AM_PERIOD at a datapath reset release";
+        cases = 0;
+        for (int step = 0; step < 40; step = step + 1) begin
+            logic [15:0] written;
+            real         lead;
+            string       label;
+            int          read_id;
+            written = 16'h0400 + 16'(step);
+            lead = -6.0 + step * 0.55;
+            label = $sformatf("AM_PERIOD %0d written %0.2f ns before rst_line_n rises", written, lead);
+            cases = cases + 1;
+            write_register(ADDRESS_AM_PERIOD, 32'd4096);
+            am_ring_copy = 16'd4096;
+            restart_lock();
+            check_configuration("4,096 in use before the release sweep");
+            rst_line_n = 1'b0;
+            aligned = 1'b0;
+            repeat (LINE_RESET_CYCLES) @(posedge clk_line);
+            wait_queue_empty();
+            @(negedge clk_ring);
+            id = push_write(ADDRESS_AM_PERIOD, {16'd0, written});
+            read_id = push_read(ADDRESS_AM_PERIOD);
+            am_ring_copy = written;
+            fork
+                begin
+                    #(10.0 + lead);
+                    rst_line_n = 1'b1;
+                end
+                wait_done(read_id);
+            join
+            ring_cycles(12);
+            sweep_check(result(read_id) === 32'd4096, "release: read right behind the write not the old value",
+                        $sformatf("%s: got %h", label, result(read_id)));
+            sweep_check(am_period === 16'd4096 || am_period === written, "release: value in use neither old nor new",
+                        $sformatf("%s: %h in use", label, am_period));
+            if (lead > 14.0)
+                sweep_check(am_period === written, "release: write long before the release not taken",
+                            $sformatf("%s: %h in use", label, am_period));
+            if (lead < -5.0)
+                sweep_check(am_period === 16'd4096, "release: write after the release taken",
+                            $sformatf("%s: %h in use", label, am_period));
+            am_in_use = am_period;
+            shadow_clear();
+            aligned = 1'b1;
+            check_configuration(label);
+        end
+        sweep_report("release:", cases);
+
+        // In a datapath reset, a read right behind an AM_PERIOD write returns the old value
+        // and the next request the new one, at every clk_ring phase against clk_q
+        rst_line_n = 1'b0;
+        aligned = 1'b0;
+        repeat (LINE_RESET_CYCLES) @(posedge clk_line);
+        for (int step = 0; step < 16; step = step + 1) begin
+            logic [15:0] previous;
+            logic [15:0] written;
+            int          read_ids [0:1];
+            previous = am_period;
+            written = 16'h0800 + 16'(step);
+            wait_queue_empty();
+            ring_cycles(1 + step % 3);
+            id = push_write(ADDRESS_AM_PERIOD, {16'd0, written});
+            read_ids[0] = push_read(ADDRESS_AM_PERIOD);
+            read_ids[1] = push_read(ADDRESS_AM_PERIOD);
+            am_ring_copy = written;
+            wait_done(read_ids[1]);
+            verdict(result(read_ids[0]) === {16'd0, previous},
+                    $sformatf("AM_PERIOD read right behind its write in a datapath reset: got %h, expected %h",
+                              result(read_ids[0]), previous));
+            verdict(result(read_ids[1]) === {16'd0, written},
+                    $sformatf("AM_PERIOD read two requests behind its write in a datapath reset: got %h, expected %h",
+                              result(read_ids[1]), written));
+        end
+        #0.1;
+        rst_line_n = 1'b1;
+        am_in_use = am_ring_copy;
+        shadow_clear();
+        aligned = 1'b1;
+        ring_cycles(12);
+        check_configuration("after writes in a datapath reset");
+
         // summary
         phase = "end";
         verdict(stale_reads == 0, $sformatf("%0d SNAPSHOT reads right behind a SNAPSHOT write returned the old status; first: %s",
@@ -1729,6 +1841,7 @@ module ring_tb;
         verdict(flits_changed == 0, $sformatf("%0d of %0d flits changed or late", flits_changed, flits_checked));
         verdict(am_period_jumps == 0, $sformatf("%0d changes of am_period outside a restart or reset",
                                                am_period_jumps));
+        verdict(am_period_unknown == 0, $sformatf("am_period unknown in %0d clk_q cycles", am_period_unknown));
         verdict(am_capture_faults == 0 && am_captures > 20,
                 $sformatf("%0d of %0d AM_PERIOD reads met a change of the value in use", am_capture_faults,
                           am_captures));
