@@ -98,11 +98,11 @@ set_false_path -hold -from [get_ports rst_ring_n]
 
 # ring crossings
 # Status, lock and snapshot bits cross from clk_line and clk_q into clk_ring, and the
-# snapshot request, ring reset and lock restart back, each through a two-stage
-# synchronizer; the snapshot words and the marker period are copies qualified by a
-# synchronized toggle or a held reset. Each bound is the faster clock's period, which keeps
-# the spread of a qualified word within one capture cycle; hold between unrelated clocks
-# is meaningless. No path joins clk_h and clk_ring.
+# snapshot request, ring reset, lock restart and marker period toggles back, each through a
+# two-stage synchronizer. The snapshot words and the marker period are copies taken only
+# after a synchronized toggle has passed both stages. Each bound is the faster clock's
+# period, so a qualified word has settled one capture cycle before it is taken, and hold
+# between unrelated clocks is meaningless. No path joins clk_h and clk_ring.
 set_max_delay 658.8 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_line]
 set_max_delay 658.8 -ignore_clock_latency -from [get_clocks clk_line] -to [get_clocks clk_ring]
 set_max_delay 2635.2 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_q]

@@ -68,28 +68,29 @@ reason = "each reset asserts asynchronously and leaves through a two-stage synch
 scheme = "synchroniser"
 from = ["u_clock_reset.phase_slip*", "u_interleave.beat_flags[5]*", "lanes[*].u_am_lock.locked*",
         "u_clock_reset.u_line_reset.stage2*", "u_counters.snapshot_ack*"]
-reason = "status levels and the snapshot acknowledge toggle, read in clk_ring through two-stage synchronizers"
+reason = "status levels, the snapshot acknowledge toggle and its value held through a ring reset, read in clk_ring through two-stage synchronizers"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.snapshot_request*", "u_regs.restart_toggle*", "u_clock_reset.u_ring_reset.stage2*"]
-reason = "snapshot request and lock restart toggles and the ring's reset state, into clk_line and clk_q through two-stage synchronizers"
+from = ["u_regs.snapshot_request*", "u_regs.restart_toggle*", "u_regs.period_toggle*",
+        "u_clock_reset.u_ring_reset.stage2*"]
+reason = "snapshot request, lock restart and marker period toggles and the ring's reset state, into clk_line and clk_q through two-stage synchronizers"
 
-# words qualified by a synchronized toggle or a held reset
+# words qualified by a synchronized toggle
 [[crossing]]
 scheme = "qualified"
 from = ["u_counters.*copy*"]
-reason = "counter snapshot, held in clk_line from the copy on; reads in clk_ring take it only once the synchronized acknowledge shows the copy complete"
+reason = "counter snapshot, which changes in clk_line only at a copy that answers a request and keeps its value through a datapath reset; reads in clk_ring take it only while the ring end holds it valid, which the synchronized acknowledge (or the synchronized held acknowledge for a copy kept through a ring reset) sets, and the SNAPSHOT write that sends the next request, a ring reset and the synchronized datapath reset clear"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.period_setting*"]
-reason = "marker period from the ring, taken in clk_q only while the datapath reset is held or on a synchronized lock restart, with the setting static since the write"
+reason = "marker period from the ring, taken into its clk_q copy two clk_q cycles after the write's toggle reaches the first synchronizer stage, 5.3 to 10.5 ns after the write, and static from the write until the next write at least 12 ns after it"
 
 # the marker period in use, read back over the ring
 [[crossing]]
 scheme = "static"
 from = ["u_regs.am_period*"]
 to = ["u_ring_node.read_latch*"]
-reason = "outside a datapath reset the period in use changes only at a lock restart, two to four clk_q cycles (5.3 to 10.5 ns) after the clk_ring edge that takes the CONTROL write, and a read right behind the restart latches it 4 ns after that edge, the next request 16 ns after it; in a datapath reset it changes one clk_q cycle after each AM_PERIOD write and when the reset starts, and software does not read AM_PERIOD in the request right behind a write of it while the datapath is in reset, nor while a datapath reset starts if it has written AM_PERIOD since the last restart (interface specification, Register map, Configuration)"
+reason = "the period in use changes at a lock restart 5.3 to 10.5 ns after the clk_ring edge that takes the CONTROL write, and in a datapath reset 7.9 to 13.2 ns after the edge that takes an AM_PERIOD write, so between the reads of the request right behind (latched 4 ns after that edge) and the next (16 ns); a ring reset changes it only while the node serves no read; at the start of a datapath reset it can change, and software does not read AM_PERIOD then if it has written AM_PERIOD since the last restart (interface specification, Configuration)"
 
