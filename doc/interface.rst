@@ -137,14 +137,28 @@ that arrived aligned are counted, and each codeword is counted once.
 Snapshot
 ~~~~~~~~
 
-A write to SNAPSHOT clears complete and sets pending. A datapath reset clears the live
-counters and the snapshot, so counter reads return 0 after it until the next snapshot.
-The ring end sees the datapath reset through a synchronizer, two or three clk_ring
-cycles late, and bit 1 refers to the reset as the ring end saw it. The request crosses into
-clk_line, where every live counter is copied into the snapshot in one cycle and then
-counts on from that cycle's increments, so no event is lost or counted twice. The
-acknowledge returns to clk_ring and sets complete. Software polls SNAPSHOT until
-complete is 1 and then reads the counters.
+A write to SNAPSHOT clears complete and sets pending. The request crosses into clk_line,
+where every live counter is copied into the snapshot in one cycle and then counts on from
+that cycle's increments, so no event is lost or counted twice. The acknowledge returns to
+clk_ring and sets complete. Software polls SNAPSHOT until complete is 1 and then reads the
+counters. The snapshot changes only at such a copy, so it never changes while it can be
+read.
+
+A datapath reset clears the live counters and the snapshot, so counter reads return 0
+after it until the next snapshot. The ring end sees the datapath reset through a
+synchronizer, two or three clk_ring cycles late, and bit 1 refers to the reset as the ring
+end saw it. Counter reads latched up to the clk_ring cycle in which the ring end sees the
+reset return the last snapshot, and later ones return 0.
+
+Because the live counters restart at every copy, a ring reset must not throw a copy away
+before software has read it. A copy is kept through a ring reset if the clk_line end had
+taken it for the last request before the reset and no counter was read from it, whether or
+not it had completed. The ring reset still clears pending and complete, and counters read
+0. The first SNAPSHOT write after the reset then sends no request and completes at once
+with the kept copy, so a read right behind that write already finds complete set, and the
+snapshot after it holds the events since the copy. For example, if the ring is reset three
+clk_ring cycles after a SNAPSHOT write, the next write returns the counts up to the copy
+taken for the first write, and a second write returns the counts since that copy.
 
 ========================================================  ======================================================================
 Case                                                      Outcome
@@ -160,8 +174,13 @@ SNAPSHOT written while the datapath is in reset           completes at once with
                                                           still in flight sends no request of its own and completes with that
                                                           answer, whose copy was taken after the reset ended but up to about
                                                           three clk_ring cycles before the write
-``rst_ring_n`` asserted while a snapshot is pending       pending and complete clear; the clk_line end clears its handshake, so
-                                                          no stale request or acknowledge survives; the next write works
+``rst_ring_n`` asserted while a snapshot is pending       pending and complete clear and counters read 0; no stale request or
+                                                          acknowledge survives. If the copy had been taken, the next write
+                                                          completes at once with it, and otherwise it takes a new copy
+``rst_ring_n`` asserted after a snapshot completed        with no counter read from it, the next write completes at once with
+                                                          it; after a counter read, the next write takes a new copy
+``rst_line_n`` asserted while a copy is kept              the kept copy is dropped with the counters; the next write takes a
+                                                          new copy
 counter increment in the snapshot cycle                   goes to the new count, not the snapshot
 ========================================================  ======================================================================
 
@@ -176,17 +195,22 @@ is under two pairs on a lane. Software must not write AM_PERIOD in the same requ
 sequence as the restart that should take it: a write followed by a restart in the next
 request is enough, because each request takes three clk_ring cycles.
 
+Each AM_PERIOD write reaches a clk_q copy of the ring register through a synchronized
+toggle, 5.3 to 10.5 ns after the clk_ring edge that takes the write, and a ring reset sets
+that copy to 4,096. The value in use is loaded only from this copy, so it is always a
+whole value. While the datapath is in reset, the value in use follows the copy one clk_q
+cycle later, 7.9 to 13.2 ns after the edge that takes the write, and it takes the copy when
+a datapath reset starts.
+
 A read of AM_PERIOD latches the value in use straight from its clk_q register, with no
 synchronizer, in the clk_ring cycle in which the node decodes the read's header. If the
 value changed in that cycle, the read could return some bits of the old value and some of
-the new one. Outside a datapath reset the value changes only at a lock restart, two to
-four clk_q cycles (5.3 to 10.5 ns) after the clk_ring edge that takes the CONTROL write,
-and no read can meet that change. A read right behind the restart latches the old value
-4 ns after that edge, and the request after it latches the new value 16 ns after it.
-While the datapath is in reset, however, the value in use follows the ring register one
-clk_q cycle behind each write, and it takes the ring register's value when a datapath
-reset starts. Software must therefore not read AM_PERIOD in the request right behind a
-write of AM_PERIOD while the datapath is in reset, and must not read AM_PERIOD while a
+the new one. A lock restart changes the value two to four clk_q cycles (5.3 to 10.5 ns)
+after the clk_ring edge that takes the CONTROL write, and a write in a datapath reset
+changes it 7.9 to 13.2 ns after the edge that takes it. No read can meet either change. A
+read in the request right behind the write latches the old value 4 ns after that edge, and
+the request after it latches the new value 16 ns after it. The start of a datapath reset,
+however, can change the value at any time, so software must not read AM_PERIOD while a
 datapath reset starts if it has written AM_PERIOD since the last restart. The block does
 not detect a read that breaks this rule.
 
@@ -199,6 +223,8 @@ AM_PERIOD write and datapath use                          the datapath keeps its
 two requests in flight on the ring                        served in ring order; a read after a write to the same register returns
                                                           the written value (or the value in use, for AM_PERIOD)
 AM_PERIOD read in the request right behind a restart      the old value; the next request reads the new one
-AM_PERIOD read right behind a write of it, in a datapath  not allowed: the value in use changes one clk_q cycle after the write,
-reset                                                     inside the read's latching cycle
+AM_PERIOD read right behind a write of it, in a datapath  the old value; the next request reads the new one
+reset
+AM_PERIOD written as ``rst_line_n`` rises                 the old or the new value stays in use until the next restart or
+                                                          datapath reset, never a mix of the two
 ========================================================  ======================================================================

@@ -298,16 +298,20 @@ rst_line_n    64 clk_line cycles (42 ns)   Lock, deskew, framing and counters re
                                            its phase. The transmit side sends framed error pairs until
                                            the receive side is aligned again.
 rst_ring_n    4 clk_ring cycles (16 ns)    The ring registers return to their reset values and the
-                                           snapshot handshake clears at both ends. The datapath keeps
-                                           running on the configuration it uses. Flits pass through
-                                           unchanged, and the node decodes no header until two idle
-                                           flits have passed after the release.
+                                           snapshot handshake clears at both ends, but a counter copy
+                                           that software has not read is kept for the next SNAPSHOT
+                                           write. The datapath keeps running on the configuration it
+                                           uses. Flits pass through unchanged, and the node decodes no
+                                           header until two idle flits have passed after the release.
 ============  ===========================  ==========================================================
 
 The minimum of ``rst_line_n`` covers two clk_q edges of the slowest synchronizer (8
-cycles), the 30-entry deskew window and the control pipelines with margin; the minimum
-of ``rst_ring_n`` covers the ring synchronizer and the clk_line synchronizer that
-carries the ring reset to the snapshot handshake.
+cycles), the 30-entry deskew window and the control pipelines with margin. The minimum
+of ``rst_ring_n`` covers the ring synchronizer, the clk_line synchronizer that carries the
+ring reset to the snapshot handshake, and the way back of the acknowledge that the
+clk_line end holds from that moment. The ring end compares it with its own last request
+on its last reset edge, at least five clk_ring cycles after its synchronized reset falls,
+and the held acknowledge has settled three cycles after that fall.
 
 Modes
 -----
@@ -635,6 +639,16 @@ on clk_ring. The protocol and the register map are in the interface specificatio
 Every read is served from clk_ring registers or from values that are static while they
 are read: status arrives through synchronizers, and counters arrive as a snapshot.
 
+The snapshot bank in clk_line changes only at a copy that answers a request, never in a
+datapath reset. The ring end keeps its own valid bit for the bank, set by the synchronized
+acknowledge (or by a copy kept through a ring reset) and cleared by the write that sends
+the next request, by a ring reset and when it sees a datapath reset, and serves counter
+reads only while it is set. Configuration crosses the other way as toggles. A write of
+AM_PERIOD flips a toggle, and two clk_q cycles after the toggle reaches the first
+synchronizer stage, the clk_q end loads its own copy of the register, from which the value in use is loaded at a restart or in a datapath reset. The
+ring register is static from a write until the next write, at least 12 ns later, and the
+load comes 5.3 to 10.5 ns after the write, so no flop takes it while it changes.
+
 Floorplan
 ---------
 
@@ -774,7 +788,8 @@ clk_q to clk_h (receive gearing)    1,120 bits   one clk_h period
 clk_h to clk_line (deskewed beats)  560 bits     one clk_line period
 clk_line to clk_q (transmit)        1,120 bits   one clk_line period
 clk_ring to the others              status,      synchronizers and qualified copies,
-                                    snapshot     bounded by set_max_delay
+                                    snapshot,    bounded by set_max_delay
+                                    AM_PERIOD
 ==================================  ===========  ====================
 
 Insertion delay
