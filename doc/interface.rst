@@ -147,8 +147,9 @@ read.
 A datapath reset clears the live counters and the snapshot, so counter reads return 0
 after it until the next snapshot. The ring end sees the datapath reset through a
 synchronizer, two or three clk_ring cycles late, and bit 1 refers to the reset as the ring
-end saw it. Counter reads latched up to the clk_ring cycle in which the ring end sees the
-reset return the last snapshot, and later ones return 0.
+end saw it. A counter read latched on the clk_ring edge at which a STATUS read would first
+show the datapath in reset still returns the last snapshot, and reads latched from the
+next edge on return 0.
 
 Because the live counters restart at every copy, a ring reset must not throw a copy away
 before software has read it. A copy is kept through a ring reset if the clk_line end had
