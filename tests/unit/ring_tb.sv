@@ -104,6 +104,7 @@ module ring_tb;
     wire          lock_restart;
     wire          snapshot_request;
     wire          snapshot_ack;
+    wire          snapshot_ack_held;
     wire [1151:0] snapshot;
     reg           count_pair = 1'b0;
     reg  [1:0]    codeword_event = 2'd0;
@@ -143,8 +144,9 @@ module ring_tb;
         .am_period        (am_period),
         .lock_restart     (lock_restart),
         .snapshot_request (snapshot_request),
-        .snapshot_ack     (snapshot_ack),
-        .snapshot         (snapshot)
+        .snapshot_ack      (snapshot_ack),
+        .snapshot_ack_held (snapshot_ack_held),
+        .snapshot          (snapshot)
     );
 
     counters u_counters (
@@ -159,6 +161,7 @@ module ring_tb;
         .snapshot_request       (snapshot_request),
         .ring_reset_n           (rst_ring_sync_n),
         .snapshot_ack           (snapshot_ack),
+        .snapshot_ack_held      (snapshot_ack_held),
         .snapshot               (snapshot)
     );
 
@@ -533,6 +536,34 @@ module ring_tb;
         ring_edge_before = $realtime;
     end
 
+    // The ring's AM_PERIOD register reaches clk_q with no common clock. For one clk_q period
+    // after each change, the bound on that crossing, its bits are shown as X, so a clk_q flop
+    // that takes them then becomes X, as a flop of the chip could take old bits, new bits or
+    // go metastable. The value in use must never be unknown.
+    bit          period_in_flight = 1'b0;
+    logic [15:0] period_arrived;
+    int          am_period_unknown = 0;
+
+    always @(u_regs.period_setting) begin
+        if (!period_in_flight && !$isunknown(u_regs.period_setting)) begin
+            period_in_flight = 1'b1;
+            period_arrived = u_regs.period_setting;
+            force u_regs.period_setting = 16'hxxxx;
+            #(Q_PERIOD);
+            force u_regs.period_setting = period_arrived;
+            release u_regs.period_setting;
+            period_in_flight = 1'b0;
+        end
+    end
+
+    always @(posedge clk_q) begin
+        if ($isunknown(am_period) && rst_ring_n === 1'b1 && $realtime > 100.0) begin
+            am_period_unknown = am_period_unknown + 1;
+            if (am_period_unknown <= 5)
+                $display("FAIL [%s]: am_period %h in use at %0t", phase, am_period, $realtime);
+        end
+    end
+
     // clk_q phase of the clk_ring edge that takes a lock restart
     realtime q_rise = 0.0;
     realtime restart_phase = -1.0;
@@ -766,6 +797,46 @@ module ring_tb;
         snapshot_status = 3'b001;
         shadow_from_tally();
         check_counters(label);
+    endtask
+
+    // The first SNAPSHOT write after a ring reset that cut off an unread copy completes at
+    // once with that copy, and takes no new one.
+    task automatic snapshot_kept(input string label);
+        int write_id;
+        int read_id;
+        int events;
+        events = snapshot_events;
+        write_id = push_write(ADDRESS_SNAPSHOT, $urandom);
+        read_id = push_read(ADDRESS_SNAPSHOT);
+        wait_done(read_id);
+        verdict(result(read_id) === 32'h1,
+                $sformatf("%s: SNAPSHOT read right behind the write: expected 00000001, got %h", label,
+                          result(read_id)));
+        ring_cycles(12);
+        verdict(snapshot_events == events,
+                $sformatf("%s: %0d copies taken, expected none", label, snapshot_events - events));
+        snapshot_status = 3'b001;
+        shadow_from_tally();
+        check_counters(label);
+    endtask
+
+    // a snapshot polled to completion with no counter read
+    task automatic snapshot_unread(input string label);
+        int         polls;
+        logic [2:0] status;
+        snapshot_expected = snapshot_expected + 1;
+        write_register(ADDRESS_SNAPSHOT, 32'd0);
+        poll_snapshot(100, status, polls);
+        verdict(status === 3'b001, $sformatf("%s: snapshot ended with status %b", label, status));
+        snapshot_status = 3'b001;
+        shadow_from_tally();
+    endtask
+
+    task automatic ring_reset_alone();
+        ring_reset_start();
+        ring_release(RING_RESET_CYCLES);
+        ring_reset_end();
+        ring_cycles(40);
     endtask
 
     task automatic line_reset(input int cycles);
@@ -1469,6 +1540,7 @@ module ring_tb;
             if (snapshot_ack !== 1'b0)
                 snapshot_normal("making the count even");
             wait_queue_empty();
+            events = snapshot_events;
             snapshot_expected = snapshot_expected + 1;
             id = push_write(ADDRESS_SNAPSHOT, 32'd0);
             repeat (3 + offset) @(negedge clk_ring);
@@ -1476,11 +1548,37 @@ module ring_tb;
             ring_release(RING_RESET_CYCLES);
             ring_reset_end();
             ring_cycles(40);
+            took = (snapshot_events != events);
             check_register(ADDRESS_SNAPSHOT);
             check_counters({label, ", counters"});
             expect_no_spurious(label);
+            if (took)
+                snapshot_kept({label, ", copy taken before the reset"});
             snapshot_normal({label, ", next snapshot"});
         end
+
+        // A completed snapshot with no counter read is kept through a ring reset, and through
+        // a second one; one with a counter read is not. A datapath reset drops a kept copy.
+        snapshot_unread("completed, unread");
+        ring_reset_alone();
+        check_register(ADDRESS_SNAPSHOT);
+        check_counters("completed, unread, after a ring reset");
+        ring_reset_alone();
+        snapshot_kept("completed, unread, after two ring resets");
+        ring_reset_alone();
+        snapshot_normal("kept copy read, then a ring reset");
+        snapshot_unread("completed, one counter read");
+        check_register(12'h020);
+        ring_reset_alone();
+        snapshot_normal("completed, one counter read, after a ring reset");
+        snapshot_unread("completed, unread, before a datapath reset");
+        ring_reset_alone();
+        line_reset(LINE_RESET_CYCLES);
+        aligned = 1'b1;
+        ring_cycles(8);
+        check_counters("kept copy after a datapath reset");
+        snapshot_normal("kept copy dropped by a datapath reset");
+        expect_no_spurious("kept copies");
 
         // ring reset in the middle of requests (DR-4), then the two-idle rule
         phase = "DR-4";
@@ -1615,6 +1713,125 @@ module ring_tb;
                      am_captures);
         end
 
+        // A PAIRS read latched around the start of a datapath reset returns the last snapshot
+        // or 0, never the live count. The read is pushed on a falling clk_ring edge; its header
+        // is driven on the next rising edge and sampled on the one after, and the read latches
+        // on the third, 10 ns from the push.
+        phase = "read at a datapath reset";
+        traffic = 1;
+        cases = 0;
+        for (int step = 0; step < 36; step = step + 1) begin
+            logic [31:0] held_count;
+            real         lead;
+            string       label;
+            snapshot_normal("before a read at a datapath reset");
+            held_count = shadow[16];
+            ring_cycles(30);
+            wait_queue_empty();
+            lead = 0.1 + step * LINE_PERIOD / 3.0;
+            label = $sformatf("PAIRS read latched %0.2f ns after rst_line_n falls", lead);
+            cases = cases + 1;
+            @(negedge clk_ring);
+            id = push_read(12'h020);
+            fork
+                begin
+                    #(10.0 - lead);
+                    line_reset(LINE_RESET_CYCLES);
+                end
+                wait_done(id);
+            join
+            sweep_check(result(id) === held_count || result(id) === 32'd0, "read at reset: live count returned",
+                        $sformatf("%s: got %h, snapshot %h", label, result(id), held_count));
+            aligned = 1'b1;
+            ring_cycles(8);
+        end
+        sweep_report("read at reset", cases);
+        expect_no_spurious("read at a datapath reset");
+
+        // AM_PERIOD written while the datapath is in reset, with 4,096 in use and the reset
+        // released from 6 ns before to 16 ns after the clk_ring edge that takes the write.
+        // The value in use must be the old or the new value, never a mix.
+        phase = "AM_PERIOD at a datapath reset release";
+        cases = 0;
+        for (int step = 0; step < 40; step = step + 1) begin
+            logic [15:0] written;
+            real         lead;
+            string       label;
+            int          read_id;
+            written = 16'h0400 + 16'(step);
+            lead = -6.0 + step * 0.55;
+            label = $sformatf("AM_PERIOD %0d written %0.2f ns before rst_line_n rises", written, lead);
+            cases = cases + 1;
+            write_register(ADDRESS_AM_PERIOD, 32'd4096);
+            am_ring_copy = 16'd4096;
+            restart_lock();
+            check_configuration("4,096 in use before the release sweep");
+            rst_line_n = 1'b0;
+            aligned = 1'b0;
+            repeat (LINE_RESET_CYCLES) @(posedge clk_line);
+            wait_queue_empty();
+            @(negedge clk_ring);
+            id = push_write(ADDRESS_AM_PERIOD, {16'd0, written});
+            read_id = push_read(ADDRESS_AM_PERIOD);
+            am_ring_copy = written;
+            fork
+                begin
+                    #(10.0 + lead);
+                    rst_line_n = 1'b1;
+                end
+                wait_done(read_id);
+            join
+            ring_cycles(12);
+            sweep_check(result(read_id) === 32'd4096, "release: read right behind the write not the old value",
+                        $sformatf("%s: got %h", label, result(read_id)));
+            sweep_check(am_period === 16'd4096 || am_period === written, "release: value in use neither old nor new",
+                        $sformatf("%s: %h in use", label, am_period));
+            if (lead > 14.0)
+                sweep_check(am_period === written, "release: write long before the release not taken",
+                            $sformatf("%s: %h in use", label, am_period));
+            if (lead < -5.0)
+                sweep_check(am_period === 16'd4096, "release: write after the release taken",
+                            $sformatf("%s: %h in use", label, am_period));
+            am_in_use = am_period;
+            shadow_clear();
+            aligned = 1'b1;
+            check_configuration(label);
+        end
+        sweep_report("release:", cases);
+
+        // In a datapath reset, a read right behind an AM_PERIOD write returns the old value
+        // and the next request the new one, at every clk_ring phase against clk_q
+        rst_line_n = 1'b0;
+        aligned = 1'b0;
+        repeat (LINE_RESET_CYCLES) @(posedge clk_line);
+        for (int step = 0; step < 16; step = step + 1) begin
+            logic [15:0] previous;
+            logic [15:0] written;
+            int          read_ids [0:1];
+            previous = am_period;
+            written = 16'h0800 + 16'(step);
+            wait_queue_empty();
+            ring_cycles(1 + step % 3);
+            id = push_write(ADDRESS_AM_PERIOD, {16'd0, written});
+            read_ids[0] = push_read(ADDRESS_AM_PERIOD);
+            read_ids[1] = push_read(ADDRESS_AM_PERIOD);
+            am_ring_copy = written;
+            wait_done(read_ids[1]);
+            verdict(result(read_ids[0]) === {16'd0, previous},
+                    $sformatf("AM_PERIOD read right behind its write in a datapath reset: got %h, expected %h",
+                              result(read_ids[0]), previous));
+            verdict(result(read_ids[1]) === {16'd0, written},
+                    $sformatf("AM_PERIOD read two requests behind its write in a datapath reset: got %h, expected %h",
+                              result(read_ids[1]), written));
+        end
+        #0.1;
+        rst_line_n = 1'b1;
+        am_in_use = am_ring_copy;
+        shadow_clear();
+        aligned = 1'b1;
+        ring_cycles(12);
+        check_configuration("after writes in a datapath reset");
+
         // summary
         phase = "end";
         verdict(stale_reads == 0, $sformatf("%0d SNAPSHOT reads right behind a SNAPSHOT write returned the old status; first: %s",
@@ -1624,6 +1841,7 @@ module ring_tb;
         verdict(flits_changed == 0, $sformatf("%0d of %0d flits changed or late", flits_changed, flits_checked));
         verdict(am_period_jumps == 0, $sformatf("%0d changes of am_period outside a restart or reset",
                                                am_period_jumps));
+        verdict(am_period_unknown == 0, $sformatf("am_period unknown in %0d clk_q cycles", am_period_unknown));
         verdict(am_capture_faults == 0 && am_captures > 20,
                 $sformatf("%0d of %0d AM_PERIOD reads met a change of the value in use", am_capture_faults,
                           am_captures));
