@@ -152,6 +152,13 @@ module am_lock_tb;
         return -1;
     endfunction
 
+    // A locked lane needs its own number in UM0 or, complemented, in UM3
+    function automatic bit own_number(bit [119:0] bits, int lane);
+        bit [7:0] own;
+        own = AM_UM0[8 * lane +: 8];
+        return (bits[71:64] == own) || (bits[103:96] == ~own);
+    endfunction
+
     longint expected_word [MAX_EVENTS];
     bit     expected_level [MAX_EVENTS];
     int     expected_lane [MAX_EVENTS];
@@ -279,29 +286,36 @@ module am_lock_tb;
             end
             add_event(predicted_word + 2, 1'b1, number_lane(candidate_bits));
 
-            // Locked: three predicted markers in a row that fail drop the lock
+            // Locked: three predicted markers in a row that fail drop the lock. The CM
+            // bits are judged one word after the marker word, the number one word later.
             begin
                 int     misses;
+                int     lane;
                 longint next_marker;
                 misses = 0;
+                lane = number_lane(candidate_bits);
                 next_marker = item + 2;
                 while (!restarted && !done) begin
                     longint next_word;
+                    longint decided;
+                    bit     cm_fails;
                     next_word = marker_word(start_bit + next_marker * period_bits);
-                    if (restart_at >= 0 && restart_at <= next_word + 1) begin
+                    cm_fails = !good_cm(next_marker);
+                    decided = cm_fails ? next_word + 1 : next_word + 2;
+                    if (restart_at >= 0 && restart_at <= decided) begin
                         add_event(restart_at, 1'b0, 0);
                         after_fail = 1'b0;
                         base = restart_at;
                         restart_at = -1;
                         restarted = 1'b1;
-                    end else if (next_word + 1 >= run_words) begin
+                    end else if (decided >= run_words) begin
                         done = 1'b1;
                     end else begin
-                        misses = good_cm(next_marker) ? 0 : misses + 1;
+                        misses = (cm_fails || !own_number(sent_marker(next_marker), lane)) ? misses + 1 : 0;
                         if (misses == 3) begin
-                            add_event(next_word + 1, 1'b0, 0);
+                            add_event(decided, 1'b0, 0);
                             after_fail = 1'b1;
-                            base = next_word + 1;
+                            base = decided;
                             restarted = 1'b1;
                         end
                         next_marker = next_marker + 1;
@@ -428,6 +442,15 @@ module am_lock_tb;
         flip(index, 44);
     endfunction
 
+    // UM0 or UM3 of one marker shows another lane's number
+    function automatic void other_um0(int index, int lane);
+        marker_flip[index][71:64] = marker_flip[index][71:64] ^ AM_UM0[8 * run_lane +: 8] ^ AM_UM0[8 * lane +: 8];
+    endfunction
+
+    function automatic void other_um3(int index, int lane);
+        marker_flip[index][103:96] = marker_flip[index][103:96] ^ AM_UM0[8 * run_lane +: 8] ^ AM_UM0[8 * lane +: 8];
+    endfunction
+
     initial begin
         int     periods [4];
         longint lock_time;
@@ -503,6 +526,70 @@ module am_lock_tb;
         corrupt_both_halves(8);
         run("loss and regain", 13);
         check(expected_count == 3, "loss and regain: three lock events modelled");
+
+        // Markers of another lane at the predicted place: lost after three, locked again
+        // on the new number
+        new_run(13, 70 * 10 + 31, 11, 2013);
+        run_words = marker_word(start_bit + 9 * period_bits) + 4;
+        for (int m = 3; m < MAX_MARKERS; m++)
+            marker_lane[m] = 12;
+        run("another lane's markers", 13);
+        check(expected_count == 3, "another lane's markers: three lock events modelled");
+        check(lane_number == 4'd12, "another lane's markers: locked again as lane 12");
+
+        // Two markers whose UM0 and UM3 both read as another lane lock on that number,
+        // which the own markers after them drop
+        new_run(13, 70 * 10 + 41, 11, 2018);
+        run_words = marker_word(start_bit + 8 * period_bits) + 4;
+        for (int m = 0; m < 2; m++) begin
+            other_um0(m, 12);
+            other_um3(m, 12);
+        end
+        run("wrong number from two markers", 13);
+        check(expected_count == 3, "wrong number from two markers: three lock events modelled");
+        check(lane_number == 4'd11, "wrong number from two markers: locked again as lane 11");
+
+        // Failed CM bits and other numbers count together
+        new_run(9, 70 * 9 + 21, 3, 2014);
+        run_words = marker_word(start_bit + 9 * period_bits) + 4;
+        corrupt_both_halves(3);
+        marker_lane[4] = 15;
+        marker_lane[5] = 0;
+        run("CM miss, then two other numbers", 9);
+        check(expected_count == 3, "CM miss, then two other numbers: three lock events modelled");
+        new_run(9, 70 * 9 + 41, 8, 2015);
+        run_words = marker_word(start_bit + 9 * period_bits) + 4;
+        marker_lane[3] = 9;
+        marker_lane[4] = 7;
+        corrupt_both_halves(5);
+        run("two other numbers, then a CM miss", 9);
+        check(expected_count == 3, "two other numbers, then a CM miss: three lock events modelled");
+
+        // Another number in one UM half only is the own number with bit errors
+        new_run(13, 70 * 10 + 51, 5, 2016);
+        run_words = marker_word(start_bit + 10 * period_bits) + 4;
+        for (int m = 2; m < 5; m++)
+            other_um0(m, 6);
+        for (int m = 5; m < 8; m++)
+            other_um3(m, 4);
+        flip(8, 66);
+        flip(9, 101);
+        run("another number in one half", 13);
+        check(expected_count == 1, "another number in one half: lock kept");
+
+        // Bit errors in both UM halves fail the marker; two and a good one keep lock
+        new_run(13, 70 * 10 + 21, 13, 2017);
+        run_words = marker_word(start_bit + 12 * period_bits) + 4;
+        for (int m = 2; m < 4; m++) begin
+            flip(m, 64 + m);
+            flip(m, 99);
+        end
+        for (int m = 5; m < 8; m++) begin
+            flip(m, 70);
+            flip(m, 96 + m);
+        end
+        run("both UM halves corrupted", 13);
+        check(expected_count == 3, "both UM halves corrupted: three lock events modelled");
 
         // Four markers missing
         new_run(9, 70 * 8 + 1, 6, 2009);
