@@ -110,6 +110,13 @@ module deskew_tb;
     integer advance_lane;
     integer advance_cycle;
     integer advance_bits;
+    integer renumber_cycle [0:LANES-1];
+    integer renumber_id [0:LANES-1];
+    integer exchange_cycle;
+    integer exchange_a;
+    integer exchange_b;
+    integer exchanged_logical;
+    integer lock_done;
     bit     legal_input;
     integer drop_after;
     integer drop_before;
@@ -148,10 +155,25 @@ module deskew_tb;
         if (advance_lane >= 0 && cycle == advance_cycle) begin
             bit_delay[advance_lane] = bit_delay[advance_lane] - advance_bits;
         end
+
+        // two lanes exchange their content, and the map is wrong until they relock
+        if (exchange_a >= 0 && cycle == exchange_cycle) begin
+            if (!aligned) begin
+                fail("not aligned when the lanes are exchanged");
+            end
+            exchanged_logical = logical_of[exchange_a];
+            logical_of[exchange_a] = logical_of[exchange_b];
+            logical_of[exchange_b] = exchanged_logical;
+            legal_input = 1'b0;
+        end
+
         for (p_drive = 0; p_drive < LANES; p_drive = p_drive + 1) begin
             entry_valid[p_drive] <= 1'b0;
             entry_marker[p_drive] <= 1'b0;
             lane_locked[p_drive] <= lane_is_locked(p_drive);
+            if (renumber_cycle[p_drive] >= 0 && cycle == renumber_cycle[p_drive]) begin
+                lane_id[4*p_drive +: 4] <= renumber_id[p_drive][3:0];
+            end
             if (p_drive == stall_lane && cycle >= stall_from && cycle < stall_from + stall_cycles) begin
                 // stalled lane writes nothing
             end else if (4 * (next_index[p_drive] + 1) <= symbols_available(p_drive)) begin
@@ -248,6 +270,9 @@ module deskew_tb;
             if (aligned && !was_aligned) begin
                 // first set: a marker group whose markers all lanes wrote within the window
                 alignments = alignments + 1;
+                if (exchange_a >= 0 && cycle > lock_done) begin
+                    legal_input = 1'b1;
+                end
                 found = -1;
                 for (candidate = 0; candidate < MAX_GROUPS; candidate = candidate + 1) begin
                     if (read_entry[39:0] == lane_entry(logical_of[0], candidate * period_entries)) begin
@@ -336,7 +361,6 @@ module deskew_tb;
     // Expected alignment: every complete group that begins after all lanes are locked,
     // while the design is collecting, must start reads
     integer checked_group;
-    integer lock_done;
     bit     aligned_at_first [0:MAX_GROUPS-1];
     integer g_mark;
 
@@ -428,6 +452,9 @@ module deskew_tb;
             advance_lane = -1;
             advance_cycle = -1;
             advance_bits = 0;
+            exchange_cycle = -1;
+            exchange_a = -1;
+            exchange_b = -1;
             legal_input = 1'b1;
             drop_after = -1;
             drop_before = -1;
@@ -435,6 +462,8 @@ module deskew_tb;
                 lock_cycle[i] = 20 + $urandom_range(60, 0);
                 unlock_from[i] = -1;
                 unlock_to[i] = -1;
+                renumber_cycle[i] = -1;
+                renumber_id[i] = 0;
             end
         end
     endtask
@@ -632,6 +661,43 @@ module deskew_tb;
         expect_alignments_min = 0;
         expect_alignments_max = 0;
         run("lane numbers not a permutation", 600);
+
+        // a lane holds another lane's number until it loses lock and relocks with its own
+        clear_faults();
+        shuffle_lanes(1'b0);
+        set_skews(38000.0, 1'b0, 10);
+        period_pairs = 5;
+        lane_id[4*3 +: 4] = logical_of[9][3:0];
+        unlock_from[3] = 300;
+        unlock_to[3] = 330;
+        renumber_cycle[3] = 304;
+        renumber_id[3] = logical_of[3];
+        expect_alignments_min = 1;
+        expect_alignments_max = 1;
+        run("number held twice, then relocked", 900);
+
+        // two lanes of equal delay exchange their content while aligned; both lose lock
+        // and relock with their new numbers
+        clear_faults();
+        shuffle_lanes(1'b0);
+        set_skews(30000.0, 1'b0, 20);
+        period_pairs = 5;
+        exchange_a = 5;
+        exchange_b = 12;
+        bit_delay[exchange_b] = bit_delay[exchange_a];
+        exchange_cycle = 280;
+        for (run_index = 0; run_index < 2; run_index = run_index + 1) begin
+            unlock_from[run_index ? exchange_b : exchange_a] = 500 + 7 * run_index;
+            unlock_to[run_index ? exchange_b : exchange_a] = 540 + 11 * run_index;
+            renumber_cycle[run_index ? exchange_b : exchange_a] = 504 + 7 * run_index;
+        end
+        renumber_id[exchange_a] = logical_of[exchange_b];
+        renumber_id[exchange_b] = logical_of[exchange_a];
+        drop_after = 500;
+        drop_before = 502;
+        expect_alignments_min = 2;
+        expect_alignments_max = 2;
+        run("lanes exchanged while aligned", 1000);
 
         // skew beyond the window never aligns
         clear_faults();
