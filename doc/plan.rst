@@ -191,9 +191,6 @@ every lane, CM3 to CM5 their complements, and UM3 to UM5 the complements of UM0 
      - 0x3F
      - 0xC4
 
-The UM0 bytes differ from each other in at least three bits. Marker lock takes a lane's
-number from UM0, checked against the complement in UM3.
-
 Scrambling and error marking
 ----------------------------
 
@@ -362,10 +359,32 @@ rx_interleave       clk_h to  64 pair-ordered symbols per entry set, 56 per clk_
 Marker lock searches one symbol alignment (the bit offset modulo 10) at a time for one
 period, checking the CM bits at all seven symbol positions of each word. A candidate
 matches when CM0 to CM2 or CM3 to CM5 are exact, which tolerates any errors confined to
-one half. The next marker is then expected exactly 68 P symbols later; when it matches
-too and both markers carry the same lane number (UM0 in the table and UM3 its
-complement), the lane is locked. A locked lane tags the marker at every predicted
-position and loses lock after three predicted markers in a row fail to match.
+one half, and it carries a lane number when its UM0 is in the table and UM3 is the
+complement. The next marker is then expected exactly 68 P symbols later. When it
+matches too and carries the same number, the lane is locked on that number.
+
+A locked lane tags the marker at every predicted position and checks it there. The
+marker matches when CM0 to CM2 or CM3 to CM5 are exact and either UM0 is the lane's own
+UM0 or UM3 is its complement. A marker with another lane's number fails both UM tests,
+so it counts as a failed marker just like one with broken CM bits, while a bit error in
+one UM byte costs nothing. The lane loses lock after three predicted markers in a row
+fail, and its search starts again at the bit offset it had. For example, when a PMA
+lane slips by one bit, three of its PCS lanes carry their neighbours' markers exactly
+where they predict their own. Those three lose lock at the third marker after the slip
+and lock again on their new numbers, and the fourth loses its markers and finds them
+again one bit later.
+
+Where two lanes' UM0 bytes differ in one bit, two bit errors at the same place in UM0
+and UM3 give the other lane's number. A number is therefore taken only when two markers
+in a row agree on it, and a lane locked on a wrong one loses it at the next three
+markers.
+
+Deskew starts reading when every lane is locked, the 16 lanes hold 16 different numbers,
+and one marker group has been written within the skew window. While two lanes hold the
+same number, deskew waits. With a far end that sends each number once, one of the two
+lanes then receives markers with another number, so marker lock drops it within three
+markers, and deskew aligns at the first complete marker group after that lane locks
+again.
 
 Decoders
 ~~~~~~~~
