@@ -41,8 +41,16 @@ solver's scaling, the error value formula and the rule that declares a codeword
 uncorrectable.
 
 Pair symbol k belongs to codeword A (symbol k/2) when k is even and to codeword B when
-k is odd. It travels on PCS lane k mod 16, so even lanes carry only A symbols and odd
-lanes only B symbols, and each lane carries 68 symbols of a pair.
+k is odd. A pair is sent as 68 rows of 16 symbols, one symbol per PCS lane. Pair symbol
+k = 16r + c lies in row r and column c, and it travels on lane c in even rows and on
+lane c XOR 1 in odd rows. Lanes 2j and 2j+1 therefore carry symbol 8r+j of codewords A
+and B in even rows and of B and A in odd rows, and every lane carries 34 symbols of each
+codeword in a pair. For example, row 1 starts with pair symbols 16 and 17 (A8 and B8),
+which travel on lanes 1 and 0.
+
+This is the symbol distribution of IEEE 802.3 Clause 119 (119.2.4.7) as the clause's
+public reference models implement it. It has not been checked against the standard's
+text.
 
 Framing
 -------
@@ -52,9 +60,11 @@ m is bit m mod 10 of pair symbol m/10). Symbols 1028 to 1087 are parity. The mes
 40 blocks of 257 bits, block n at bits 257n to 257n+256; the first five bits of a block
 are its header.
 
-An AM pair starts an alignment period. Its first 1,920 message bits are the marker
-group, in which lane i's 120-bit marker is that lane's first 12 symbols (pair symbols
-i, i+16, ..., i+176). The next 136 bits are the pad, and data blocks 8 to 39 follow, so
+An AM pair starts an alignment period. Its first 1,920 message bits (rows 0 to 11) are
+the marker group, placed so that every lane's first 12 symbols are its own 120-bit
+marker. Marker symbol t of lane i is pair symbol 16t + i for even t and 16t + (i XOR 1)
+for odd t, which is the marker mapping of Clause 119 (119.2.4.4) as the same reference
+models read it. The next 136 bits are the pad, and data blocks 8 to 39 follow, so
 an AM pair has 32 data blocks and a plain pair 40. The pad is carried through unchanged.
 
 The period is P pairs: 4,096 after reset and set by the AM_PERIOD register (interface
@@ -336,8 +346,8 @@ Bits       Name             Meaning
 5          aligned          the beat carries deskewed data
 =========  ===============  =============================================================
 
-The stream keeps lane order: the beat in a cycle with line_phase = k starts at a stream
-symbol index congruent to 12k modulo 16, so beat symbol s of that beat belongs to lane
+The stream keeps column order: the beat in a cycle with line_phase = k starts at a stream
+symbol index congruent to 12k modulo 16, so beat symbol s of that beat is in column
 (12k + s) mod 16. Every delay between ``rx_interleave`` and ``tx_stripe`` is a multiple
 of four cycles, which keeps this true.
 
@@ -457,7 +467,7 @@ D = 116 fails it.
 
 From the buffer output to ``tx_stripe`` the corrector adds four cycles, ``tx_frame``
 none and the encoders four, so the whole delay from ``rx_interleave`` is 128 cycles and
-keeps the lane order.
+keeps the column order.
 
 Size
 ----

@@ -2,7 +2,10 @@
 
 Bits are lists of 0/1 in time order.  A pair's message is 10,280 bits; an AM pair
 carries the marker group (1,920 bits) and the pad (136 bits) in place of blocks 0 to 7.
-The scrambled stream is the data-block bits of consecutive pairs only.
+The scrambled stream is the data-block bits of consecutive pairs only.  Pair symbol
+16r + c lies in row r and column c of the pair and travels on PCS lane c in even rows and
+on lane c XOR 1 in odd rows, as the public reference models of IEEE 802.3 Clause 119 read
+its symbol distribution.
 """
 
 import pathlib
@@ -48,12 +51,39 @@ def data_blocks(am_pair):
     return range(FIRST_AM_BLOCK if am_pair else 0, MESSAGE_BITS // BLOCK_BITS)
 
 
+def pcs_lane(symbol):
+    """PCS lane of a pair symbol."""
+    row, column = divmod(symbol, 16)
+    return column ^ (row % 2)
+
+
+def distribute(pair_symbols, lane_of=pcs_lane):
+    """The 16 lanes' symbol sequences of one pair."""
+    lanes = [[] for _ in range(16)]
+    for symbol, value in enumerate(pair_symbols):
+        lanes[lane_of(symbol)].append(value)
+    return lanes
+
+
+def gather(lanes, lane_of=pcs_lane):
+    """A pair's symbols from its 16 lanes' sequences."""
+    taken = [0] * 16
+    pair_symbols = []
+    for symbol in range(sum(len(lane) for lane in lanes)):
+        lane = lane_of(symbol)
+        pair_symbols.append(lanes[lane][taken[lane]])
+        taken[lane] += 1
+    return pair_symbols
+
+
+def marker_group_symbols():
+    """The 192 marker-group symbols, so that every lane's first 12 symbols are its marker."""
+    return gather([markers.marker_symbols(lane) for lane in range(16)])
+
+
 def marker_group():
-    """The 1,920 marker-group bits: lane i's marker symbol t is pair symbol i + 16t."""
-    symbols = [0] * 192
-    for lane in range(16):
-        for index, value in enumerate(markers.marker_symbols(lane)):
-            symbols[lane + 16 * index] = value
+    """The 1,920 marker-group bits."""
+    symbols = marker_group_symbols()
     return [(symbols[k // 10] >> (k % 10)) & 1 for k in range(MARKER_GROUP_BITS)]
 
 
@@ -131,8 +161,36 @@ def _mark_without_tail(message, am_pair, tail):
     return mark(message, am_pair, [0] * len(tail))
 
 
+def distribution_test(seed=2, lane_of=pcs_lane):
+    """Checks an AM pair's lanes against the clause's rule, written out a second time.
+
+    In row r, lanes 2j and 2j+1 carry symbol 8r+j of codewords A and B for even r, and
+    of B and A for odd r; every lane starts with its own marker.  Returns the failures.
+    """
+    rng = random.Random(seed)
+    pair_symbols = marker_group_symbols() + [rng.randrange(1024) for _ in range(1088 - 192)]
+    codeword_a, codeword_b = split_codewords(pair_symbols)
+    lanes = distribute(pair_symbols, lane_of)
+    failures = int(gather(lanes, lane_of) != pair_symbols)
+    for row in range(68):
+        for j in range(8):
+            first, second = (codeword_a, codeword_b) if row % 2 == 0 else (codeword_b, codeword_a)
+            failures += lanes[2 * j][row] != first[8 * row + j]
+            failures += lanes[2 * j + 1][row] != second[8 * row + j]
+    for lane in range(16):
+        failures += lanes[lane][:12] != markers.marker_symbols(lane)
+    return failures
+
+
+def _lane_by_column(symbol):
+    return symbol % 16
+
+
 if __name__ == "__main__":
     clean = self_test()
     broken = self_test(marker=_mark_without_tail)
     print(f"frame self-test: {clean} failing blocks; marking without the previous pair's tail: {broken}")
-    sys.exit(0 if clean == 0 and broken > 0 else 1)
+    spread = distribution_test()
+    by_column = distribution_test(lane_of=_lane_by_column)
+    print(f"distribution self-test: {spread} failures; lane by column alone: {by_column}")
+    sys.exit(0 if clean == 0 and broken > 0 and spread == 0 and by_column > 0 else 1)

@@ -1,4 +1,4 @@
-// Receive interleave unit test: symbol order, lane order against line_phase, pair flags
+// Receive interleave unit test: symbol order, column order against line_phase, pair flags
 `timescale 1ps / 100fs
 
 module rx_interleave_tb;
@@ -59,7 +59,9 @@ module rx_interleave_tb;
         .beat_flags   (beat_flags)
     );
 
-    // Stream symbol i carries i mod 1024; logical lane L symbol u of set s is 64s + 16u + L
+    // Stream symbol i carries i mod 1024. Sets start on even pair rows, and in odd rows the
+    // lanes of each lane pair are exchanged, so logical lane L symbol u of set s is stream
+    // symbol 64s + 16u + (L xor (u mod 2)).
     function automatic [639:0] entry_set(input integer set_index);
         integer lane;
         integer u;
@@ -67,7 +69,7 @@ module rx_interleave_tb;
         begin
             for (lane = 0; lane < 16; lane = lane + 1) begin
                 for (u = 0; u < 4; u = u + 1) begin
-                    index = SET_SYMBOLS * set_index + 16 * u + lane;
+                    index = SET_SYMBOLS * set_index + 16 * u + (lane ^ (u % 2));
                     entry_set[40*lane + 10*u +: 10] = index[9:0];
                 end
             end
@@ -206,7 +208,7 @@ module rx_interleave_tb;
             if (beat_aligned) begin
                 aligned_beats = aligned_beats + 1;
                 if (((beat_start % 16) + 16) % 16 != (12 * line_phase) % 16) begin
-                    fail($sformatf("beat in line phase %0d starts on lane %0d", line_phase, ((beat_start % 16) + 16) % 16));
+                    fail($sformatf("beat in line phase %0d starts on column %0d", line_phase, ((beat_start % 16) + 16) % 16));
                 end
                 for (symbol = 0; symbol < 28; symbol = symbol + 1) begin
                     index = beat_start + symbol;

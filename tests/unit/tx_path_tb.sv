@@ -15,6 +15,13 @@ module tx_path_tb;
     localparam WORDS = STREAM / 112;
     localparam AM_EVERY = 4;
 
+    // Pairs 0 and 4 are cut three and nine rows short, as at a realignment, so that the
+    // AM pairs after them change the parity of their rows against the words. They restart
+    // it in row 2 (line phase 1) and in row 6 (line phase 3) of a word.
+    function automatic integer cut_of(input integer pair);
+        cut_of = (pair == 0) ? 48 : (pair == 4) ? 144 : 0;
+    endfunction
+
     // Pipeline from the framing input to the striping input: framing 0, encoders 4. The
     // clk_q word takes beats 4m to 4m+3 on the edge after the last one reaches the
     // striping, and the multiplexer registers it one clk_q period (four edges) later.
@@ -169,7 +176,22 @@ module tx_path_tb;
     integer   index;
 
     function automatic integer pair_start_of(input integer pair);
+        integer earlier;
         pair_start_of = FIRST_PAIR + pair * PAIR;
+        for (earlier = 0; earlier < pair; earlier = earlier + 1) begin
+            pair_start_of = pair_start_of - cut_of(earlier);
+        end
+    endfunction
+
+    // First row of the pair that holds stream row r
+    function automatic integer grid_row(input integer r);
+        integer pair;
+        grid_row = FIRST_PAIR / 16;
+        for (pair = 0; pair < PAIRS; pair = pair + 1) begin
+            if (pair_start_of(pair) <= 16 * r) begin
+                grid_row = pair_start_of(pair) / 16;
+            end
+        end
     endfunction
 
     initial begin
@@ -226,10 +248,13 @@ module tx_path_tb;
     end
 
     // Words at the pins: word m leaves the multiplexer FIRST_TO_PINS edges after its
-    // first beat entered framing, and is read one edge later.
+    // first beat entered framing, and is read one edge later. Word m holds stream rows 7m
+    // to 7m+6, and in rows of odd parity against the pairs' first row a lane carries the
+    // column of the other lane of its lane pair.
     integer word;
     integer lane;
     integer position;
+    integer row;
     integer bit_index;
 
     always @(posedge clk_line) begin
@@ -238,8 +263,9 @@ module tx_path_tb;
             && word < WORDS) begin
             for (lane = 0; lane < 16; lane = lane + 1) begin
                 for (position = 0; position < 7; position = position + 1) begin
+                    row = 7*word + position;
                     for (bit_index = 0; bit_index < 10; bit_index = bit_index + 1) begin
-                        stream_out[112*word + 16*position + lane][bit_index] =
+                        stream_out[16*row + (lane ^ ((row + grid_row(row)) % 2))][bit_index] =
                             pma_tx_data[280*(lane / 4) + 4*(10*position + bit_index) + lane % 4];
                     end
                 end
@@ -281,6 +307,10 @@ module tx_path_tb;
             $display("FAIL: line_phase not 3 before %0d of %0d clk_q edges", phase_errors, phase_edges);
         end
         for (pair = 0; pair < CHECKED_PAIRS; pair = pair + 1) begin
+            if (cut_of(pair) != 0) begin
+                continue;
+            end
+
             // markers
             if (pair % AM_EVERY == 1) begin
                 am_pairs = am_pairs + 1;
@@ -288,7 +318,7 @@ module tx_path_tb;
                 for (lane = 0; lane < 16; lane = lane + 1) begin
                     for (j = 0; j < 12; j = j + 1) begin
                         marker = AM_MARKERS[120*lane + 10*j +: 10];
-                        if (stream_out[pair_start_of(pair) + lane + 16*j] !== marker) begin
+                        if (stream_out[pair_start_of(pair) + 16*j + (lane ^ (j % 2))] !== marker) begin
                             errors = errors + 1;
                         end
                     end
@@ -323,7 +353,7 @@ module tx_path_tb;
                 result(errors, codeword == 0 ? "parity A" : "parity B", pair);
             end
         end
-        $display("%0d pairs, %0d of them AM pairs", CHECKED_PAIRS, am_pairs);
+        $display("%0d whole pairs, %0d of them AM pairs", CHECKED_PAIRS - 2, am_pairs);
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0) begin
             $fatal(1);
