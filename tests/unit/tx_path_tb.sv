@@ -307,10 +307,6 @@ module tx_path_tb;
             $display("FAIL: line_phase not 3 before %0d of %0d clk_q edges", phase_errors, phase_edges);
         end
         for (pair = 0; pair < CHECKED_PAIRS; pair = pair + 1) begin
-            if (cut_of(pair) != 0) begin
-                continue;
-            end
-
             // markers
             if (pair % AM_EVERY == 1) begin
                 am_pairs = am_pairs + 1;
@@ -326,14 +322,17 @@ module tx_path_tb;
                 result(errors, "markers", pair);
             end
 
-            // message and pad unchanged
+            // message and pad unchanged, up to the cut of a cut pair
             errors = 0;
-            for (n = (pair % AM_EVERY == 1) ? 192 : 0; n < 1028; n = n + 1) begin
+            for (n = (pair % AM_EVERY == 1) ? 192 : 0; n < 1028 && n < PAIR - cut_of(pair); n = n + 1) begin
                 if (stream_out[pair_start_of(pair) + n] !== stream_in[pair_start_of(pair) + n]) begin
                     errors = errors + 1;
                 end
             end
             result(errors, "message", pair);
+            if (cut_of(pair) != 0) begin
+                continue;
+            end
 
             // parity of both codewords
             for (codeword = 0; codeword < 2; codeword = codeword + 1) begin
@@ -353,7 +352,7 @@ module tx_path_tb;
                 result(errors, codeword == 0 ? "parity A" : "parity B", pair);
             end
         end
-        $display("%0d whole pairs, %0d of them AM pairs", CHECKED_PAIRS - 2, am_pairs);
+        $display("%0d pairs, two of them cut short and %0d AM pairs", CHECKED_PAIRS, am_pairs);
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0) begin
             $fatal(1);
