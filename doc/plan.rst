@@ -201,9 +201,8 @@ every lane, CM3 to CM5 their complements, and UM3 to UM5 the complements of UM0 
      - 0xBA
      - 0x79
 
-UP2 is the complement of UP1 on every lane. Every lane has its own UM0, but two of them
-can differ in a single bit (lanes 11 and 12, 0x22 and 0xA2). Marker lock takes a lane's
-number from UM0, checked against the complement in UM3.
+UP2 is the complement of UP1 on every lane, and every lane has its own UM0. The UM0
+bytes of lanes 11 and 12 (0x22 and 0xA2) differ in only one bit.
 
 Scrambling and error marking
 ----------------------------
