@@ -41,8 +41,16 @@ solver's scaling, the error value formula and the rule that declares a codeword
 uncorrectable.
 
 Pair symbol k belongs to codeword A (symbol k/2) when k is even and to codeword B when
-k is odd. It travels on PCS lane k mod 16, so even lanes carry only A symbols and odd
-lanes only B symbols, and each lane carries 68 symbols of a pair.
+k is odd. A pair is sent as 68 rows of 16 symbols, one symbol per PCS lane. Pair symbol
+k = 16r + c lies in row r and column c, and it travels on lane c in even rows and on
+lane c XOR 1 in odd rows. Lanes 2j and 2j+1 therefore carry symbol 8r+j of codewords A
+and B in even rows and of B and A in odd rows, and every lane carries 34 symbols of each
+codeword in a pair. For example, row 1 starts with pair symbols 16 and 17 (A8 and B8),
+which travel on lanes 1 and 0.
+
+This is the symbol distribution of IEEE 802.3 Clause 119 (119.2.4.7) as the clause's
+public reference models implement it. It has not been checked against the standard's
+text.
 
 Framing
 -------
@@ -52,9 +60,11 @@ m is bit m mod 10 of pair symbol m/10). Symbols 1028 to 1087 are parity. The mes
 40 blocks of 257 bits, block n at bits 257n to 257n+256; the first five bits of a block
 are its header.
 
-An AM pair starts an alignment period. Its first 1,920 message bits are the marker
-group, in which lane i's 120-bit marker is that lane's first 12 symbols (pair symbols
-i, i+16, ..., i+176). The next 136 bits are the pad, and data blocks 8 to 39 follow, so
+An AM pair starts an alignment period. Its first 1,920 message bits (rows 0 to 11) are
+the marker group, placed so that every lane's first 12 symbols are its own 120-bit
+marker. Marker symbol t of lane i is pair symbol 16t + i for even t and 16t + (i XOR 1)
+for odd t, which is the marker mapping of Clause 119 (119.2.4.4) as the same reference
+models read it. The next 136 bits are the pad, and data blocks 8 to 39 follow, so
 an AM pair has 32 data blocks and a plain pair 40. The pad is carried through unchanged.
 
 The period is P pairs: 4,096 after reset and set by the AM_PERIOD register (interface
@@ -68,7 +78,7 @@ Each marker is CM0, CM1, CM2, UP0, CM3, CM4, CM5, UP1, UM0, UM1, UM2, UP2, UM3, 
 UM5, each byte sent least significant bit first. CM0 to CM2 are 0x9A, 0x4A and 0x26 on
 every lane, CM3 to CM5 their complements, and UM3 to UM5 the complements of UM0 to UM2.
 
-.. list-table:: Lane-specific marker bytes (open: to be checked against IEEE 802.3 Clause 119, alignment marker table)
+.. list-table:: Lane-specific marker bytes (IEEE 802.3, Table 119-2)
    :header-rows: 1
 
    * - Lane
@@ -79,117 +89,120 @@ every lane, CM3 to CM5 their complements, and UM3 to UM5 the complements of UM0 
      - UM1
      - UM2
    * - 0
-     - 0x01
-     - 0x5A
-     - 0xFE
-     - 0x42
-     - 0x2C
-     - 0xE8
-   * - 1
-     - 0x5A
-     - 0x0F
-     - 0xA5
-     - 0x8F
-     - 0x61
-     - 0x07
-   * - 2
-     - 0x3E
-     - 0xC6
-     - 0xC1
-     - 0xDD
-     - 0x9B
-     - 0x4C
-   * - 3
-     - 0x86
-     - 0x73
-     - 0x79
-     - 0x7F
-     - 0xE0
-     - 0x91
-   * - 4
-     - 0x2A
-     - 0x98
-     - 0xD5
-     - 0x15
-     - 0x47
-     - 0xBA
-   * - 5
-     - 0x12
-     - 0xE3
-     - 0xED
-     - 0x74
-     - 0x35
+     - 0xB6
+     - 0xD9
      - 0x26
-   * - 6
-     - 0x42
-     - 0xB9
-     - 0xBD
-     - 0x88
-     - 0xF2
-     - 0xD3
-   * - 7
-     - 0xD6
-     - 0x1D
-     - 0x29
-     - 0x32
-     - 0x58
-     - 0x7F
-   * - 8
-     - 0xE1
-     - 0x3C
-     - 0x1E
-     - 0x96
-     - 0xCB
-     - 0x60
-   * - 9
-     - 0xF2
-     - 0x87
-     - 0x0D
-     - 0x49
-     - 0x16
-     - 0xAB
-   * - 10
-     - 0xD1
-     - 0x66
-     - 0x2E
-     - 0xB1
-     - 0xAD
-     - 0x35
-   * - 11
-     - 0xA1
-     - 0xF4
-     - 0x5E
-     - 0xD0
-     - 0x79
-     - 0x8A
-   * - 12
-     - 0x5F
-     - 0x2D
-     - 0xA0
-     - 0xE3
-     - 0xD4
-     - 0x19
-   * - 13
-     - 0xC1
-     - 0x52
+     - 0x01
+     - 0x71
+     - 0xF3
+   * - 1
+     - 0x04
+     - 0x67
+     - 0x98
+     - 0x5A
+     - 0xDE
+     - 0x7E
+   * - 2
+     - 0x46
+     - 0xFE
+     - 0x01
      - 0x3E
-     - 0x2C
-     - 0x0A
-     - 0xF6
-   * - 14
-     - 0x28
-     - 0xCF
-     - 0xD7
-     - 0x27
-     - 0xB7
-     - 0x5C
-   * - 15
-     - 0x9D
-     - 0xA8
-     - 0x62
-     - 0xFA
-     - 0x3F
+     - 0xF3
+     - 0x56
+   * - 3
+     - 0x5A
+     - 0x84
+     - 0x7B
+     - 0x86
+     - 0x80
+     - 0xD0
+   * - 4
+     - 0xE1
+     - 0x19
+     - 0xE6
+     - 0x2A
+     - 0x51
+     - 0xF2
+   * - 5
+     - 0xF2
+     - 0x4E
+     - 0xB1
+     - 0x12
+     - 0x4F
+     - 0xD1
+   * - 6
+     - 0x3D
+     - 0xEE
+     - 0x11
+     - 0x42
+     - 0x9C
+     - 0xA1
+   * - 7
+     - 0x22
+     - 0x32
+     - 0xCD
+     - 0xD6
+     - 0x76
+     - 0x5B
+   * - 8
+     - 0x60
+     - 0x9F
+     - 0x60
+     - 0xE1
+     - 0x73
+     - 0x75
+   * - 9
+     - 0x6B
+     - 0xA2
+     - 0x5D
+     - 0x71
      - 0xC4
+     - 0x3C
+   * - 10
+     - 0xFA
+     - 0x04
+     - 0xFB
+     - 0x95
+     - 0xEB
+     - 0xD8
+   * - 11
+     - 0x6C
+     - 0x71
+     - 0x8E
+     - 0x22
+     - 0x66
+     - 0x38
+   * - 12
+     - 0x18
+     - 0x5B
+     - 0xA4
+     - 0xA2
+     - 0xF6
+     - 0x95
+   * - 13
+     - 0x14
+     - 0xCC
+     - 0x33
+     - 0x31
+     - 0x97
+     - 0xC3
+   * - 14
+     - 0xD0
+     - 0xB1
+     - 0x4E
+     - 0xCA
+     - 0xFB
+     - 0xA6
+   * - 15
+     - 0xB4
+     - 0x56
+     - 0xA9
+     - 0xA6
+     - 0xBA
+     - 0x79
+
+UP2 is the complement of UP1 on every lane, and every lane has its own UM0. The UM0
+bytes of lanes 11 and 12 (0x22 and 0xA2) differ in only one bit.
 
 Scrambling and error marking
 ----------------------------
@@ -349,8 +362,8 @@ Bits       Name             Meaning
 5          aligned          the beat carries deskewed data
 =========  ===============  =============================================================
 
-The stream keeps lane order: the beat in a cycle with line_phase = k starts at a stream
-symbol index congruent to 12k modulo 16, so beat symbol s of that beat belongs to lane
+The stream keeps column order: the beat in a cycle with line_phase = k starts at a stream
+symbol index congruent to 12k modulo 16, so beat symbol s of that beat is in column
 (12k + s) mod 16. Every delay between ``rx_interleave`` and ``tx_stripe`` is a multiple
 of four cycles, which keeps this true.
 
@@ -505,7 +518,7 @@ bench reaches four waiting pairs at D = 124 with a one-beat pair.
 
 From the buffer output to ``tx_stripe`` the corrector adds four cycles, ``tx_frame``
 none and the encoders four, so the whole delay from ``rx_interleave`` is 128 cycles and
-keeps the lane order.
+keeps the column order.
 
 Size
 ----
