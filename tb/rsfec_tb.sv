@@ -686,6 +686,38 @@ module rsfec_tb;
 
     // lane stream: pair symbol L + 16i carries lane bits 10i to 10i+9 of the pair
     longint rx_word = 0;
+    real rx_word_time = 0.0;
+
+    // Lane changes upstream, from word lane_change_word on: a one-bit slip of PMA lane
+    // slip_pma, or an exchange of two physical lanes.
+    localparam int LANE_SLIP = 1;
+    localparam int LANE_EXCHANGE = 2;
+    int lane_change = 0;
+    longint lane_change_word = -1;
+    int slip_pma = 3;
+    int exchanged[2] = '{0, 1};
+
+    function automatic void apply_lane_change();
+        int logical[16];
+        if (rx_word != lane_change_word) begin
+            return;
+        end
+        logical = lane_of_physical;
+        if (lane_change == LANE_SLIP) begin
+            // Every bit of the PMA lane moves on to the next of its PCS lanes, and the one that
+            // wraps round to the first arrives a lane bit late.
+            for (int r = 1; r < 4; r++) begin
+                lane_of_physical[4 * slip_pma + r] = logical[4 * slip_pma + r - 1];
+            end
+            lane_of_physical[4 * slip_pma] = logical[4 * slip_pma + 3];
+            lane_delay[logical[4 * slip_pma + 3]]++;
+        end else if (lane_change == LANE_EXCHANGE) begin
+            lane_of_physical[exchanged[0]] = logical[exchanged[1]];
+            lane_of_physical[exchanged[1]] = logical[exchanged[0]];
+        end
+        lane_change_word = -1;
+    endfunction
+
 
     function automatic logic [1119:0] build_rx_word();
         logic [1119:0] word;
@@ -697,6 +729,8 @@ module rsfec_tb;
         int symbol;
         int bit_in_symbol;
         int lane;
+        rx_word_time = $realtime;
+        apply_lane_change();
         for (int p = 0; p < 16; p++) begin
             lane = lane_of_physical[p];
             position = 70 * rx_word - lane_delay[lane];
@@ -2934,6 +2968,176 @@ module rsfec_tb;
         required("framed pairs cut short by alignment and checked", truncated_checked, 3);
     endtask
 
+    // Lanes changed upstream in mid-traffic: PMA receive lane 3 slips by one bit, then two
+    // physical lanes of equal skew are exchanged. The four PCS lanes of a PMA lane have
+    // equal skew, as they leave one far-end PCS.
+    int lock_losses_seen = 0;
+    int realignments = 0;
+
+    task automatic run_bitslip();
+        int target = pairs_option > 0 ? pairs_option : 10;
+        int pma;
+        far_period = 8;
+        error_mode = 1;
+        arrange_lanes(SKEW_BITS, LANES_ONE_OFFSET);
+        for (int p = 0; p < 16; p++) begin
+            lane_delay[lane_of_physical[p]] = lane_delay[lane_of_physical[p - p % 4]];
+        end
+        bring_up(far_period, far_period, 0);
+        wait_aligned("bitslip");
+        wait_strict_pairs(target);
+
+        slip_pma = 3;
+        lane_event(LANE_SLIP, "PMA receive lane 3 slipped by one bit");
+        wait_strict_pairs(target);
+
+        // the slipped PMA lane no longer has equal skew on its four lanes
+        pma = (slip_pma + random_range(1, 3)) % 4;
+        exchanged[0] = 4 * pma + random_range(0, 3);
+        exchanged[1] = 4 * pma + (exchanged[0] % 4 + random_range(1, 3)) % 4;
+        lane_event(LANE_EXCHANGE, $sformatf("physical lanes %0d and %0d exchanged", exchanged[0], exchanged[1]));
+        wait_strict_pairs(target);
+
+        required("checked pairs", strict_pairs, 3 * target);
+        required("lanes that lost lock after three markers", lock_losses_seen, 6);
+        required("alignments regained within the bound", realignments, 2);
+    endtask
+
+    // Bound for aligning again, in marker periods from the change: the third marker after it
+    // ends lock (3), the search tries at most ten symbol alignments for one period each (10),
+    // the next marker confirms (1), and deskew starts at the marker group after that (1).
+    // Skew and the status path add at most 38 ns and LOCK_LATENCY_NS.
+    localparam int REALIGN_PERIODS = 15;
+    localparam real PAIR_NS = 25.6;
+    localparam real SKEW_NS = 38.0;
+
+    task automatic lane_event(int kind, string what);
+        longint word = rx_word + 4;
+        longint latest = max_delay();
+        int period = far_period;
+        bit affected[16];
+        int first_marker[16];
+        real change_time;
+        real bound_time;
+        real third_at[16];
+        real fifth_at[16];
+        real last_loss;
+        real aligned_at = -1.0;
+        bit [31:0] data = 32'h0;
+        bit losses_over;
+        bit lost = 1'b0;
+
+        // the latest lane two pairs past an AM pair, so no lane is inside a marker
+        while ((((70 * word - latest) / LANE_PAIR_BITS - next_am) % period + period) % period != 2) begin
+            word++;
+        end
+        for (int p = 0; p < 16; p++) begin
+            affected[p] = kind == LANE_SLIP ? p / 4 == slip_pma : (p == exchanged[0] || p == exchanged[1]);
+            first_marker[p] = int'((70 * word - lane_delay[lane_of_physical[p]]) / LANE_PAIR_BITS) + 1;
+            while (((first_marker[p] - next_am) % period + period) % period != 0) begin
+                first_marker[p]++;
+            end
+        end
+        lane_change = kind;
+        lane_change_word = word;
+        while (lane_change_word >= 0) begin
+            @(posedge clk_line);
+        end
+        change_time = rx_word_time + rx_delay;
+        bound_time = change_time + REALIGN_PERIODS * period * PAIR_NS + SKEW_NS + LOCK_LATENCY_NS;
+        $display("INFO %0.3f ns: %s", change_time, what);
+        disrupt = 1'b1;
+        need_framed = 1'b1;
+        acquiring = 1'b1;
+
+        // STATUS back to back until aligned again after every lost lock, or the bound
+        status_log.delete();
+        forever begin
+            logged_status_read(data);
+            lost = lost || !data[0];
+            losses_over = lost;
+            for (int p = 0; p < 16; p++) begin
+                int third = first_marker[p] + 2 * period;
+                if (affected[p] && (marker_pair[p][third % PAIR_SLOTS] != third
+                    || $realtime < marker_time[p][third % PAIR_SLOTS] + LOCK_LATENCY_NS)) begin
+                    losses_over = 1'b0;
+                end
+            end
+            if (losses_over && data[0] && data[31:16] == 16'hFFFF) begin
+                aligned_at = status_log[status_log.size() - 1].start;
+                break;
+            end
+            if ($realtime > bound_time) begin
+                break;
+            end
+        end
+
+        // untouched lanes stay locked; the changed ones read locked until their third marker
+        // and unlocked from then until the second marker after it
+        last_loss = change_time;
+        for (int p = 0; p < 16; p++) begin
+            int unlocked_reads = 0;
+            int third = first_marker[p] + 2 * period;
+            int fifth = first_marker[p] + 4 * period;
+            if (!affected[p]) begin
+                foreach (status_log[r]) begin
+                    if (!status_log[r].value[16 + p]) begin
+                        fail($sformatf("%s: physical lane %0d read unlocked at %0.1f ns", what, p, status_log[r].finish));
+                        break;
+                    end
+                end
+                continue;
+            end
+            if (marker_pair[p][third % PAIR_SLOTS] != third || marker_pair[p][fifth % PAIR_SLOTS] != fifth) begin
+                fail($sformatf("%s: no arrival time for the markers of pairs %0d and %0d on physical lane %0d", what, third, fifth, p));
+                continue;
+            end
+            third_at[p] = marker_time[p][third % PAIR_SLOTS];
+            fifth_at[p] = marker_time[p][fifth % PAIR_SLOTS];
+            if (third_at[p] > last_loss) begin
+                last_loss = third_at[p];
+            end
+            foreach (status_log[r]) begin
+                bit locked = status_log[r].value[16 + p];
+                if (status_log[r].finish < third_at[p] - 6.0 && !locked) begin
+                    fail($sformatf("%s: physical lane %0d read unlocked at %0.1f ns, before its third marker after the change (%0.1f ns)",
+                        what, p, status_log[r].finish, third_at[p]));
+                    break;
+                end
+                if (status_log[r].start > third_at[p] + LOCK_LATENCY_NS && status_log[r].finish < fifth_at[p]) begin
+                    if (locked) begin
+                        fail($sformatf("%s: physical lane %0d read locked at %0.1f ns, after its third marker after the change (%0.1f ns)",
+                            what, p, status_log[r].start, third_at[p]));
+                        break;
+                    end
+                    unlocked_reads++;
+                end
+            end
+            if (unlocked_reads > 0) begin
+                lock_losses_seen++;
+            end
+        end
+
+        if (aligned_at < 0.0) begin
+            if (!lost) begin
+                fail($sformatf("%s: STATUS read aligned throughout %0.1f ns after the change", what, $realtime - change_time));
+            end else begin
+                fail($sformatf("%s: not aligned again %0.1f ns after the change (bound %0d periods), STATUS %08h",
+                    what, $realtime - change_time, REALIGN_PERIODS, data));
+            end
+
+            // a restart, so that the next case starts aligned
+            ring_write(ADDR_CONTROL, 32'h1);
+            wait_framed(1, $sformatf("restart after %s", what));
+        end else begin
+            $display("INFO %0.3f ns: aligned again %0.1f ns after the change and %0.1f ns after the last lock loss",
+                aligned_at, aligned_at - change_time, aligned_at - last_loss);
+            realignments++;
+        end
+        disrupt = 1'b0;
+        wait_aligned($sformatf("after %s", what));
+    endtask
+
     // minimum counts for a passing run
     int shortfalls = 0;
 
@@ -3006,6 +3210,7 @@ module rsfec_tb;
             "phases": run_phases();
             "cutcorrections": run_cut_corrections();
             "slip": run_slip();
+            "bitslip": run_bitslip();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         finish_bench();
