@@ -718,7 +718,6 @@ module rsfec_tb;
         lane_change_word = -1;
     endfunction
 
-
     function automatic logic [1119:0] build_rx_word();
         logic [1119:0] word;
         bit [95:0] noise;
@@ -1164,6 +1163,20 @@ module rsfec_tb;
         previous_valid = 1'b1;
     endfunction
 
+    // The pair in progress when alignment ends. While armed, the first pair at the expected
+    // place that does not leave as sent is taken for it, and a framed error pair must follow.
+    bit cut_armed = 1'b0;
+    bit cut_seen = 1'b0;
+    bit cut_framed_next = 1'b0;
+    bit cut_carries_data = 1'b0;
+    int cut_symbol = -1;
+    int cut_pair_index = -1;
+    int cuts_checked = 0;
+    int cuts_early = 0;
+    int cuts_late = 0;
+    int cuts_in_parity = 0;
+    int cuts_between_pairs = 0;
+
     function automatic void process_pair();
         bit am_here;
         int first_block;
@@ -1185,6 +1198,10 @@ module rsfec_tb;
         // data pair expected next
         if (data_synced) begin
             record = pairs[expected_index % PAIR_SLOTS];
+            if (cut_armed && expected_index < pairs_made && record.index == expected_index && !leaves_as_sent(record)) begin
+                check_cut_pair(record, am_here, first_block);
+                return;
+            end
             if (expected_index < pairs_made && record.index == expected_index && record.am == am_here
                 && match_count(record) > 700) begin
                 accept_data(record, am_here);
@@ -1192,6 +1209,13 @@ module rsfec_tb;
             end
             lose_grid(am_here ? "found an AM pair" : "content does not match the sent pair");
             return;
+        end
+
+        if (cut_framed_next) begin
+            cut_framed_next = 1'b0;
+            if (!framed_valid(am_here, first_block)) begin
+                fail($sformatf("the pair after pair %0d, which alignment ended in, is not a framed error pair", cut_pair_index));
+            end
         end
 
         // framed error pair
@@ -1272,6 +1296,81 @@ module rsfec_tb;
             end
         end
         return count;
+    endfunction
+
+    // Symbols as the corrector should leave them; the marked headers of an uncorrectable
+    // pair and the parity over them are left out.
+    function automatic bit leaves_as_sent(PairRecord record);
+        int first_block = record.am ? 8 : 0;
+        if (!record.uncorrectable[0] && !record.uncorrectable[1]) begin
+            for (int k = 0; k < 1088; k++) begin
+                if (out_symbols[k] != record.clean[k]) begin
+                    return 1'b0;
+                end
+            end
+            return 1'b1;
+        end
+        for (int n = 0; n < 10280; n++) begin
+            int k = n / 10;
+            bit expected = record.uncorrectable[k % 2] ? record.received[k][n % 10] : record.clean[k][n % 10];
+            if (!is_header_bit(n, first_block) && out_message[n] != expected) begin
+                return 1'b0;
+            end
+        end
+        return 1'b1;
+    endfunction
+
+    // The pair in progress when alignment ended keeps its place and length, with valid
+    // parity and every block header marked. Its symbols after the cut are not defined, so
+    // only the first change from the sent pair is noted.
+    function automatic void check_cut_pair(PairRecord record, bit am_here, int first_block);
+        int bad_block = bad_header_block(first_block);
+        cut_symbol = 1028;
+        for (int n = am_here ? 1920 : 0; n < 10280 && cut_symbol == 1028; n++) begin
+            int k = n / 10;
+            if (!is_header_bit(n, first_block) && out_message[n] != record.clean[k][n % 10]
+                && out_message[n] != record.received[k][n % 10]) begin
+                cut_symbol = k;
+            end
+        end
+        cut_carries_data = !framed_valid(am_here, first_block);
+        cut_pair_index = record.index;
+        $display("INFO %0.3f ns: pair %0d %s", $realtime, record.index,
+            !cut_carries_data ? "left as a framed error pair" : $sformatf("cut by the end of alignment, first change at symbol %0d", cut_symbol));
+        if (!out_parity_valid()) begin
+            fail($sformatf("pair %0d, which alignment ended in, leaves with invalid parity", record.index));
+        end else if (am_here != record.am) begin
+            fail($sformatf("pair %0d, which alignment ended in, leaves %s markers", record.index, am_here ? "with" : "without"));
+        end else if (bad_block >= 0) begin
+            fail($sformatf("pair %0d, which alignment ended in (first change at symbol %0d), leaves block %0d without the error header",
+                record.index, cut_symbol, bad_block));
+        end
+        cuts_checked++;
+        if (!cut_carries_data) begin
+            cuts_between_pairs++;
+        end else if (cut_symbol >= 1028) begin
+            cuts_in_parity++;
+        end else if (cut_symbol > 972) begin
+            cuts_late++;
+        end else begin
+            cuts_early++;
+        end
+
+        // framed error pairs follow on the same grid, on the cadence of the aligned pairs
+        cut_armed = 1'b0;
+        cadence_known = 1'b0;
+        cut_seen = 1'b1;
+        cut_framed_next = 1'b1;
+        disrupt = 1'b1;
+        need_framed = 1'b1;
+        data_synced = 1'b0;
+        framed_grid = 1'b0;
+        truncated_start = -1;
+        last_was_data = 1'b1;
+        last_data_grid = grid_start;
+        remember_tail(first_block);
+        previous_exact = 1'b0;
+        grid_start = grid_start + longint'(LANE_PAIR_BITS);
     endfunction
 
     function automatic bit framed_valid(bit am_here, int first_block);
@@ -2191,10 +2290,16 @@ module rsfec_tb;
         return latest;
     endfunction
 
-    // Counters against every pair of the tally while no pair is being counted. The pair
-    // that started as lock was lost may be counted too, as two uncorrectable codewords.
-    function automatic bit whole_tally_matches();
+    // Counters against every pair of the tally while no pair is being counted. The pair in
+    // progress when alignment ended is counted once more, with its two codewords in any class
+    // and at most 15 corrections each on any lanes. A pair that alignment ended at its very
+    // start may go uncounted.
+    function automatic bit whole_tally_matches(bit cut_may_be_uncounted = 1'b1);
         longint totals[NUM_COUNTERS];
+        longint extra_pairs;
+        longint extra_codewords = 0;
+        longint extra_corrected = 0;
+        longint extra_lane_errors = 0;
         for (int c = 0; c < NUM_COUNTERS; c++) begin
             totals[c] = 0;
         end
@@ -2206,15 +2311,29 @@ module rsfec_tb;
                 totals[tally[j].corrected_symbols[s] % 16]++;
             end
         end
-        if (!lanes_match(totals)) begin
+        extra_pairs = cumulative[CNT_PAIRS] - totals[CNT_PAIRS];
+        if (extra_pairs != 1 && !(extra_pairs == 0 && cut_may_be_uncounted)) begin
             return 1'b0;
         end
-        if (cumulative[CNT_PAIRS] == totals[CNT_PAIRS] && histogram_matches(totals)) begin
-            return 1'b1;
+        for (int c = CNT_BY_COUNT; c <= CNT_OVER; c++) begin
+            if (cumulative[c] < totals[c]) begin
+                return 1'b0;
+            end
+            extra_codewords = extra_codewords + cumulative[c] - totals[c];
+            if (c > CNT_BY_COUNT && c < CNT_OVER) begin
+                extra_corrected = extra_corrected + cumulative[c] - totals[c];
+            end
         end
-        totals[CNT_UNCORRECTABLE] = totals[CNT_UNCORRECTABLE] + 2;
-        totals[CNT_OVER] = totals[CNT_OVER] + 2;
-        return cumulative[CNT_PAIRS] == totals[CNT_PAIRS] + 1 && histogram_matches(totals);
+        for (int c = 0; c < 16; c++) begin
+            if (cumulative[c] < totals[c]) begin
+                return 1'b0;
+            end
+            extra_lane_errors = extra_lane_errors + cumulative[c] - totals[c];
+        end
+        return extra_codewords == 2 * extra_pairs
+            && cumulative[CNT_CORRECTED] - totals[CNT_CORRECTED] == extra_corrected
+            && cumulative[CNT_UNCORRECTABLE] - totals[CNT_UNCORRECTABLE] == cumulative[CNT_OVER] - totals[CNT_OVER]
+            && extra_lane_errors <= 30 * extra_pairs;
     endfunction
 
     // Lock lost at the marker of a pair that starts at beat offset 5 or 6. When the datapath
@@ -2968,6 +3087,252 @@ module rsfec_tb;
         required("framed pairs cut short by alignment and checked", truncated_checked, 3);
     endtask
 
+    // Alignment ends in mid-traffic, first by lock restarts aimed across the whole pair,
+    // then by one lane losing lock. The pair in progress must leave with every block header
+    // marked, and the counters must hold the pairs before it as sent and the cut pair once.
+    int restart_trials = 24;
+    int cut_counts_compared = 0;
+
+    // Cut symbol against the latest lane's place when the restart is taken, and the cuts
+    // that restarts aim at with it
+    int restart_offsets[$];
+    localparam int LATE_TARGETS = 8;
+    int late_targets[LATE_TARGETS] = '{980, 996, 1004, 1012, 1024, 1044, 1064, 1084};
+
+    // Cuts that lock losses aim at; -1 is the latest lane, which places the others.
+    localparam int LOSS_TRIALS = 7;
+    int loss_targets[LOSS_TRIALS] = '{-1, 1004, 1040, 1056, 1072, 1084, 500};
+
+    task automatic run_cutpair();
+        int aim_start;
+        int anchor;
+        int mover;
+        int offset;
+        void'($value$plusargs("restart_trials=%d", restart_trials));
+        far_period = 8;
+        error_mode = 1;
+        arrange_lanes(SKEW_BITS, LANES_ONE_OFFSET);
+
+        // The anchor lane comes last, 1,000 lane bits after the earliest, so another lane can
+        // be moved to any lead on it up to a pair and the skew stays within 38 ns.
+        anchor = random_range(0, 15);
+        mover = (anchor + random_range(1, 15)) % 16;
+        lane_delay[lane_of_physical[anchor]] = min_delay() + 1000;
+        bring_up(far_period, far_period, 0);
+        wait_aligned("cutpair");
+        wait_strict_pairs(4);
+
+        // restarts across the pair, then aimed at its end with the cuts that the first ones gave
+        aim_start = random_range(0, LANE_PAIR_BITS - 1);
+        for (int trial = 0; trial < restart_trials; trial++) begin
+            restart_trial((aim_start + trial * LANE_PAIR_BITS / restart_trials) % LANE_PAIR_BITS, trial);
+        end
+        offset = median_offset(restart_offsets);
+        foreach (late_targets[t]) begin
+            restart_trial(((late_targets[t] - offset + 2176) % 1088) * 10 / 16 % LANE_PAIR_BITS, restart_trials + t);
+        end
+
+        // lock losses
+        for (int trial = 0; trial < LOSS_TRIALS; trial++) begin
+            loss_trial(loss_targets[trial] < 0 ? anchor : mover, loss_targets[trial]);
+        end
+
+        required("pairs cut by the end of alignment, checked", cuts_checked, restart_trials + LATE_TARGETS + 2 * LOSS_TRIALS - 1);
+        required("cuts before symbol 973", cuts_early, restart_trials / 2);
+        required("cuts at symbols 973 to 1027", cuts_late, 2);
+        required("cuts in the parity", cuts_in_parity, 1);
+        required("cuts at a pair boundary", cuts_between_pairs, 0);
+        required("counter comparisons after a cut", cut_counts_compared, restart_trials + LATE_TARGETS + 2 * LOSS_TRIALS - 3);
+    endtask
+
+    task automatic restart_trial(int aim, int trial);
+        string what = $sformatf("restart %0d", trial);
+        arm_cut();
+        restart_at(aim);
+        wait_cut(what);
+        if (cut_seen && cut_carries_data && cut_symbol < 1028) begin
+            restart_offsets.push_back(((cut_symbol - 16 * aim / 10) % 1088 + 1088) % 1088);
+        end
+        realign(what);
+    endtask
+
+    // median on the circle of 1,088 symbols, taken around the first value
+    function automatic int median_offset(int offsets[$]);
+        int unwrapped[$];
+        if (offsets.size() == 0) begin
+            return 0;
+        end
+        foreach (offsets[i]) begin
+            int value = offsets[i];
+            if (value - offsets[0] > 544) begin
+                value = value - 1088;
+            end else if (offsets[0] - value > 544) begin
+                value = value + 1088;
+            end
+            unwrapped.push_back(value);
+        end
+        unwrapped.sort();
+        return (unwrapped[unwrapped.size() / 2] % 1088 + 1088) % 1088;
+    endfunction
+
+    // Latest lane's place in its pair, in lane bits, when a lane whose delay is lane_bits
+    // takes the word that ends the marker of pair index.
+    function automatic int place_at_marker(longint lane_bits, int index);
+        longint marker_end = longint'(LANE_PAIR_BITS) * longint'(index) + 119;
+        longint word = (marker_end + lane_bits) / 70;
+        return int'((70 * word - max_delay()) % longint'(LANE_PAIR_BITS));
+    endfunction
+
+    // Cut symbol against the latest lane's place when lock is lost, learnt from the first
+    // lock loss that cuts inside the message
+    int loss_cut_offset = -1;
+
+    // One lane loses lock at pair target, by bad markers there and in the two AM pairs
+    // before it. To aim the cut, the lane is first moved during a restart, while every lane
+    // searches for its markers again.
+    task automatic loss_trial(int lane, int aim);
+        int target;
+        int place;
+        int predicted = -1;
+        longint best_delay;
+        string what = $sformatf("lock loss aimed at symbol %0d", aim);
+        target = next_am;
+        while (target - 2 * far_period <= pairs_made + (aim >= 0 ? 6 : 1) * far_period) begin
+            target = target + far_period;
+        end
+        if (aim >= 0) begin
+            int best_miss = LANE_PAIR_BITS * 4;
+            int first_target = target;
+            best_delay = lane_delay[lane_of_physical[lane]];
+            if (loss_cut_offset >= 0) begin
+                // the cut moves by whole clk_q words with the lead, and by 50 lane bits a pair
+                // with the pair, so seven AM pairs in a row reach every symbol place
+                for (int index = first_target; index < first_target + 7 * far_period; index = index + far_period) begin
+                    for (int lead = 0; lead < LANE_PAIR_BITS; lead = lead + 10) begin
+                        int guess = (16 * place_at_marker(max_delay() - lead, index) / 10 + loss_cut_offset) % 1088;
+                        int miss = guess - aim;
+                        miss = miss < -544 ? miss + 1088 : (miss >= 544 ? miss - 1088 : miss);
+                        miss = miss < 0 ? -miss : miss;
+                        if (miss < best_miss) begin
+                            best_miss = miss;
+                            best_delay = max_delay() - lead;
+                            predicted = guess;
+                            target = index;
+                        end
+                    end
+                end
+            end else begin
+                best_delay = max_delay() - LANE_PAIR_BITS / 2;
+            end
+            // The restart takes effect within four clk_q cycles of the write, so the lane moves
+            // only after every lane has dropped lock.
+            arm_cut();
+            restart_at(random_range(0, LANE_PAIR_BITS - 1));
+            #20.0;
+            lane_delay[lane_of_physical[lane]] = best_delay;
+            wait_cut($sformatf("restart before the %s", what));
+            realign($sformatf("restart before the %s", what));
+        end
+        place = place_at_marker(lane_delay[lane_of_physical[lane]], target);
+        if (target - 2 * far_period <= pairs_made) begin
+            fail($sformatf("%s: realigned too late for bad markers from pair %0d", what, target - 2 * far_period));
+        end
+        loss_lane = lane;
+        loss_am = '{target - 2 * far_period, target - far_period, target};
+        $display("INFO %0.3f ns: physical lane %0d, %0d lane bits before the latest, loses lock at pair %0d (latest lane at bit %0d%s)",
+            $realtime, lane, max_delay() - lane_delay[lane_of_physical[lane]], target, place,
+            predicted < 0 ? "" : $sformatf(", cut expected near symbol %0d", predicted));
+        arm_cut();
+        wait_cut(what);
+        loss_lane = -1;
+        if (loss_cut_offset < 0 && cut_seen && cut_carries_data && cut_symbol < 1028) begin
+            loss_cut_offset = ((cut_symbol - 16 * place / 10) % 1088 + 1088) % 1088;
+        end
+        realign(what);
+    endtask
+
+    task automatic arm_cut();
+        cut_seen = 1'b0;
+        cut_armed = 1'b1;
+        acquiring = 1'b1;
+    endtask
+
+    // A CONTROL restart taken at the clk_ring edge where the latest lane's input is about
+    // aim lane bits into a pair. The header goes out on the next edge after the queue is
+    // filled, and the node takes the write at the edge that samples the second data flit.
+    task automatic restart_at(int aim);
+        longint delay = max_delay();
+        real word_period = 4.0 * period_ns;
+        real take = 0.0;
+        real position;
+        real miss;
+        int lead = -1;
+        int id;
+        longint word;
+        bit [31:0] ignored;
+        while (ring_queue.size() > 0) begin
+            @(posedge clk_ring);
+        end
+        @(negedge clk_ring);
+        for (int k = 0; k < 64 && lead < 0; k++) begin
+            take = $realtime + 2.0 + 4.0 * k + 12.0;
+            position = 70.0 * (real'(rx_word - 1) + (take - rx_word_time - rx_delay) / word_period) - real'(delay);
+            miss = position - real'(aim);
+            miss = miss - real'(LANE_PAIR_BITS) * $floor(miss / real'(LANE_PAIR_BITS) + 0.5);
+            if (miss >= -11.0 && miss <= 11.0) begin
+                lead = k;
+            end
+        end
+        word = rx_word - 1 + longint'($ceil((take - rx_word_time - rx_delay) / word_period));
+        repeat (lead) begin
+            @(negedge clk_ring);
+        end
+        id = ring_send(1'b1, ring_id, ADDR_CONTROL, 32'h1, PASS);
+        ring_wait(id, ignored);
+        $display("INFO %0.3f ns: restart taken at %0.3f ns, latest lane near bit %0d of a pair (next word from bit %0d)",
+            $realtime, take, aim, int'((70 * word - delay) % longint'(LANE_PAIR_BITS)));
+    endtask
+
+    // Wait for the cut pair and the framed pair after it, and compare the counters while no
+    // pair is counted.
+    task automatic wait_cut(string what);
+        bit [31:0] status;
+        bit [31:0] values[NUM_COUNTERS];
+        longint limit = line_cycle + longint'(40 * 12 * far_period);
+        while ((!cut_seen || cut_framed_next) && line_cycle < limit) begin
+            @(posedge clk_line);
+        end
+        if (!cut_seen) begin
+            fail($sformatf("%s: every pair left as sent, and alignment did not end", what));
+            cut_armed = 1'b0;
+        end
+        snapshot(status);
+        read_counters(values);
+        for (int c = 0; c < NUM_COUNTERS; c++) begin
+            cumulative[c] = cumulative[c] + longint'(values[c]);
+            last_snapshot[c] = values[c];
+        end
+        if (cut_seen && tally_valid && !data_synced) begin
+            cut_counts_compared++;
+            if (!whole_tally_matches(!cut_carries_data)) begin
+                fail($sformatf("%s: counters after pair %0d, which alignment ended in, do not match the %0d pairs before it and the cut pair",
+                    what, cut_pair_index, tally.size()));
+                print_counts(cumulative[CNT_PAIRS]);
+            end
+        end else begin
+            $display("NOTE %0.3f ns: %s: counters not compared", $realtime, what);
+        end
+    endtask
+
+    task automatic realign(string what);
+        tally.delete();
+        tally_valid = 1'b0;
+        clear_counts();
+        disrupt = 1'b0;
+        wait_aligned($sformatf("after the %s", what));
+        wait_strict_pairs(2);
+    endtask
+
     // Lanes changed upstream in mid-traffic: PMA receive lane 3 slips by one bit, then two
     // physical lanes of equal skew are exchanged. The four PCS lanes of a PMA lane have
     // equal skew, as they leave one far-end PCS.
@@ -3210,6 +3575,7 @@ module rsfec_tb;
             "phases": run_phases();
             "cutcorrections": run_cut_corrections();
             "slip": run_slip();
+            "cutpair": run_cutpair();
             "bitslip": run_bitslip();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
