@@ -96,6 +96,17 @@ done
 # a datapath reset that cuts a codeword with 14 corrections (the mutant survivor of the
 # thirteenth entry of bank 1 of the Chien unit fails it)
 top_cases+=("top_cutcorrections_seed8 --seed 8 +test=cutcorrections +seed=8")
+# restarts and lock losses that end alignment across the whole pair; the pair in progress
+# must leave with every block header marked and be counted once (about 57 us simulated,
+# past the default watchdog)
+for seed in 1 2 3; do
+    top_cases+=("top_cutpair_seed${seed} --seed $seed +test=cutpair +seed=$seed +watchdog_ns=150000")
+done
+# a one-bit slip on PMA receive lane 3, then two lanes of equal skew exchanged; the lanes
+# that see other lane numbers lose lock after three markers and the block aligns by itself
+for seed in 1 2; do
+    top_cases+=("top_bitslip_seed${seed} --seed $seed +test=bitslip +seed=$seed")
+done
 run_top() {
     local name=$1
     shift
