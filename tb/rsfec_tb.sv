@@ -205,24 +205,24 @@ module rsfec_tb;
         return 1'b1;
     endfunction
 
-    // alignment markers
+    // alignment markers: UP0, UP1, UP2, UM0, UM1 and UM2 of each lane (IEEE 802.3 Table 119-2)
     bit [7:0] lane_bytes[16][6] = '{
-        '{8'h01, 8'h5A, 8'hFE, 8'h42, 8'h2C, 8'hE8},
-        '{8'h5A, 8'h0F, 8'hA5, 8'h8F, 8'h61, 8'h07},
-        '{8'h3E, 8'hC6, 8'hC1, 8'hDD, 8'h9B, 8'h4C},
-        '{8'h86, 8'h73, 8'h79, 8'h7F, 8'hE0, 8'h91},
-        '{8'h2A, 8'h98, 8'hD5, 8'h15, 8'h47, 8'hBA},
-        '{8'h12, 8'hE3, 8'hED, 8'h74, 8'h35, 8'h26},
-        '{8'h42, 8'hB9, 8'hBD, 8'h88, 8'hF2, 8'hD3},
-        '{8'hD6, 8'h1D, 8'h29, 8'h32, 8'h58, 8'h7F},
-        '{8'hE1, 8'h3C, 8'h1E, 8'h96, 8'hCB, 8'h60},
-        '{8'hF2, 8'h87, 8'h0D, 8'h49, 8'h16, 8'hAB},
-        '{8'hD1, 8'h66, 8'h2E, 8'hB1, 8'hAD, 8'h35},
-        '{8'hA1, 8'hF4, 8'h5E, 8'hD0, 8'h79, 8'h8A},
-        '{8'h5F, 8'h2D, 8'hA0, 8'hE3, 8'hD4, 8'h19},
-        '{8'hC1, 8'h52, 8'h3E, 8'h2C, 8'h0A, 8'hF6},
-        '{8'h28, 8'hCF, 8'hD7, 8'h27, 8'hB7, 8'h5C},
-        '{8'h9D, 8'hA8, 8'h62, 8'hFA, 8'h3F, 8'hC4}
+        '{8'hB6, 8'hD9, 8'h26, 8'h01, 8'h71, 8'hF3},
+        '{8'h04, 8'h67, 8'h98, 8'h5A, 8'hDE, 8'h7E},
+        '{8'h46, 8'hFE, 8'h01, 8'h3E, 8'hF3, 8'h56},
+        '{8'h5A, 8'h84, 8'h7B, 8'h86, 8'h80, 8'hD0},
+        '{8'hE1, 8'h19, 8'hE6, 8'h2A, 8'h51, 8'hF2},
+        '{8'hF2, 8'h4E, 8'hB1, 8'h12, 8'h4F, 8'hD1},
+        '{8'h3D, 8'hEE, 8'h11, 8'h42, 8'h9C, 8'hA1},
+        '{8'h22, 8'h32, 8'hCD, 8'hD6, 8'h76, 8'h5B},
+        '{8'h60, 8'h9F, 8'h60, 8'hE1, 8'h73, 8'h75},
+        '{8'h6B, 8'hA2, 8'h5D, 8'h71, 8'hC4, 8'h3C},
+        '{8'hFA, 8'h04, 8'hFB, 8'h95, 8'hEB, 8'hD8},
+        '{8'h6C, 8'h71, 8'h8E, 8'h22, 8'h66, 8'h38},
+        '{8'h18, 8'h5B, 8'hA4, 8'hA2, 8'hF6, 8'h95},
+        '{8'h14, 8'hCC, 8'h33, 8'h31, 8'h97, 8'hC3},
+        '{8'hD0, 8'hB1, 8'h4E, 8'hCA, 8'hFB, 8'hA6},
+        '{8'hB4, 8'h56, 8'hA9, 8'hA6, 8'hBA, 8'h79}
     };
     bit [119:0] marker_bits[16];
     bit [9:0] marker_symbols[16][12];
