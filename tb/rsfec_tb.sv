@@ -941,6 +941,19 @@ module rsfec_tb;
         return data_synced && !disrupt;
     endfunction
 
+    // Marker groups are also found by their common bytes alone, so that wrong lane bytes are
+    // reported even when the receive side never aligns. A group that alignment cuts short
+    // carries its markers up to the clk_q word in which the first aligned pair starts, so a
+    // whole group follows it within 190 lane bits. Output sampled in test mode, during a
+    // datapath reset or a phase slip, or while the transmit pipeline fills after a reset is
+    // left out.
+    localparam int FILL_WORDS = 64;
+    localparam int CUT_GROUP_BITS = 190;
+    bit out_unsettled[BUFFER_BITS];
+    int fill_left = FILL_WORDS;
+    longint group_scan = 0;
+    int marker_groups_checked = 0;
+
     function automatic void check_word(logic [1119:0] word);
         int base = int'(out_count % longint'(BUFFER_BITS));
         for (int j = 0; j < 4; j++) begin
@@ -948,7 +961,16 @@ module rsfec_tb;
                 out_bits[4 * j + (b % 4)][(base + b / 4) & (BUFFER_BITS - 1)] = word[280 * j + b];
             end
         end
+        if (!rst_line_n || test_mode) begin
+            fill_left = FILL_WORDS;
+        end else if (fill_left > 0) begin
+            fill_left--;
+        end
+        for (int b = 0; b < 70; b++) begin
+            out_unsettled[(base + b) & (BUFFER_BITS - 1)] = fill_left > 0 || grid_moves_allowed;
+        end
         out_count = out_count + 70;
+        check_marker_groups();
         forever begin
             if (!synced) begin
                 if (!search_markers()) begin
@@ -985,6 +1007,78 @@ module rsfec_tb;
             end
         end
         return 1'b1;
+    endfunction
+
+    function automatic bit common_markers_at(longint start);
+        int base = int'(start % longint'(BUFFER_BITS));
+        for (int lane = 0; lane < 16; lane++) begin
+            for (int b = 0; b < 56; b++) begin
+                if ((b < 24 || b >= 32) && out_bits[lane][(base + b) & (BUFFER_BITS - 1)] != marker_bits[lane][b]) begin
+                    return 1'b0;
+                end
+            end
+        end
+        return 1'b1;
+    endfunction
+
+    function automatic bit [119:0] marker_sent(longint start, int lane);
+        bit [119:0] bits;
+        int base = int'(start % longint'(BUFFER_BITS));
+        for (int b = 0; b < 120; b++) begin
+            bits[b] = out_bits[lane][(base + b) & (BUFFER_BITS - 1)];
+        end
+        return bits;
+    endfunction
+
+    // UP0, UP1, UP2, UM0, UM1 and UM2 of a marker
+    function automatic string lane_byte_text(bit [119:0] marker);
+        int positions[6] = '{24, 56, 88, 64, 72, 80};
+        string text = "";
+        for (int n = 0; n < 6; n++) begin
+            text = {text, $sformatf("%s%02h", n == 0 ? "" : " ", marker[positions[n] +: 8])};
+        end
+        return text;
+    endfunction
+
+    function automatic void check_marker_group(longint start);
+        int wrong_lanes = 0;
+        int first_wrong = -1;
+        for (int shift = 0; shift < CUT_GROUP_BITS; shift++) begin
+            if (markers_at(start + longint'(shift))) begin
+                if (shift == 0) begin
+                    marker_groups_checked++;
+                end
+                return;
+            end
+        end
+        for (int b = 0; b < CUT_GROUP_BITS + 120; b++) begin
+            if (out_unsettled[int'((start + longint'(b)) % longint'(BUFFER_BITS))]) begin
+                return;
+            end
+        end
+        for (int lane = 0; lane < 16; lane++) begin
+            if (marker_sent(start, lane) != marker_bits[lane]) begin
+                wrong_lanes++;
+                if (first_wrong < 0) begin
+                    first_wrong = lane;
+                end
+            end
+        end
+        fail($sformatf("marker group at lane bit %0d differs from Table 119-2 on %0d lanes: lane %0d sends UP0 UP1 UP2 UM0 UM1 UM2 = %s, expected %s",
+            start, wrong_lanes, first_wrong, lane_byte_text(marker_sent(start, first_wrong)), lane_byte_text(marker_bits[first_wrong])));
+    endfunction
+
+    // the last lane bits wait, so that a cut group can be told from a wrong one
+    function automatic void check_marker_groups();
+        if (group_scan < out_count - longint'(BUFFER_BITS) + longint'(800)) begin
+            group_scan = out_count - longint'(BUFFER_BITS) + longint'(800);
+        end
+        while (group_scan + longint'(CUT_GROUP_BITS) + 120 <= out_count) begin
+            if (common_markers_at(group_scan)) begin
+                check_marker_group(group_scan);
+            end
+            group_scan++;
+        end
     endfunction
 
     function automatic bit search_markers();
@@ -1930,6 +2024,7 @@ module rsfec_tb;
         end
         required("checked pairs", strict_pairs, target);
         required("counter comparisons", counter_checks, 2);
+        required("marker groups checked lane by lane", marker_groups_checked, target / far_period);
     endtask
 
     task automatic run_errors();
@@ -1966,6 +2061,7 @@ module rsfec_tb;
         required("AM pairs with marker errors", marker_error_pairs, target / far_period - 2);
         required("pairs with parity errors", parity_error_pairs, target / 2);
         required("counter comparisons", counter_checks, 1);
+        required("marker groups checked lane by lane", marker_groups_checked, target / far_period);
     endtask
 
     task automatic run_skew();
