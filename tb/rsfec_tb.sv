@@ -205,6 +205,17 @@ module rsfec_tb;
         return 1'b1;
     endfunction
 
+    // Symbol distribution of IEEE 802.3 Clause 119. Pair symbol k = 16r + c is symbol r of the
+    // pair on PCS lane c XOR (r mod 2), so lanes 2j and 2j+1 carry symbol 8r+j of A and B in
+    // even rows and of B and A in odd rows.
+    function automatic int lane_of_pair_symbol(int k);
+        return (k % 16) ^ ((k / 16) % 2);
+    endfunction
+
+    function automatic int pair_symbol_on_lane(int lane, int row);
+        return 16 * row + (lane ^ (row % 2));
+    endfunction
+
     // alignment markers: UP0, UP1, UP2, UM0, UM1 and UM2 of each lane (IEEE 802.3 Table 119-2)
     bit [7:0] lane_bytes[16][6] = '{
         '{8'hB6, 8'hD9, 8'h26, 8'h01, 8'h71, 8'hF3},
@@ -281,7 +292,7 @@ module rsfec_tb;
     bit [57:0] scrambler = '0;
     bit message[10280];
 
-    // Sparse pairs: zeros but for one symbol in 64 (lane 5, fourth symbol of each deskew
+    // Sparse pairs: zeros but for one symbol in 64 (lane 4, fourth symbol of each deskew
     // entry). They are sent where a datapath reset stops the receive side, so that its
     // registers hold such a word.
     int sparse_from = -1;
@@ -373,7 +384,7 @@ module rsfec_tb;
         if (gen_am) begin
             for (int k = 0; k < 192; k++) begin
                 for (int b = 0; b < 10; b++) begin
-                    message[10 * k + b] = marker_symbols[k % 16][k / 16][b];
+                    message[10 * k + b] = marker_symbols[lane_of_pair_symbol(k)][k / 16][b];
                 end
             end
             for (int n = 1920; n < 2056; n++) begin
@@ -455,7 +466,7 @@ module rsfec_tb;
         if (acquiring && marker_symbol > 5) begin
             return 1'b0;
         end
-        return per_lane[k % 16] < limit;
+        return per_lane[lane_of_pair_symbol(k)] < limit;
     endfunction
 
     // positions: 0 anywhere, 1 in markers, 2 in parity; single-bit values when bit_errors is set;
@@ -479,7 +490,7 @@ module rsfec_tb;
         if (gen_am) begin
             for (int n = 0; n < 192; n++) begin
                 if (gen_received[n] != gen_clean[n]) begin
-                    per_lane[n % 16]++;
+                    per_lane[lane_of_pair_symbol(n)]++;
                 end
             end
         end
@@ -504,7 +515,7 @@ module rsfec_tb;
             value = bit_errors ? (1 << random_range(0, 9)) : random_range(1, 1023);
             gen_received[k] = gen_received[k] ^ value[9:0];
             if (gen_am && k < 192) begin
-                per_lane[k % 16]++;
+                per_lane[lane_of_pair_symbol(k)]++;
                 gen_marker_errors++;
             end
             if (i >= 514) begin
@@ -599,8 +610,10 @@ module rsfec_tb;
             for (int p = 0; p < 16; p++) begin
                 if (sweep_bad(p, gen_index) || (p == loss_lane && gen_index inside {loss_am[0], loss_am[1], loss_am[2]})) begin
                     int lane = lane_of_physical[p];
-                    gen_received[lane] = gen_received[lane] ^ 10'(1 << random_range(0, 7));
-                    gen_received[lane + 64] = gen_received[lane + 64] ^ 10'(1 << random_range(0, 7));
+                    int cm0_symbol = pair_symbol_on_lane(lane, 0);
+                    int cm4_symbol = pair_symbol_on_lane(lane, 4);
+                    gen_received[cm0_symbol] = gen_received[cm0_symbol] ^ 10'(1 << random_range(0, 7));
+                    gen_received[cm4_symbol] = gen_received[cm4_symbol] ^ 10'(1 << random_range(0, 7));
                     gen_marker_errors = gen_marker_errors + 2;
                 end
             end
@@ -684,7 +697,7 @@ module rsfec_tb;
         end
     endfunction
 
-    // lane stream: pair symbol L + 16i carries lane bits 10i to 10i+9 of the pair
+    // lane stream: lane bits 10r to 10r+9 of a pair are its symbol in row r
     longint rx_word = 0;
 
     function automatic logic [1119:0] build_rx_word();
@@ -716,7 +729,7 @@ module rsfec_tb;
                 bit_in_symbol = int'(position % 10);
                 slot = slot_of(pair_index);
                 for (int t = 0; t < 70; t++) begin
-                    bits[t] = line_symbols[slot][lane + 16 * symbol][bit_in_symbol];
+                    bits[t] = line_symbols[slot][pair_symbol_on_lane(lane, symbol)][bit_in_symbol];
                     bit_in_symbol++;
                     if (bit_in_symbol == 10) begin
                         bit_in_symbol = 0;
@@ -758,7 +771,7 @@ module rsfec_tb;
     function automatic bit lane_bit(int lane, longint position);
         int slot = slot_of(int'(position / longint'(LANE_PAIR_BITS)));
         int offset = int'(position % longint'(LANE_PAIR_BITS));
-        return line_symbols[slot][lane + 16 * (offset / 10)][offset % 10];
+        return line_symbols[slot][pair_symbol_on_lane(lane, offset / 10)][offset % 10];
     endfunction
 
     // clocks, sync pulse and the PMA clk_q
@@ -1127,7 +1140,7 @@ module rsfec_tb;
         first_block = truncated_am ? 8 : 0;
         for (int lane = 0; lane < 16; lane++) begin
             for (int position = 0; position < length; position++) begin
-                int k = 16 * (position / 10) + lane;
+                int k = pair_symbol_on_lane(lane, position / 10);
                 int n = 10 * k + position % 10;
                 if (k >= 1028 || (truncated_am && n < 1920 && position < marked_length) || is_header_bit(n, first_block)) begin
                     continue;
@@ -1232,7 +1245,7 @@ module rsfec_tb;
         int base = int'(grid_start % longint'(BUFFER_BITS));
         for (int k = 0; k < 1088; k++) begin
             for (int b = 0; b < 10; b++) begin
-                out_symbols[k][b] = out_bits[k % 16][(base + 10 * (k / 16) + b) & (BUFFER_BITS - 1)];
+                out_symbols[k][b] = out_bits[lane_of_pair_symbol(k)][(base + 10 * (k / 16) + b) & (BUFFER_BITS - 1)];
             end
         end
         for (int n = 0; n < 10280; n++) begin
@@ -1585,7 +1598,7 @@ module rsfec_tb;
                     lanes_found = 1'b1;
                 end
                 foreach (tally[j].corrected_symbols[s]) begin
-                    trial[tally[j].corrected_symbols[s] % 16]++;
+                    trial[lane_of_pair_symbol(tally[j].corrected_symbols[s])]++;
                     if (lanes_match(trial)) begin
                         lanes_found = 1'b1;
                     end
@@ -1594,7 +1607,7 @@ module rsfec_tb;
             add_codeword(prefix, tally[j], 0);
             add_codeword(prefix, tally[j], 1);
             foreach (tally[j].corrected_symbols[s]) begin
-                prefix[tally[j].corrected_symbols[s] % 16]++;
+                prefix[lane_of_pair_symbol(tally[j].corrected_symbols[s])]++;
             end
         end
         if (!histogram_found || !lanes_found) begin
@@ -1621,7 +1634,7 @@ module rsfec_tb;
             add_codeword(expected, tally[j], 0);
             add_codeword(expected, tally[j], 1);
             foreach (tally[j].corrected_symbols[s]) begin
-                expected[tally[j].corrected_symbols[s] % 16]++;
+                expected[lane_of_pair_symbol(tally[j].corrected_symbols[s])]++;
             end
         end
         expected[CNT_PAIRS] = pairs_counted;
@@ -2265,7 +2278,7 @@ module rsfec_tb;
             add_codeword(totals, tally[j], 0);
             add_codeword(totals, tally[j], 1);
             foreach (tally[j].corrected_symbols[s]) begin
-                totals[tally[j].corrected_symbols[s] % 16]++;
+                totals[lane_of_pair_symbol(tally[j].corrected_symbols[s])]++;
             end
         end
         if (!lanes_match(totals)) begin
