@@ -1048,7 +1048,10 @@ module rsfec_tb;
         int positions[6] = '{24, 56, 88, 64, 72, 80};
         string text = "";
         for (int n = 0; n < 6; n++) begin
-            text = {text, $sformatf("%s%02h", n == 0 ? "" : " ", marker[positions[n] +: 8])};
+            if (n > 0) begin
+                text = {text, " "};
+            end
+            text = {text, $sformatf("%02h", marker[positions[n] +: 8])};
         end
         return text;
     endfunction
