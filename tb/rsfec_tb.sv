@@ -205,24 +205,35 @@ module rsfec_tb;
         return 1'b1;
     endfunction
 
-    // alignment markers
+    // Symbol distribution of IEEE 802.3 Clause 119. Pair symbol k = 16r + c is symbol r of the
+    // pair on PCS lane c XOR (r mod 2), so lanes 2j and 2j+1 carry symbol 8r+j of A and B in
+    // even rows and of B and A in odd rows.
+    function automatic int lane_of_pair_symbol(int k);
+        return (k % 16) ^ ((k / 16) % 2);
+    endfunction
+
+    function automatic int pair_symbol_on_lane(int lane, int row);
+        return 16 * row + (lane ^ (row % 2));
+    endfunction
+
+    // alignment markers: UP0, UP1, UP2, UM0, UM1 and UM2 of each lane (IEEE 802.3 Table 119-2)
     bit [7:0] lane_bytes[16][6] = '{
-        '{8'h01, 8'h5A, 8'hFE, 8'h42, 8'h2C, 8'hE8},
-        '{8'h5A, 8'h0F, 8'hA5, 8'h8F, 8'h61, 8'h07},
-        '{8'h3E, 8'hC6, 8'hC1, 8'hDD, 8'h9B, 8'h4C},
-        '{8'h86, 8'h73, 8'h79, 8'h7F, 8'hE0, 8'h91},
-        '{8'h2A, 8'h98, 8'hD5, 8'h15, 8'h47, 8'hBA},
-        '{8'h12, 8'hE3, 8'hED, 8'h74, 8'h35, 8'h26},
-        '{8'h42, 8'hB9, 8'hBD, 8'h88, 8'hF2, 8'hD3},
-        '{8'hD6, 8'h1D, 8'h29, 8'h32, 8'h58, 8'h7F},
-        '{8'hE1, 8'h3C, 8'h1E, 8'h96, 8'hCB, 8'h60},
-        '{8'hF2, 8'h87, 8'h0D, 8'h49, 8'h16, 8'hAB},
-        '{8'hD1, 8'h66, 8'h2E, 8'hB1, 8'hAD, 8'h35},
-        '{8'hA1, 8'hF4, 8'h5E, 8'hD0, 8'h79, 8'h8A},
-        '{8'h5F, 8'h2D, 8'hA0, 8'hE3, 8'hD4, 8'h19},
-        '{8'hC1, 8'h52, 8'h3E, 8'h2C, 8'h0A, 8'hF6},
-        '{8'h28, 8'hCF, 8'hD7, 8'h27, 8'hB7, 8'h5C},
-        '{8'h9D, 8'hA8, 8'h62, 8'hFA, 8'h3F, 8'hC4}
+        '{8'hB6, 8'hD9, 8'h26, 8'h01, 8'h71, 8'hF3},
+        '{8'h04, 8'h67, 8'h98, 8'h5A, 8'hDE, 8'h7E},
+        '{8'h46, 8'hFE, 8'h01, 8'h3E, 8'hF3, 8'h56},
+        '{8'h5A, 8'h84, 8'h7B, 8'h86, 8'h80, 8'hD0},
+        '{8'hE1, 8'h19, 8'hE6, 8'h2A, 8'h51, 8'hF2},
+        '{8'hF2, 8'h4E, 8'hB1, 8'h12, 8'h4F, 8'hD1},
+        '{8'h3D, 8'hEE, 8'h11, 8'h42, 8'h9C, 8'hA1},
+        '{8'h22, 8'h32, 8'hCD, 8'hD6, 8'h76, 8'h5B},
+        '{8'h60, 8'h9F, 8'h60, 8'hE1, 8'h73, 8'h75},
+        '{8'h6B, 8'hA2, 8'h5D, 8'h71, 8'hC4, 8'h3C},
+        '{8'hFA, 8'h04, 8'hFB, 8'h95, 8'hEB, 8'hD8},
+        '{8'h6C, 8'h71, 8'h8E, 8'h22, 8'h66, 8'h38},
+        '{8'h18, 8'h5B, 8'hA4, 8'hA2, 8'hF6, 8'h95},
+        '{8'h14, 8'hCC, 8'h33, 8'h31, 8'h97, 8'hC3},
+        '{8'hD0, 8'hB1, 8'h4E, 8'hCA, 8'hFB, 8'hA6},
+        '{8'hB4, 8'h56, 8'hA9, 8'hA6, 8'hBA, 8'h79}
     };
     bit [119:0] marker_bits[16];
     bit [9:0] marker_symbols[16][12];
@@ -281,7 +292,7 @@ module rsfec_tb;
     bit [57:0] scrambler = '0;
     bit message[10280];
 
-    // Sparse pairs: zeros but for one symbol in 64 (lane 5, fourth symbol of each deskew
+    // Sparse pairs: zeros but for one symbol in 64 (lane 4, fourth symbol of each deskew
     // entry). They are sent where a datapath reset stops the receive side, so that its
     // registers hold such a word.
     int sparse_from = -1;
@@ -373,7 +384,7 @@ module rsfec_tb;
         if (gen_am) begin
             for (int k = 0; k < 192; k++) begin
                 for (int b = 0; b < 10; b++) begin
-                    message[10 * k + b] = marker_symbols[k % 16][k / 16][b];
+                    message[10 * k + b] = marker_symbols[lane_of_pair_symbol(k)][k / 16][b];
                 end
             end
             for (int n = 1920; n < 2056; n++) begin
@@ -455,7 +466,7 @@ module rsfec_tb;
         if (acquiring && marker_symbol > 5) begin
             return 1'b0;
         end
-        return per_lane[k % 16] < limit;
+        return per_lane[lane_of_pair_symbol(k)] < limit;
     endfunction
 
     // positions: 0 anywhere, 1 in markers, 2 in parity; single-bit values when bit_errors is set;
@@ -479,7 +490,7 @@ module rsfec_tb;
         if (gen_am) begin
             for (int n = 0; n < 192; n++) begin
                 if (gen_received[n] != gen_clean[n]) begin
-                    per_lane[n % 16]++;
+                    per_lane[lane_of_pair_symbol(n)]++;
                 end
             end
         end
@@ -504,7 +515,7 @@ module rsfec_tb;
             value = bit_errors ? (1 << random_range(0, 9)) : random_range(1, 1023);
             gen_received[k] = gen_received[k] ^ value[9:0];
             if (gen_am && k < 192) begin
-                per_lane[k % 16]++;
+                per_lane[lane_of_pair_symbol(k)]++;
                 gen_marker_errors++;
             end
             if (i >= 514) begin
@@ -599,8 +610,10 @@ module rsfec_tb;
             for (int p = 0; p < 16; p++) begin
                 if (sweep_bad(p, gen_index) || (p == loss_lane && gen_index inside {loss_am[0], loss_am[1], loss_am[2]})) begin
                     int lane = lane_of_physical[p];
-                    gen_received[lane] = gen_received[lane] ^ 10'(1 << random_range(0, 7));
-                    gen_received[lane + 64] = gen_received[lane + 64] ^ 10'(1 << random_range(0, 7));
+                    int cm0_symbol = pair_symbol_on_lane(lane, 0);
+                    int cm4_symbol = pair_symbol_on_lane(lane, 4);
+                    gen_received[cm0_symbol] = gen_received[cm0_symbol] ^ 10'(1 << random_range(0, 7));
+                    gen_received[cm4_symbol] = gen_received[cm4_symbol] ^ 10'(1 << random_range(0, 7));
                     gen_marker_errors = gen_marker_errors + 2;
                 end
             end
@@ -684,7 +697,7 @@ module rsfec_tb;
         end
     endfunction
 
-    // lane stream: pair symbol L + 16i carries lane bits 10i to 10i+9 of the pair
+    // lane stream: lane bits 10r to 10r+9 of a pair are its symbol in row r
     longint rx_word = 0;
     real rx_word_time = 0.0;
 
@@ -749,7 +762,7 @@ module rsfec_tb;
                 bit_in_symbol = int'(position % 10);
                 slot = slot_of(pair_index);
                 for (int t = 0; t < 70; t++) begin
-                    bits[t] = line_symbols[slot][lane + 16 * symbol][bit_in_symbol];
+                    bits[t] = line_symbols[slot][pair_symbol_on_lane(lane, symbol)][bit_in_symbol];
                     bit_in_symbol++;
                     if (bit_in_symbol == 10) begin
                         bit_in_symbol = 0;
@@ -791,7 +804,7 @@ module rsfec_tb;
     function automatic bit lane_bit(int lane, longint position);
         int slot = slot_of(int'(position / longint'(LANE_PAIR_BITS)));
         int offset = int'(position % longint'(LANE_PAIR_BITS));
-        return line_symbols[slot][lane + 16 * (offset / 10)][offset % 10];
+        return line_symbols[slot][pair_symbol_on_lane(lane, offset / 10)][offset % 10];
     endfunction
 
     // clocks, sync pulse and the PMA clk_q
@@ -974,6 +987,19 @@ module rsfec_tb;
         return data_synced && !disrupt;
     endfunction
 
+    // Marker groups are also found by their common bytes alone, so that wrong lane bytes are
+    // reported even when the receive side never aligns. A group that alignment cuts short
+    // carries its markers up to the clk_q word in which the first aligned pair starts, so a
+    // whole group follows it within 190 lane bits. Output sampled in test mode, during a
+    // datapath reset or a phase slip, or while the transmit pipeline fills after a reset is
+    // left out.
+    localparam int FILL_WORDS = 64;
+    localparam int CUT_GROUP_BITS = 190;
+    bit out_unsettled[BUFFER_BITS];
+    int fill_left = FILL_WORDS;
+    longint group_scan = 0;
+    int marker_groups_checked = 0;
+
     function automatic void check_word(logic [1119:0] word);
         int base = int'(out_count % longint'(BUFFER_BITS));
         for (int j = 0; j < 4; j++) begin
@@ -981,7 +1007,16 @@ module rsfec_tb;
                 out_bits[4 * j + (b % 4)][(base + b / 4) & (BUFFER_BITS - 1)] = word[280 * j + b];
             end
         end
+        if (!rst_line_n || test_mode) begin
+            fill_left = FILL_WORDS;
+        end else if (fill_left > 0) begin
+            fill_left--;
+        end
+        for (int b = 0; b < 70; b++) begin
+            out_unsettled[(base + b) & (BUFFER_BITS - 1)] = fill_left > 0 || grid_moves_allowed;
+        end
         out_count = out_count + 70;
+        check_marker_groups();
         forever begin
             if (!synced) begin
                 if (!search_markers()) begin
@@ -1018,6 +1053,81 @@ module rsfec_tb;
             end
         end
         return 1'b1;
+    endfunction
+
+    function automatic bit common_markers_at(longint start);
+        int base = int'(start % longint'(BUFFER_BITS));
+        for (int lane = 0; lane < 16; lane++) begin
+            for (int b = 0; b < 56; b++) begin
+                if ((b < 24 || b >= 32) && out_bits[lane][(base + b) & (BUFFER_BITS - 1)] != marker_bits[lane][b]) begin
+                    return 1'b0;
+                end
+            end
+        end
+        return 1'b1;
+    endfunction
+
+    function automatic bit [119:0] marker_sent(longint start, int lane);
+        bit [119:0] bits;
+        int base = int'(start % longint'(BUFFER_BITS));
+        for (int b = 0; b < 120; b++) begin
+            bits[b] = out_bits[lane][(base + b) & (BUFFER_BITS - 1)];
+        end
+        return bits;
+    endfunction
+
+    // UP0, UP1, UP2, UM0, UM1 and UM2 of a marker
+    function automatic string lane_byte_text(bit [119:0] marker);
+        int positions[6] = '{24, 56, 88, 64, 72, 80};
+        string text = "";
+        for (int n = 0; n < 6; n++) begin
+            if (n > 0) begin
+                text = {text, " "};
+            end
+            text = {text, $sformatf("%02h", marker[positions[n] +: 8])};
+        end
+        return text;
+    endfunction
+
+    function automatic void check_marker_group(longint start);
+        int wrong_lanes = 0;
+        int first_wrong = -1;
+        for (int shift = 0; shift < CUT_GROUP_BITS; shift++) begin
+            if (markers_at(start + longint'(shift))) begin
+                if (shift == 0) begin
+                    marker_groups_checked++;
+                end
+                return;
+            end
+        end
+        for (int b = 0; b < CUT_GROUP_BITS + 120; b++) begin
+            if (out_unsettled[int'((start + longint'(b)) % longint'(BUFFER_BITS))]) begin
+                return;
+            end
+        end
+        for (int lane = 0; lane < 16; lane++) begin
+            if (marker_sent(start, lane) != marker_bits[lane]) begin
+                wrong_lanes++;
+                if (first_wrong < 0) begin
+                    first_wrong = lane;
+                end
+            end
+        end
+        fail($sformatf("marker group at lane bit %0d differs from Table 119-2 on %0d lanes: lane %0d sends UP0 UP1 UP2 UM0 UM1 UM2 = %s, expected %s",
+            start, wrong_lanes, first_wrong, lane_byte_text(marker_sent(start, first_wrong)), lane_byte_text(marker_bits[first_wrong])));
+    endfunction
+
+    // the last lane bits wait, so that a cut group can be told from a wrong one
+    function automatic void check_marker_groups();
+        if (group_scan < out_count - longint'(BUFFER_BITS) + longint'(800)) begin
+            group_scan = out_count - longint'(BUFFER_BITS) + longint'(800);
+        end
+        while (group_scan + longint'(CUT_GROUP_BITS) + 120 <= out_count) begin
+            if (common_markers_at(group_scan)) begin
+                check_marker_group(group_scan);
+            end
+            group_scan++;
+        end
     endfunction
 
     function automatic bit search_markers();
@@ -1066,7 +1176,7 @@ module rsfec_tb;
         first_block = truncated_am ? 8 : 0;
         for (int lane = 0; lane < 16; lane++) begin
             for (int position = 0; position < length; position++) begin
-                int k = 16 * (position / 10) + lane;
+                int k = pair_symbol_on_lane(lane, position / 10);
                 int n = 10 * k + position % 10;
                 if (k >= 1028 || (truncated_am && n < 1920 && position < marked_length) || is_header_bit(n, first_block)) begin
                     continue;
@@ -1185,7 +1295,7 @@ module rsfec_tb;
         int base = int'(grid_start % longint'(BUFFER_BITS));
         for (int k = 0; k < 1088; k++) begin
             for (int b = 0; b < 10; b++) begin
-                out_symbols[k][b] = out_bits[k % 16][(base + 10 * (k / 16) + b) & (BUFFER_BITS - 1)];
+                out_symbols[k][b] = out_bits[lane_of_pair_symbol(k)][(base + 10 * (k / 16) + b) & (BUFFER_BITS - 1)];
             end
         end
         for (int n = 0; n < 10280; n++) begin
@@ -1624,7 +1734,7 @@ module rsfec_tb;
                     lanes_found = 1'b1;
                 end
                 foreach (tally[j].corrected_symbols[s]) begin
-                    trial[tally[j].corrected_symbols[s] % 16]++;
+                    trial[lane_of_pair_symbol(tally[j].corrected_symbols[s])]++;
                     if (lanes_match(trial)) begin
                         lanes_found = 1'b1;
                     end
@@ -1633,7 +1743,7 @@ module rsfec_tb;
             add_codeword(prefix, tally[j], 0);
             add_codeword(prefix, tally[j], 1);
             foreach (tally[j].corrected_symbols[s]) begin
-                prefix[tally[j].corrected_symbols[s] % 16]++;
+                prefix[lane_of_pair_symbol(tally[j].corrected_symbols[s])]++;
             end
         end
         if (!histogram_found || !lanes_found) begin
@@ -1660,7 +1770,7 @@ module rsfec_tb;
             add_codeword(expected, tally[j], 0);
             add_codeword(expected, tally[j], 1);
             foreach (tally[j].corrected_symbols[s]) begin
-                expected[tally[j].corrected_symbols[s] % 16]++;
+                expected[lane_of_pair_symbol(tally[j].corrected_symbols[s])]++;
             end
         end
         expected[CNT_PAIRS] = pairs_counted;
@@ -2063,6 +2173,7 @@ module rsfec_tb;
         end
         required("checked pairs", strict_pairs, target);
         required("counter comparisons", counter_checks, 2);
+        required("marker groups checked lane by lane", marker_groups_checked, target / far_period);
     endtask
 
     task automatic run_errors();
@@ -2099,6 +2210,7 @@ module rsfec_tb;
         required("AM pairs with marker errors", marker_error_pairs, target / far_period - 2);
         required("pairs with parity errors", parity_error_pairs, target / 2);
         required("counter comparisons", counter_checks, 1);
+        required("marker groups checked lane by lane", marker_groups_checked, target / far_period);
     endtask
 
     task automatic run_skew();
@@ -2308,7 +2420,7 @@ module rsfec_tb;
             add_codeword(totals, tally[j], 0);
             add_codeword(totals, tally[j], 1);
             foreach (tally[j].corrected_symbols[s]) begin
-                totals[tally[j].corrected_symbols[s] % 16]++;
+                totals[lane_of_pair_symbol(tally[j].corrected_symbols[s])]++;
             end
         end
         extra_pairs = cumulative[CNT_PAIRS] - totals[CNT_PAIRS];
