@@ -2934,6 +2934,410 @@ module rsfec_tb;
         required("framed pairs cut short by alignment and checked", truncated_checked, 3);
     endtask
 
+    // Ring resets while a snapshot is pending, on aligned traffic with corrections. The
+    // clk_line end may have copied the counters already, and the next snapshot must still hold
+    // every count. Trials in which the snapshot may have completed run last with no count
+    // comparison, because the reset then clears a snapshot that was never read.
+
+    // Polls start 0, 1 or 2 idle flits behind the write, three rounds each. The window is the
+    // latest poll time that saw pending in every round of its start.
+    task automatic pending_window(output real window);
+        real pending[3] = '{1000.0, 1000.0, 1000.0};
+        window = -1.0;
+        for (int round = 0; round < 9; round++) begin
+            int gap = round % 3;
+            int write_id;
+            int polls[10];
+            bit [31:0] answer;
+            bit seen_complete = 1'b0;
+            real latest = -1.0;
+            while (ring_queue.size() > 0) begin
+                @(posedge clk_ring);
+            end
+            @(negedge clk_ring);
+            write_id = ring_send(1'b1, ring_id, ADDR_SNAPSHOT, 32'h0, PASS);
+            for (int idle = 0; idle < gap; idle++) begin
+                ring_queue.push_back('{value: 16'h0000, kind: 0, expect_mode: PASS, request: -1});
+            end
+            for (int poll = 0; poll < 10; poll++) begin
+                polls[poll] = ring_send(1'b0, ring_id, ADDR_SNAPSHOT, 32'h0, SERVE);
+            end
+            for (int poll = 0; poll < 10; poll++) begin
+                ring_wait(polls[poll], answer);
+                if (answer[0]) begin
+                    seen_complete = 1'b1;
+                end else if (!seen_complete) begin
+                    // header sampled 3 ns after it is driven, write taken 3 ns after its last flit
+                    latest = request_start_time[polls[poll]] - request_end_time[write_id];
+                end
+            end
+            if (!seen_complete) begin
+                fail("snapshot not complete after ten back-to-back polls");
+            end
+            if (latest < pending[gap]) begin
+                pending[gap] = latest;
+            end
+            ring_idle(4);
+        end
+        foreach (pending[gap]) begin
+            if (pending[gap] > window) begin
+                window = pending[gap];
+            end
+        end
+    endtask
+
+    task automatic snapshot_ring_reset_trial(int offset, bit compared);
+        int id;
+        wait_strict_pairs(6);
+        while (ring_queue.size() > 0) begin
+            @(posedge clk_ring);
+        end
+        @(negedge clk_ring);
+        id = ring_send(1'b1, ring_id, ADDR_SNAPSHOT, random32(), PASS);
+        wait_until(id, 4.0 * offset + 1.0);
+        rst_ring_n = 1'b0;
+        repeat (4) begin
+            @(posedge clk_ring);
+        end
+        #1.0;
+        rst_ring_n = 1'b1;
+        for (int c = 0; c < NUM_COUNTERS; c++) begin
+            last_snapshot[c] = 0;
+        end
+        ring_idle(3);
+        @(negedge clk_ring);
+        expect_read(ADDR_SNAPSHOT, 32'h0000_0007, 32'h0, $sformatf("SNAPSHOT after a ring reset %0d cycles after the write", offset));
+        if (!compared) begin
+            tally_valid = 1'b0;
+        end
+        $display("INFO %0.3f ns: ring reset %0d cycles after the SNAPSHOT write, counts %s", $realtime, offset,
+            compared ? "compared" : "not compared");
+        snapshot_and_check();
+    endtask
+
+    task automatic run_snap_ring_reset();
+        real window;
+        int checked = 0;
+        far_period = 9;
+        error_mode = 1;
+        arrange_lanes(SKEW_BITS, LANES_ONE_OFFSET);
+        bring_up(9, 9, 0);
+        wait_aligned("snapringreset");
+        wait_strict_pairs(5);
+        pending_window(window);
+        $display("INFO snapshot seen pending up to %0.1f ns after the write is taken", window);
+
+        // a datapath reset, so the tally starts again after the measurement's snapshots
+        acquiring = 1'b1;
+        assert_line_reset();
+        release_line_reset(random_range(0, 3));
+        wait_aligned("after the measurement");
+        wait_strict_pairs(5);
+        snapshot_and_check();
+
+        for (int offset = 0; offset < 8; offset++) begin
+            if (4.0 * offset + 1.0 <= window) begin
+                snapshot_ring_reset_trial(offset, 1'b1);
+                checked++;
+            end
+        end
+        for (int offset = 0; offset < 8; offset++) begin
+            if (4.0 * offset + 1.0 > window) begin
+                snapshot_ring_reset_trial(offset, 1'b0);
+            end
+        end
+        required("ring resets with the snapshot pending and counts compared", checked, 2);
+        required("counter comparisons", counter_checks, checked + 1);
+    endtask
+
+    // A datapath reset that starts as a counter read latches. The read returns the last
+    // complete snapshot or 0, never the live count. Reads of every counter follow, and once
+    // one returns 0 for a nonzero snapshot, the later ones must too.
+    task automatic reset_read_trial(int edges);
+        int ids[NUM_COUNTERS];
+        int order[NUM_COUNTERS];
+        bit [31:0] value;
+        bit cleared = 1'b0;
+        real latch;
+        real fall;
+        wait_aligned($sformatf("reset %0d edges before a read", edges));
+        wait_strict_pairs(4);
+        snapshot_and_check();
+        wait_strict_pairs(20);
+
+        // PAIRS first, then the others in address order
+        order[0] = CNT_PAIRS;
+        for (int c = 0; c < NUM_COUNTERS; c++) begin
+            order[c + (c < CNT_PAIRS ? 1 : 0)] = c;
+        end
+        while (ring_queue.size() > 0) begin
+            @(posedge clk_ring);
+        end
+        @(negedge clk_ring);
+
+        // The header is driven 2 ns from now and sampled 3 ns later, and the read latches on
+        // the clk_ring edge after that. The fall goes on the clk_line falling edge that leaves
+        // the given number of rising edges before the latch.
+        latch = $realtime + 2.0 + 4.0 + 4.0;
+        fall = period_ns * $ceil((latch - (edges + 0.5) * period_ns) / period_ns);
+        for (int n = 0; n < NUM_COUNTERS; n++) begin
+            ids[n] = ring_send(1'b0, ring_id, counter_address(order[n]), 32'h0, SERVE);
+        end
+        #(fall - 0.1 - $realtime);
+        acquiring = 1'b1;
+        assert_line_reset();
+        if ($realtime - fall > 0.01 || fall - $realtime > 0.01) begin
+            fail($sformatf("datapath reset fell at %0.3f ns, aimed at %0.3f ns", $realtime, fall));
+        end
+
+        for (int n = 0; n < NUM_COUNTERS; n++) begin
+            ring_wait(ids[n], value);
+            if (n == 0) begin
+                $display("INFO %0.3f ns: PAIRS read %0d with %0d clk_line edges between the reset and the latch, snapshot %0d",
+                    $realtime, value, edges, last_snapshot[CNT_PAIRS]);
+            end
+            if (value != last_snapshot[order[n]] && value != 0) begin
+                fail($sformatf("counter %0d read %0d in read %0d after a datapath reset %0d edges before the first latch, snapshot %0d",
+                    order[n], value, n, edges, last_snapshot[order[n]]));
+            end else if (value != 0 && cleared) begin
+                fail($sformatf("counter %0d read its snapshot %0d after an earlier read returned the cleared value",
+                    order[n], value));
+            end
+            if (value == 0 && last_snapshot[order[n]] != 0) begin
+                cleared = 1'b1;
+            end
+        end
+        for (int c = 0; c < NUM_COUNTERS; c++) begin
+            last_snapshot[c] = 0;
+        end
+        release_line_reset(random_range(0, 3));
+    endtask
+
+    task automatic run_reset_read();
+        far_period = 9;
+        error_mode = 1;
+        arrange_lanes(SKEW_BITS, LANES_ONE_OFFSET);
+        bring_up(9, 9, 0);
+        for (int edges = 0; edges < 8; edges++) begin
+            reset_read_trial(edges);
+        end
+        wait_aligned("after the last reset");
+        wait_strict_pairs(10);
+        snapshot_and_check();
+        required("counter comparisons", counter_checks, 9);
+    endtask
+
+    // AM_PERIOD written as a datapath reset ends. The ring register's bits reach the clk_q
+    // side up to one clk_q period after the clk_ring edge that takes the write (the crossing's
+    // delay bound). We force the bits to change one at a time in that window, some before and
+    // some after the last clk_q edge in reset, and check that the value in use is the old or
+    // the new period, both over the ring and by marker lock against the far end.
+    `define AM_PERIOD_RING_REGISTER dut.u_regs.period_setting
+
+    // last arrival after the write edge, inside the crossing's 2,635 ps bound
+    localparam real ARRIVAL_LIMIT = 2.6;
+
+    real period_write_latency = -1.0;
+    bit [15:0] forced_period;
+    real clk_q_reference = 0.0;
+
+    function automatic real next_clk_q_edge(real after);
+        real clk_q_period = 4.0 * period_ns;
+        return clk_q_reference + clk_q_period * $ceil((after - clk_q_reference) / clk_q_period + 1.0e-6);
+    endfunction
+
+    function automatic real random_time(real low, real high);
+        return low + (high - low) * (random32() % 1000) / 1000.0;
+    endfunction
+
+    // from the clk_ring edge that pops a write's header to the edge at which the ring register takes it
+    task automatic measure_period_write(bit [15:0] value);
+        real start;
+        while (ring_queue.size() > 0) begin
+            @(posedge clk_ring);
+        end
+        @(negedge clk_ring);
+        start = $realtime + 2.0;
+        void'(ring_send(1'b1, ring_id, ADDR_AM_PERIOD, 32'(value), PASS));
+        for (int cycle = 0; cycle < 20 && period_write_latency < 0.0; cycle++) begin
+            @(negedge clk_ring);
+            if (`AM_PERIOD_RING_REGISTER === value) begin
+                period_write_latency = $realtime - 2.0 - start;
+            end
+        end
+        if (period_write_latency < 0.0) begin
+            fail("AM_PERIOD's ring register did not take a write within 20 clk_ring cycles");
+            return;
+        end
+        $display("INFO AM_PERIOD's ring register takes a write %0.1f ns after its header", period_write_latency);
+        ring_idle(4);
+        expect_read(ADDR_AM_PERIOD, 32'h0000_FFFF, 32'(value), "AM_PERIOD in datapath reset after the timed write");
+    endtask
+
+    // The datapath is in reset with old_value in use and in the ring register. The last clk_q
+    // edge in reset is aimed into [low, high) after the write edge and taken to be the
+    // edges_after-th clk_q edge after rst_line_n rises, so trials sweep that count too.
+    task automatic period_release_trial(bit [15:0] old_value, bit [15:0] new_value, real low, real high,
+            int edges_after, bit lock_check, output bit [15:0] in_use);
+        real clk_q_period = 4.0 * period_ns;
+        real write_edge;
+        real last_edge;
+        real rise;
+        real arrival[16];
+        int changing[$];
+        int early;
+        int guard = 0;
+        bit [31:0] data;
+        int id;
+        if (`AM_PERIOD_RING_REGISTER !== old_value) begin
+            fail($sformatf("AM_PERIOD's ring register holds %04h before the trial, expected %04h",
+                `AM_PERIOD_RING_REGISTER, old_value));
+        end
+        @(negedge clk_line);
+        while (phase_next != 0) begin
+            @(negedge clk_line);
+        end
+        clk_q_reference = $realtime + half_period;
+        while (!line_reset_done()) begin
+            @(posedge clk_line);
+        end
+        while (ring_queue.size() > 0) begin
+            @(posedge clk_ring);
+        end
+
+        // a write cycle that puts a clk_q edge inside [low, high) after the write edge
+        forever begin
+            @(negedge clk_ring);
+            write_edge = $realtime + 2.0 + period_write_latency;
+            last_edge = next_clk_q_edge(write_edge);
+            if (last_edge - write_edge >= low && last_edge - write_edge < high) begin
+                break;
+            end
+            guard++;
+            if (guard > 200) begin
+                fail("no clk_ring cycle puts a clk_q edge in the aimed window");
+                in_use = old_value;
+                return;
+            end
+        end
+        rise = last_edge - edges_after * clk_q_period + random_time(0.15, clk_q_period - 0.15);
+        id = ring_send(1'b1, ring_id, ADDR_AM_PERIOD, 32'(new_value), PASS);
+
+        // arrival times, at least one bit on each side of the last edge in reset
+        for (int b = 0; b < 16; b++) begin
+            if (old_value[b] != new_value[b]) begin
+                changing.push_back(b);
+            end
+        end
+        changing.shuffle();
+        early = random_range(1, changing.size() - 1);
+        foreach (changing[n]) begin
+            if (n < early) begin
+                arrival[changing[n]] = write_edge + random_time(0.05, last_edge - write_edge - 0.05);
+            end else begin
+                arrival[changing[n]] = last_edge + random_time(0.05, write_edge + ARRIVAL_LIMIT - last_edge);
+            end
+        end
+        changing.sort() with (arrival[item]);
+
+        fork
+            begin
+                #(write_edge - 0.05 - $realtime);
+                if (`AM_PERIOD_RING_REGISTER !== old_value) begin
+                    fail("AM_PERIOD's ring register changed before the predicted write edge");
+                end
+                forced_period = old_value;
+                force `AM_PERIOD_RING_REGISTER = forced_period;
+                foreach (changing[n]) begin
+                    #(arrival[changing[n]] - $realtime);
+                    forced_period[changing[n]] = new_value[changing[n]];
+                    force `AM_PERIOD_RING_REGISTER = forced_period;
+                end
+                release `AM_PERIOD_RING_REGISTER;
+            end
+            begin
+                #(rise - $realtime);
+                rst_line_n = 1'b1;
+                tally_open = 1'b1;
+                disrupt = 1'b0;
+                cadence_grace = 2;
+            end
+        join
+        ring_wait(id, data);
+        if (`AM_PERIOD_RING_REGISTER !== new_value) begin
+            fail($sformatf("AM_PERIOD's ring register holds %04h after the write of %04h", `AM_PERIOD_RING_REGISTER, new_value));
+        end
+
+        ring_idle(2);
+        ring_read(ADDR_AM_PERIOD, data);
+        in_use = data[15:0];
+        $display("INFO %0.3f ns: AM_PERIOD %04h -> %04h, clk_q edge %0.2f ns after the write, %0d edges after the release: in use %04h",
+            $realtime, old_value, new_value, last_edge - write_edge, edges_after, in_use);
+        if (in_use != old_value && in_use != new_value) begin
+            fail($sformatf("AM_PERIOD reads %04h after a write of %04h over %04h at the end of a datapath reset",
+                in_use, new_value, old_value));
+        end
+        ring_idle(8);
+        expect_read(ADDR_AM_PERIOD, 32'h0000_FFFF, 32'(in_use), "AM_PERIOD read again after the datapath reset");
+        period_in_use = int'(in_use);
+        if (lock_check) begin
+            if (far_period != int'(in_use)) begin
+                switch_period(int'(in_use));
+            end
+            wait_aligned($sformatf("period %0d after the datapath reset", in_use));
+            check_status_aligned("STATUS after a write at the end of a datapath reset");
+        end
+    endtask
+
+    task automatic run_period_release();
+        bit [15:0] ring_value;
+        bit [15:0] in_use;
+        real window_low;
+        int aligned_trials = 0;
+        far_period = 9;
+        error_mode = 1;
+        arrange_lanes(SKEW_BITS, LANES_ONE_OFFSET);
+        bring_up(9, 9, 0);
+        wait_aligned("periodrelease");
+        acquiring = 1'b1;
+        assert_line_reset();
+        wait_lines(20);
+        measure_period_write(22);
+        ring_value = 22;
+        period_in_use = 22;
+        if (period_write_latency < 0.0) begin
+            return;
+        end
+
+        // 9 and 22 differ in five bits, and both lock quickly; four windows of the last edge in
+        // reset by one to three clk_q edges between the release and that edge
+        for (int trial = 0; trial < 12; trial++) begin
+            window_low = 0.2 + 0.55 * (trial % 4);
+            period_release_trial(ring_value, ring_value == 22 ? 16'd9 : 16'd22, window_low, window_low + 0.55,
+                1 + trial / 4, 1'b1, in_use);
+            ring_value = ring_value == 22 ? 16'd9 : 16'd22;
+            aligned_trials++;
+            wait_strict_pairs(3);
+            acquiring = 1'b1;
+            assert_line_reset();
+            wait_lines(20);
+        end
+
+        // the reported case, 4,096 over 1,024 and back, read back only
+        ring_write(ADDR_AM_PERIOD, 32'h1000);
+        ring_value = 16'h1000;
+        for (int trial = 0; trial < 6; trial++) begin
+            window_low = 0.2 + 1.1 * (trial % 2);
+            period_release_trial(ring_value, ring_value == 16'h1000 ? 16'h0400 : 16'h1000, window_low, window_low + 1.0,
+                1 + trial / 2, 1'b0, in_use);
+            ring_value = ring_value == 16'h1000 ? 16'h0400 : 16'h1000;
+            acquiring = 1'b1;
+            assert_line_reset();
+            wait_lines(20);
+        end
+        required("aligned trials with AM_PERIOD written as the datapath reset ends", aligned_trials, 12);
+    endtask
+
     // minimum counts for a passing run
     int shortfalls = 0;
 
@@ -3006,6 +3410,9 @@ module rsfec_tb;
             "phases": run_phases();
             "cutcorrections": run_cut_corrections();
             "slip": run_slip();
+            "snapringreset": run_snap_ring_reset();
+            "resetread": run_reset_read();
+            "periodrelease": run_period_release();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         finish_bench();
