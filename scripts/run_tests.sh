@@ -96,6 +96,12 @@ done
 # a datapath reset that cuts a codeword with 14 corrections (the mutant survivor of the
 # thirteenth entry of bank 1 of the Chien unit fails it)
 top_cases+=("top_cutcorrections_seed8 --seed 8 +test=cutcorrections +seed=8")
+# ring reset 0 to 7 clk_ring cycles after a SNAPSHOT write, counts checked while it was pending
+top_cases+=("top_snapringreset_seed1 --seed 1 +test=snapringreset +seed=1")
+# datapath reset 0 to 7 clk_line edges before a counter read latches
+top_cases+=("top_resetread_seed1 --seed 1 +test=resetread +seed=1")
+# AM_PERIOD written as a datapath reset ends, its ring register's bits arriving one at a time
+top_cases+=("top_periodrelease_seed1 --seed 1 +test=periodrelease +seed=1")
 run_top() {
     local name=$1
     shift
