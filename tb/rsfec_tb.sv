@@ -2934,59 +2934,11 @@ module rsfec_tb;
         required("framed pairs cut short by alignment and checked", truncated_checked, 3);
     endtask
 
-    // Ring resets while a snapshot is pending, on aligned traffic with corrections. The
-    // clk_line end may have copied the counters already, and the next snapshot must still hold
-    // every count. Trials in which the snapshot may have completed run last with no count
-    // comparison, because the reset then clears a snapshot that was never read.
-
-    // Polls start 0, 1 or 2 idle flits behind the write, three rounds each. The window is the
-    // latest poll time that saw pending in every round of its start.
-    task automatic pending_window(output real window);
-        real pending[3] = '{1000.0, 1000.0, 1000.0};
-        window = -1.0;
-        for (int round = 0; round < 9; round++) begin
-            int gap = round % 3;
-            int write_id;
-            int polls[10];
-            bit [31:0] answer;
-            bit seen_complete = 1'b0;
-            real latest = -1.0;
-            while (ring_queue.size() > 0) begin
-                @(posedge clk_ring);
-            end
-            @(negedge clk_ring);
-            write_id = ring_send(1'b1, ring_id, ADDR_SNAPSHOT, 32'h0, PASS);
-            for (int idle = 0; idle < gap; idle++) begin
-                ring_queue.push_back('{value: 16'h0000, kind: 0, expect_mode: PASS, request: -1});
-            end
-            for (int poll = 0; poll < 10; poll++) begin
-                polls[poll] = ring_send(1'b0, ring_id, ADDR_SNAPSHOT, 32'h0, SERVE);
-            end
-            for (int poll = 0; poll < 10; poll++) begin
-                ring_wait(polls[poll], answer);
-                if (answer[0]) begin
-                    seen_complete = 1'b1;
-                end else if (!seen_complete) begin
-                    // header sampled 3 ns after it is driven, write taken 3 ns after its last flit
-                    latest = request_start_time[polls[poll]] - request_end_time[write_id];
-                end
-            end
-            if (!seen_complete) begin
-                fail("snapshot not complete after ten back-to-back polls");
-            end
-            if (latest < pending[gap]) begin
-                pending[gap] = latest;
-            end
-            ring_idle(4);
-        end
-        foreach (pending[gap]) begin
-            if (pending[gap] > window) begin
-                window = pending[gap];
-            end
-        end
-    endtask
-
-    task automatic snapshot_ring_reset_trial(int offset, bit compared);
+    // Ring resets of minimum length 0 to 7 clk_ring cycles after a SNAPSHOT write, on aligned
+    // traffic with corrections. The clk_line end may have copied the counters already, and the
+    // ring reset may clear the copy before anyone reads it, yet every count must still reach a
+    // snapshot that the bench reads.
+    task automatic snapshot_ring_reset_trial(int offset);
         int id;
         wait_strict_pairs(6);
         while (ring_queue.size() > 0) begin
@@ -3007,47 +2959,34 @@ module rsfec_tb;
         ring_idle(3);
         @(negedge clk_ring);
         expect_read(ADDR_SNAPSHOT, 32'h0000_0007, 32'h0, $sformatf("SNAPSHOT after a ring reset %0d cycles after the write", offset));
-        if (!compared) begin
-            tally_valid = 1'b0;
-        end
-        $display("INFO %0.3f ns: ring reset %0d cycles after the SNAPSHOT write, counts %s", $realtime, offset,
-            compared ? "compared" : "not compared");
+        $display("INFO %0.3f ns: ring reset %0d cycles after the SNAPSHOT write", $realtime, offset);
         snapshot_and_check();
     endtask
 
     task automatic run_snap_ring_reset();
-        real window;
-        int checked = 0;
         far_period = 9;
         error_mode = 1;
         arrange_lanes(SKEW_BITS, LANES_ONE_OFFSET);
         bring_up(9, 9, 0);
         wait_aligned("snapringreset");
         wait_strict_pairs(5);
-        pending_window(window);
-        $display("INFO snapshot seen pending up to %0.1f ns after the write is taken", window);
-
-        // a datapath reset, so the tally starts again after the measurement's snapshots
-        acquiring = 1'b1;
-        assert_line_reset();
-        release_line_reset(random_range(0, 3));
-        wait_aligned("after the measurement");
-        wait_strict_pairs(5);
         snapshot_and_check();
-
+        // After a failed comparison a datapath reset starts the tally again. It takes AM_PERIOD
+        // from the ring register, which the ring reset returned to 4,096.
         for (int offset = 0; offset < 8; offset++) begin
-            if (4.0 * offset + 1.0 <= window) begin
-                snapshot_ring_reset_trial(offset, 1'b1);
-                checked++;
+            int checks_before = counter_checks;
+            snapshot_ring_reset_trial(offset);
+            if (counter_checks == checks_before) begin
+                ring_write(ADDR_AM_PERIOD, far_period);
+                acquiring = 1'b1;
+                assert_line_reset();
+                release_line_reset(random_range(0, 3));
+                wait_aligned("after a failed comparison");
+                wait_strict_pairs(5);
+                snapshot_and_check();
             end
         end
-        for (int offset = 0; offset < 8; offset++) begin
-            if (4.0 * offset + 1.0 > window) begin
-                snapshot_ring_reset_trial(offset, 1'b0);
-            end
-        end
-        required("ring resets with the snapshot pending and counts compared", checked, 2);
-        required("counter comparisons", counter_checks, checked + 1);
+        required("counter comparisons", counter_checks, 9);
     endtask
 
     // A datapath reset that starts as a counter read latches. The read returns the last
@@ -3063,7 +3002,7 @@ module rsfec_tb;
         wait_aligned($sformatf("reset %0d edges before a read", edges));
         wait_strict_pairs(4);
         snapshot_and_check();
-        wait_strict_pairs(20);
+        wait_strict_pairs(12);
 
         // PAIRS first, then the others in address order
         order[0] = CNT_PAIRS;
@@ -3075,11 +3014,14 @@ module rsfec_tb;
         end
         @(negedge clk_ring);
 
-        // The header is driven 2 ns from now and sampled 3 ns later, and the read latches on
-        // the clk_ring edge after that. The fall goes on the clk_line falling edge that leaves
-        // the given number of rising edges before the latch.
-        latch = $realtime + 2.0 + 4.0 + 4.0;
+        // Four idle flits go first, so the header is driven 18 ns from now and sampled 3 ns
+        // later, and the read latches on the clk_ring edge after that. The fall goes on the
+        // clk_line falling edge that leaves the given number of rising edges before the latch.
+        latch = $realtime + 18.0 + 4.0 + 4.0;
         fall = period_ns * $ceil((latch - (edges + 0.5) * period_ns) / period_ns);
+        for (int idle = 0; idle < 4; idle++) begin
+            ring_queue.push_back('{value: 16'h0000, kind: 0, expect_mode: PASS, request: -1});
+        end
         for (int n = 0; n < NUM_COUNTERS; n++) begin
             ids[n] = ring_send(1'b0, ring_id, counter_address(order[n]), 32'h0, SERVE);
         end
@@ -3118,13 +3060,14 @@ module rsfec_tb;
         error_mode = 1;
         arrange_lanes(SKEW_BITS, LANES_ONE_OFFSET);
         bring_up(9, 9, 0);
-        for (int edges = 0; edges < 8; edges++) begin
+        // every edge up to 7, then every other one until well after the ring end sees the reset
+        for (int edges = 0; edges < 24; edges = edges + (edges < 7 ? 1 : 2)) begin
             reset_read_trial(edges);
         end
         wait_aligned("after the last reset");
         wait_strict_pairs(10);
         snapshot_and_check();
-        required("counter comparisons", counter_checks, 9);
+        required("counter comparisons", counter_checks, 17);
     endtask
 
     // AM_PERIOD written as a datapath reset ends. The ring register's bits reach the clk_q
@@ -3186,6 +3129,7 @@ module rsfec_tb;
         real arrival[16];
         int changing[$];
         int early;
+        int cycles_later;
         int guard = 0;
         bit [31:0] data;
         int id;
@@ -3206,10 +3150,11 @@ module rsfec_tb;
         end
 
         // a write cycle that puts a clk_q edge inside [low, high) after the write edge
+        cycles_later = int'($floor(low / clk_q_period));
         forever begin
             @(negedge clk_ring);
             write_edge = $realtime + 2.0 + period_write_latency;
-            last_edge = next_clk_q_edge(write_edge);
+            last_edge = next_clk_q_edge(write_edge) + cycles_later * clk_q_period;
             if (last_edge - write_edge >= low && last_edge - write_edge < high) begin
                 break;
             end
@@ -3223,17 +3168,20 @@ module rsfec_tb;
         rise = last_edge - edges_after * clk_q_period + random_time(0.15, clk_q_period - 0.15);
         id = ring_send(1'b1, ring_id, ADDR_AM_PERIOD, 32'(new_value), PASS);
 
-        // arrival times, at least one bit on each side of the last edge in reset
+        // arrival times, at least one bit on each side of the last edge in reset if it lies in the window
         for (int b = 0; b < 16; b++) begin
             if (old_value[b] != new_value[b]) begin
                 changing.push_back(b);
             end
         end
         changing.shuffle();
-        early = random_range(1, changing.size() - 1);
+        early = changing.size();
+        if (last_edge - write_edge < ARRIVAL_LIMIT - 0.1) begin
+            early = random_range(1, changing.size() - 1);
+        end
         foreach (changing[n]) begin
             if (n < early) begin
-                arrival[changing[n]] = write_edge + random_time(0.05, last_edge - write_edge - 0.05);
+                arrival[changing[n]] = write_edge + random_time(0.05, (early == changing.size() ? ARRIVAL_LIMIT : last_edge - write_edge) - 0.05);
             end else begin
                 arrival[changing[n]] = last_edge + random_time(0.05, write_edge + ARRIVAL_LIMIT - last_edge);
             end
@@ -3293,6 +3241,7 @@ module rsfec_tb;
         bit [15:0] ring_value;
         bit [15:0] in_use;
         real window_low;
+        real clk_q_period = 4.0 * period_ns;
         int aligned_trials = 0;
         far_period = 9;
         error_mode = 1;
@@ -3309,12 +3258,13 @@ module rsfec_tb;
             return;
         end
 
-        // 9 and 22 differ in five bits, and both lock quickly; four windows of the last edge in
-        // reset by one to three clk_q edges between the release and that edge
+        // The last clk_q edge in reset goes into one of four windows that span the arrivals, or
+        // 1 to 5 clk_q cycles later, and 1 to 3 clk_q edges follow the release up to it. 9 and
+        // 22 differ in five bits, and both lock quickly.
         for (int trial = 0; trial < 12; trial++) begin
-            window_low = 0.2 + 0.55 * (trial % 4);
+            window_low = 0.2 + 0.55 * (trial % 4) + clk_q_period * (trial % 6);
             period_release_trial(ring_value, ring_value == 22 ? 16'd9 : 16'd22, window_low, window_low + 0.55,
-                1 + trial / 4, 1'b1, in_use);
+                1 + trial % 3, 1'b1, in_use);
             ring_value = ring_value == 22 ? 16'd9 : 16'd22;
             aligned_trials++;
             wait_strict_pairs(3);
@@ -3326,14 +3276,18 @@ module rsfec_tb;
         // the reported case, 4,096 over 1,024 and back, read back only
         ring_write(ADDR_AM_PERIOD, 32'h1000);
         ring_value = 16'h1000;
-        for (int trial = 0; trial < 6; trial++) begin
-            window_low = 0.2 + 1.1 * (trial % 2);
-            period_release_trial(ring_value, ring_value == 16'h1000 ? 16'h0400 : 16'h1000, window_low, window_low + 1.0,
-                1 + trial / 2, 1'b0, in_use);
-            ring_value = ring_value == 16'h1000 ? 16'h0400 : 16'h1000;
-            acquiring = 1'b1;
-            assert_line_reset();
-            wait_lines(20);
+        for (int cycles = 0; cycles < 6; cycles++) begin
+            for (int edges_after = 1; edges_after <= 3; edges_after++) begin
+                for (int window = 0; window < (cycles == 0 ? 4 : 2); window++) begin
+                    window_low = 0.2 + (cycles == 0 ? 0.55 : 1.1) * window + clk_q_period * cycles;
+                    period_release_trial(ring_value, ring_value == 16'h1000 ? 16'h0400 : 16'h1000, window_low,
+                        window_low + (cycles == 0 ? 0.55 : 1.1), edges_after, 1'b0, in_use);
+                    ring_value = ring_value == 16'h1000 ? 16'h0400 : 16'h1000;
+                    acquiring = 1'b1;
+                    assert_line_reset();
+                    wait_lines(20);
+                end
+            end
         end
         required("aligned trials with AM_PERIOD written as the datapath reset ends", aligned_trials, 12);
     endtask
