@@ -2971,8 +2971,9 @@ module rsfec_tb;
         wait_aligned("snapringreset");
         wait_strict_pairs(5);
         snapshot_and_check();
+
         // After a failed comparison a datapath reset starts the tally again. It takes AM_PERIOD
-        // from the ring register, which the ring reset returned to 4,096.
+        // from the ring copy, which the ring reset returned to 4,096, so the period is written first.
         for (int offset = 0; offset < 8; offset++) begin
             int checks_before = counter_checks;
             snapshot_ring_reset_trial(offset);
@@ -3060,6 +3061,7 @@ module rsfec_tb;
         error_mode = 1;
         arrange_lanes(SKEW_BITS, LANES_ONE_OFFSET);
         bring_up(9, 9, 0);
+
         // every edge up to 7, then every other one until well after the ring end sees the reset
         for (int edges = 0; edges < 24; edges = edges + (edges < 7 ? 1 : 2)) begin
             reset_read_trial(edges);
@@ -3126,6 +3128,7 @@ module rsfec_tb;
         real write_edge;
         real last_edge;
         real rise;
+        real early_limit;
         real arrival[16];
         int changing[$];
         int early;
@@ -3176,12 +3179,14 @@ module rsfec_tb;
         end
         changing.shuffle();
         early = changing.size();
+        early_limit = ARRIVAL_LIMIT;
         if (last_edge - write_edge < ARRIVAL_LIMIT - 0.1) begin
             early = random_range(1, changing.size() - 1);
+            early_limit = last_edge - write_edge;
         end
         foreach (changing[n]) begin
             if (n < early) begin
-                arrival[changing[n]] = write_edge + random_time(0.05, (early == changing.size() ? ARRIVAL_LIMIT : last_edge - write_edge) - 0.05);
+                arrival[changing[n]] = write_edge + random_time(0.05, early_limit - 0.05);
             end else begin
                 arrival[changing[n]] = last_edge + random_time(0.05, write_edge + ARRIVAL_LIMIT - last_edge);
             end
@@ -3243,6 +3248,8 @@ module rsfec_tb;
         real window_low;
         real clk_q_period = 4.0 * period_ns;
         int aligned_trials = 0;
+        int new_taken = 0;
+        int trials = 0;
         far_period = 9;
         error_mode = 1;
         arrange_lanes(SKEW_BITS, LANES_ONE_OFFSET);
@@ -3266,6 +3273,8 @@ module rsfec_tb;
             period_release_trial(ring_value, ring_value == 22 ? 16'd9 : 16'd22, window_low, window_low + 0.55,
                 1 + trial % 3, 1'b1, in_use);
             ring_value = ring_value == 22 ? 16'd9 : 16'd22;
+            new_taken += in_use == ring_value ? 1 : 0;
+            trials++;
             aligned_trials++;
             wait_strict_pairs(3);
             acquiring = 1'b1;
@@ -3283,12 +3292,15 @@ module rsfec_tb;
                     period_release_trial(ring_value, ring_value == 16'h1000 ? 16'h0400 : 16'h1000, window_low,
                         window_low + (cycles == 0 ? 0.55 : 1.1), edges_after, 1'b0, in_use);
                     ring_value = ring_value == 16'h1000 ? 16'h0400 : 16'h1000;
+                    new_taken += in_use == ring_value ? 1 : 0;
+                    trials++;
                     acquiring = 1'b1;
                     assert_line_reset();
                     wait_lines(20);
                 end
             end
         end
+        $display("INFO %0d of %0d trials took the new period", new_taken, trials);
         required("aligned trials with AM_PERIOD written as the datapath reset ends", aligned_trials, 12);
     endtask
 
