@@ -98,7 +98,7 @@ done
 top_cases+=("top_cutcorrections_seed8 --seed 8 +test=cutcorrections +seed=8")
 # ring reset 0 to 7 clk_ring cycles after a SNAPSHOT write, counts checked while it was pending
 top_cases+=("top_snapringreset_seed1 --seed 1 +test=snapringreset +seed=1")
-# datapath reset 0 to 7 clk_line edges before a counter read latches
+# datapath reset 0 to 23 clk_line edges before a counter read latches
 top_cases+=("top_resetread_seed1 --seed 1 +test=resetread +seed=1")
 # AM_PERIOD written as a datapath reset ends, its ring register's bits arriving one at a time
 top_cases+=("top_periodrelease_seed1 --seed 1 +test=periodrelease +seed=1")
