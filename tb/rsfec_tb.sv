@@ -2992,7 +2992,9 @@ module rsfec_tb;
 
     // A datapath reset that starts as a counter read latches. The read returns the last
     // complete snapshot or 0, never the live count. Reads of every counter follow, and once
-    // one returns 0 for a nonzero snapshot, the later ones must too.
+    // one returns 0 for a nonzero snapshot, the later ones must too. The ring end sees the
+    // reset two or three clk_ring cycles late, so reads latched 24 ns or more after the fall
+    // must return 0.
     task automatic reset_read_trial(int edges);
         int ids[NUM_COUNTERS];
         int order[NUM_COUNTERS];
@@ -3039,7 +3041,10 @@ module rsfec_tb;
                 $display("INFO %0.3f ns: PAIRS read %0d with %0d clk_line edges between the reset and the latch, snapshot %0d",
                     $realtime, value, edges, last_snapshot[CNT_PAIRS]);
             end
-            if (value != last_snapshot[order[n]] && value != 0) begin
+            if (latch + 12.0 * n - fall >= 24.0 && value != 0) begin
+                fail($sformatf("counter %0d read %0d %0.1f ns after the datapath reset started", order[n], value,
+                    latch + 12.0 * n - fall));
+            end else if (value != last_snapshot[order[n]] && value != 0) begin
                 fail($sformatf("counter %0d read %0d in read %0d after a datapath reset %0d edges before the first latch, snapshot %0d",
                     order[n], value, n, edges, last_snapshot[order[n]]));
             end else if (value != 0 && cleared) begin
