@@ -2816,124 +2816,6 @@ module rsfec_tb;
         snapshot_after($sformatf("ring reset %0.2f ns into the handshake", delay));
     endtask
 
-    // Test mode at power-up, as in scan capture: the ring works and STATUS follows rst_line_n.
-    task automatic test_mode_start();
-        test_mode = 1'b1;
-        ring_idle(4);
-        #1.0;
-        rst_ring_n = 1'b1;
-        ring_idle(4);
-        expect_read(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID in test mode");
-        expect_read(ADDR_STATUS, 32'h0000_0004, 32'h0000_0004, "STATUS in test mode with rst_line_n low");
-        @(negedge clk_line);
-        rst_line_n = 1'b1;
-        ring_idle(4);
-        expect_read(ADDR_STATUS, 32'h0000_0004, 32'h0, "STATUS in test mode with rst_line_n high");
-        @(negedge clk_line);
-        rst_line_n = 1'b0;
-        ring_idle(4);
-        expect_read(ADDR_STATUS, 32'h0000_0004, 32'h0000_0004, "STATUS in test mode after rst_line_n falls");
-        #1.0;
-        rst_ring_n = 1'b0;
-        ring_idle(2);
-        test_mode = 1'b0;
-        line_reset_cycle = line_cycle;
-    endtask
-
-    // datapath reset released in each line phase; the transmit lanes keep their timing
-    task automatic run_phases();
-        int target = pairs_option > 0 ? pairs_option : 30;
-        far_period = 8;
-        error_mode = 1;
-        arrange_lanes(SKEW_BITS, LANES_ONE_OFFSET);
-        test_mode_start();
-        bring_up(2, 8, 0);
-        wait_framed(far_period + 2, "after the first reset");
-        for (int phase = 1; phase < 4; phase++) begin
-            assert_line_reset();
-            release_line_reset(phase);
-            wait_framed(far_period + 2, $sformatf("reset released in phase %0d", phase));
-        end
-        assert_line_reset();
-        release_line_reset(0);
-        wait_aligned("phases");
-        wait_strict_pairs(target);
-        snapshot_and_check();
-        required("checked pairs", strict_pairs, target);
-        required("framed AM cadence checks", framed_cadence_checks, 4);
-        resets_on_sparse_pairs(sparse_trials);
-    endtask
-
-    // Sparse pairs whose symbols 9 mod 64 are set leave a stale word that gives codeword B
-    // two symbols every clk_q cycle. The fourth reset then cuts a codeword after 500 lane bits
-    // with 14 such symbols, which the decoder corrects and places as if the codeword ended at
-    // its full length, the later ones on the first slices of the first aligned pair. None of
-    // these values may reach the output or the lane counters.
-    task automatic run_cut_corrections();
-        sparse_symbol = 9;
-        sparse_step = 12;
-        sparse_trials = 4;
-        run_phases();
-        required("framed pairs cut after 500 lane bits, first aligned pair at bit 60", long_cuts, 1);
-    endtask
-
-    // Sync pulses one, two and three cycles early, in turn, so that each finds the divider at
-    // another count out of phase. Each sets PHASE_SLIP and only stretches clk_q, and a datapath
-    // reset recovers.
-    task automatic run_slip();
-        int target = pairs_option > 0 ? pairs_option : 30;
-        int early;
-        longint slip_edge;
-        far_period = 9;
-        error_mode = 1;
-        arrange_lanes(SKEW_BITS, LANES_ONE_OFFSET);
-        bring_up(9, 9, 0);
-        wait_aligned("slip");
-        wait_strict_pairs(10);
-        for (int round = 0; round < 3; round++) begin
-            early = 1 + (round + seed) % 3;
-            expect_read(ADDR_STATUS, 32'h0000_0002, 32'h0, "PHASE_SLIP before the slip");
-            disrupt = 1'b1;
-            timing_monitor = 1'b0;
-            @(negedge clk_line);
-            while (next_sync_edge - line_cycle < 40) begin
-                @(negedge clk_line);
-            end
-            tx_change_edge = -1;
-            edge_watch = 1'b1;
-            next_sync_edge = next_sync_edge - longint'(early);
-            slip_edge = next_sync_edge;
-            moved_sync_edge = slip_edge;
-            grid_moves_allowed = 1'b1;
-            $display("INFO %0.3f ns: sync pulse moved to edge %0d, %0d early", $realtime, slip_edge, early);
-            while (line_cycle < slip_edge + 40) begin
-                @(negedge clk_line);
-            end
-            edge_watch = 1'b0;
-            if (moved_sync_edge >= 0) begin
-                fail("no clk_q edge seen after the moved sync pulse");
-                moved_sync_edge = -1;
-            end
-            wait_lines(100);
-            expect_read(ADDR_STATUS, 32'h0000_0002, 32'h0000_0002, "PHASE_SLIP after the slip");
-            ring_idle(20);
-            expect_read(ADDR_STATUS, 32'h0000_0002, 32'h0000_0002, "PHASE_SLIP is sticky");
-
-            acquiring = 1'b1;
-            assert_line_reset();
-            release_line_reset(0);
-            timing_monitor_on_later();
-            ring_idle(10);
-            expect_read(ADDR_STATUS, 32'h0000_0002, 32'h0, "PHASE_SLIP after the datapath reset");
-            wait_aligned("after the slip");
-            wait_strict_pairs(round == 2 ? target : 10);
-        end
-        snapshot_and_check();
-        required("checked pairs", strict_pairs, 30 + target);
-        required("clk_q cycles checked across a moved sync pulse", stretches_checked, 3);
-        required("framed pairs cut short by alignment and checked", truncated_checked, 3);
-    endtask
-
     // Ring resets of minimum length 0 to 7 clk_ring cycles after a SNAPSHOT write, on aligned
     // traffic with corrections. The clk_line end may have copied the counters already, and the
     // ring reset may clear the copy before anyone reads it, yet every count must still reach a
@@ -3309,6 +3191,124 @@ module rsfec_tb;
         required("aligned trials with AM_PERIOD written as the datapath reset ends", aligned_trials, 12);
     endtask
 
+    // Test mode at power-up, as in scan capture: the ring works and STATUS follows rst_line_n.
+    task automatic test_mode_start();
+        test_mode = 1'b1;
+        ring_idle(4);
+        #1.0;
+        rst_ring_n = 1'b1;
+        ring_idle(4);
+        expect_read(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID in test mode");
+        expect_read(ADDR_STATUS, 32'h0000_0004, 32'h0000_0004, "STATUS in test mode with rst_line_n low");
+        @(negedge clk_line);
+        rst_line_n = 1'b1;
+        ring_idle(4);
+        expect_read(ADDR_STATUS, 32'h0000_0004, 32'h0, "STATUS in test mode with rst_line_n high");
+        @(negedge clk_line);
+        rst_line_n = 1'b0;
+        ring_idle(4);
+        expect_read(ADDR_STATUS, 32'h0000_0004, 32'h0000_0004, "STATUS in test mode after rst_line_n falls");
+        #1.0;
+        rst_ring_n = 1'b0;
+        ring_idle(2);
+        test_mode = 1'b0;
+        line_reset_cycle = line_cycle;
+    endtask
+
+    // datapath reset released in each line phase; the transmit lanes keep their timing
+    task automatic run_phases();
+        int target = pairs_option > 0 ? pairs_option : 30;
+        far_period = 8;
+        error_mode = 1;
+        arrange_lanes(SKEW_BITS, LANES_ONE_OFFSET);
+        test_mode_start();
+        bring_up(2, 8, 0);
+        wait_framed(far_period + 2, "after the first reset");
+        for (int phase = 1; phase < 4; phase++) begin
+            assert_line_reset();
+            release_line_reset(phase);
+            wait_framed(far_period + 2, $sformatf("reset released in phase %0d", phase));
+        end
+        assert_line_reset();
+        release_line_reset(0);
+        wait_aligned("phases");
+        wait_strict_pairs(target);
+        snapshot_and_check();
+        required("checked pairs", strict_pairs, target);
+        required("framed AM cadence checks", framed_cadence_checks, 4);
+        resets_on_sparse_pairs(sparse_trials);
+    endtask
+
+    // Sparse pairs whose symbols 9 mod 64 are set leave a stale word that gives codeword B
+    // two symbols every clk_q cycle. The fourth reset then cuts a codeword after 500 lane bits
+    // with 14 such symbols, which the decoder corrects and places as if the codeword ended at
+    // its full length, the later ones on the first slices of the first aligned pair. None of
+    // these values may reach the output or the lane counters.
+    task automatic run_cut_corrections();
+        sparse_symbol = 9;
+        sparse_step = 12;
+        sparse_trials = 4;
+        run_phases();
+        required("framed pairs cut after 500 lane bits, first aligned pair at bit 60", long_cuts, 1);
+    endtask
+
+    // Sync pulses one, two and three cycles early, in turn, so that each finds the divider at
+    // another count out of phase. Each sets PHASE_SLIP and only stretches clk_q, and a datapath
+    // reset recovers.
+    task automatic run_slip();
+        int target = pairs_option > 0 ? pairs_option : 30;
+        int early;
+        longint slip_edge;
+        far_period = 9;
+        error_mode = 1;
+        arrange_lanes(SKEW_BITS, LANES_ONE_OFFSET);
+        bring_up(9, 9, 0);
+        wait_aligned("slip");
+        wait_strict_pairs(10);
+        for (int round = 0; round < 3; round++) begin
+            early = 1 + (round + seed) % 3;
+            expect_read(ADDR_STATUS, 32'h0000_0002, 32'h0, "PHASE_SLIP before the slip");
+            disrupt = 1'b1;
+            timing_monitor = 1'b0;
+            @(negedge clk_line);
+            while (next_sync_edge - line_cycle < 40) begin
+                @(negedge clk_line);
+            end
+            tx_change_edge = -1;
+            edge_watch = 1'b1;
+            next_sync_edge = next_sync_edge - longint'(early);
+            slip_edge = next_sync_edge;
+            moved_sync_edge = slip_edge;
+            grid_moves_allowed = 1'b1;
+            $display("INFO %0.3f ns: sync pulse moved to edge %0d, %0d early", $realtime, slip_edge, early);
+            while (line_cycle < slip_edge + 40) begin
+                @(negedge clk_line);
+            end
+            edge_watch = 1'b0;
+            if (moved_sync_edge >= 0) begin
+                fail("no clk_q edge seen after the moved sync pulse");
+                moved_sync_edge = -1;
+            end
+            wait_lines(100);
+            expect_read(ADDR_STATUS, 32'h0000_0002, 32'h0000_0002, "PHASE_SLIP after the slip");
+            ring_idle(20);
+            expect_read(ADDR_STATUS, 32'h0000_0002, 32'h0000_0002, "PHASE_SLIP is sticky");
+
+            acquiring = 1'b1;
+            assert_line_reset();
+            release_line_reset(0);
+            timing_monitor_on_later();
+            ring_idle(10);
+            expect_read(ADDR_STATUS, 32'h0000_0002, 32'h0, "PHASE_SLIP after the datapath reset");
+            wait_aligned("after the slip");
+            wait_strict_pairs(round == 2 ? target : 10);
+        end
+        snapshot_and_check();
+        required("checked pairs", strict_pairs, 30 + target);
+        required("clk_q cycles checked across a moved sync pulse", stretches_checked, 3);
+        required("framed pairs cut short by alignment and checked", truncated_checked, 3);
+    endtask
+
     // minimum counts for a passing run
     int shortfalls = 0;
 
@@ -3378,12 +3378,12 @@ module rsfec_tb;
             "lockloss": run_lockloss();
             "resets": run_resets();
             "snapreset": run_snapreset();
-            "phases": run_phases();
-            "cutcorrections": run_cut_corrections();
-            "slip": run_slip();
             "snapringreset": run_snap_ring_reset();
             "resetread": run_reset_read();
             "periodrelease": run_period_release();
+            "phases": run_phases();
+            "cutcorrections": run_cut_corrections();
+            "slip": run_slip();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         finish_bench();
