@@ -86,6 +86,12 @@ done
 # top-level bench cases beyond sign-off's list of bench runs, run side by side
 # (TEST_JOBS at a time); a case passes on exit 0 with BENCH PASS
 top_cases=()
+# ring reset 0 to 7 clk_ring cycles after a SNAPSHOT write, every count in a snapshot read after it
+top_cases+=("top_snapringreset_seed1 --seed 1 +test=snapringreset +seed=1")
+# datapath reset 0 to 23 clk_line edges before a counter read latches
+top_cases+=("top_resetread_seed1 --seed 1 +test=resetread +seed=1")
+# AM_PERIOD written as a datapath reset ends, its ring register's bits arriving one at a time
+top_cases+=("top_periodrelease_seed1 --seed 1 +test=periodrelease +seed=1")
 # test=phases with the cut moved in steps of 1 to 14 cycles, three seeds each: these cases
 # failed on the released RTL when the sweep over steps 1 to 19 was first run
 for step in $(seq 1 14); do
@@ -96,12 +102,6 @@ done
 # a datapath reset that cuts a codeword with 14 corrections (the mutant survivor of the
 # thirteenth entry of bank 1 of the Chien unit fails it)
 top_cases+=("top_cutcorrections_seed8 --seed 8 +test=cutcorrections +seed=8")
-# ring reset 0 to 7 clk_ring cycles after a SNAPSHOT write, counts checked while it was pending
-top_cases+=("top_snapringreset_seed1 --seed 1 +test=snapringreset +seed=1")
-# datapath reset 0 to 23 clk_line edges before a counter read latches
-top_cases+=("top_resetread_seed1 --seed 1 +test=resetread +seed=1")
-# AM_PERIOD written as a datapath reset ends, its ring register's bits arriving one at a time
-top_cases+=("top_periodrelease_seed1 --seed 1 +test=periodrelease +seed=1")
 run_top() {
     local name=$1
     shift
