@@ -86,6 +86,12 @@ done
 # top-level bench cases beyond sign-off's list of bench runs, run side by side
 # (TEST_JOBS at a time); a case passes on exit 0 with BENCH PASS
 top_cases=()
+# ring reset 0 to 7 clk_ring cycles after a SNAPSHOT write, every count in a snapshot read after it
+top_cases+=("top_snapringreset_seed1 --seed 1 +test=snapringreset +seed=1")
+# datapath reset 0 to 23 clk_line edges before a counter read latches
+top_cases+=("top_resetread_seed1 --seed 1 +test=resetread +seed=1")
+# AM_PERIOD written as a datapath reset ends, its ring register's bits arriving one at a time
+top_cases+=("top_periodrelease_seed1 --seed 1 +test=periodrelease +seed=1")
 # test=phases with the cut moved in steps of 1 to 14 cycles, three seeds each: these cases
 # failed on the released RTL when the sweep over steps 1 to 19 was first run
 for step in $(seq 1 14); do
