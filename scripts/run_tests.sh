@@ -3,8 +3,7 @@
 # bench cases beyond sign-off's list, and fails on any failure that signoff/pending does
 # not list under its own key (test_NAME).
 # The simulator command comes from the make include in tools/. DESIGN_JSON names the design
-# (default design.json); for an ECO's patched design, TEST_PREFIX (such as eco1_) starts
-# the names of its cases and their keys, so that release 1.0's listed misses don't cover it.
+# (default design.json).
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
@@ -13,7 +12,6 @@ log_dir=${TEST_LOG_DIR:-build/tests}
 mkdir -p "$log_dir"
 
 design_json=${DESIGN_JSON:-design.json}
-prefix=${TEST_PREFIX:-}
 field() {
     python3 -c 'import json, sys; d = json.load(open(sys.argv[1]))
 for key in sys.argv[2].split("."): d = d[key]
@@ -32,7 +30,7 @@ listed() {
 }
 
 record() {
-    local name=$prefix$1 status=$2
+    local name=$1 status=$2
     if [ "$status" -eq 0 ]; then
         passed=$((passed + 1))
         echo "PASS $name"
@@ -92,8 +90,7 @@ top_cases+=("top_snapringreset_seed1 --seed 1 +test=snapringreset +seed=1")
 top_cases+=("top_resetread_seed1 --seed 1 +test=resetread +seed=1")
 # AM_PERIOD written as a datapath reset ends, its ring register's bits arriving one at a time
 top_cases+=("top_periodrelease_seed1 --seed 1 +test=periodrelease +seed=1")
-# test=phases with the cut moved in steps of 1 to 14 cycles, three seeds each: these cases
-# failed on the released RTL when the sweep over steps 1 to 19 was first run
+# test=phases with the cut moved in steps of 1 to 14 cycles, three seeds each
 for step in $(seq 1 14); do
     for seed in 1 3 8; do
         top_cases+=("top_phases_sparse${step}_seed${seed} --seed $seed +test=phases +seed=$seed +sparse_step=$step")
