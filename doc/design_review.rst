@@ -3,7 +3,7 @@ Design review record
 
 The plan was reviewed before design work by reading it against the requirements and
 working concrete cases through it. A second review of the plan added cases R2-1 to
-R2-3, and rows OWN-1 to OWN-27 are faults found while building the block. Each row gives the failing case, its severity, the fix that the specification
+R2-3, and rows OWN-1 to OWN-34 are faults found while building the block and verifying it at its ports. Each row gives the failing case, its severity, the fix that the specification
 now carries, and the test or run that covers it. A run name such as ``test=skew`` is a
 run of the top-level testbench; the unit benches are under tests/unit.
 
@@ -214,8 +214,8 @@ run of the top-level testbench; the unit benches are under tests/unit.
    * - OWN-17
      - With those resets released in steps of 13 cycles (``test=phases +sparse_step=13``, seed 8), a correction of the short codeword falls in the boundary beat past its end, on a marker symbol of the first aligned pair. Markers are regenerated, so the output is correct, but LANE_ERRORS counts one symbol too many after the sixth reset. The ending codeword's error slice is not limited to the positions before the boundary. Steps 3 to 14 fail the same way (OWN-24).
      - minor
-     - Fixed in functional ECO 1 (OWN-24). Release 1.0 keeps the fault.
-     - ``test=phases +sparse_step=13`` passes with the ECO patch. On release 1.0 it is a listed miss, and it is not one of the sign-off bench runs.
+     - The ending codeword's error slice is limited to the positions before the boundary (OWN-24).
+     - ``test=phases +sparse_step=13`` in make test.
    * - OWN-18
      - The Chien unit loads the degree of Lambda when a solver result arrives and decides 36 cycles later. A result of the same decoder exactly 35 cycles later would decide the earlier codeword with the later one's degree, and 34 cycles or fewer would cut its search short. Results of one decoder come at least 38 cycles apart, except that the result of the codeword cut by alignment can follow its predecessor's sooner, and that predecessor belongs to a framed pair, whose decision reaches no output and no counter. A degree register loaded a cycle late, which survived the mutant draw of whole-3, therefore shows no difference on legal traffic.
      - minor
@@ -249,8 +249,8 @@ run of the top-level testbench; the unit benches are under tests/unit.
    * - OWN-24
      - A sweep of ``test=phases`` over ``+sparse_step`` 1 to 19 with seeds 1, 3 and 8 failed the lane counter comparison at steps 3 to 14 (32 of 57 cases), each time after a reset whose cut codeword had corrections. In the boundary slice the Chien unit releases both banks, and there the ending bank's window covers the positions just past its cut. The cut codeword's values are placed as if it ended at position 543, so some of them land on the first slice of the first aligned pair. That pair is an AM pair whose first beat holds only marker symbols, and the corrector adds the values and counts them in LANE_ERRORS. The output is right, because markers are regenerated, and the codeword counters are right, because the cut pair arrived unaligned and is not counted.
      - minor
-     - Functional ECO 1: in the boundary slice the ending bank scatters only onto the slice positions below twice the start offset. No register is added, and only the next state of each Chien unit's 140-bit error slice changes. A codeword of full length has no value past position 543, so nothing else moves. Release 1.0 keeps the fault, and the interface specification (Alignment after a datapath reset) says how it shows.
-     - The same sweep with the ECO patch passes all 57 cases in the four-state simulator. The sign-off bench check on a patched copy passes its nine runs and ``test=cutcorrections``, which adds a cut codeword with 14 corrections. On release 1.0 the 32 cases are listed misses.
+     - In the boundary slice the ending bank scatters only onto the slice positions below twice the start offset. No register is added, and only the next state of each Chien unit's 140-bit error slice changes. A codeword of full length has no value past position 543, so nothing else moves. Functional ECO 1 made the same change on release 1.0's layout.
+     - The same sweep (steps 1 to 14, seeds 1, 3 and 8) and ``test=cutcorrections +seed=8``, which adds a cut codeword with 14 corrections, in make test. Release 1.0's RTL fails 32 of the sweep's cases and ``test=cutcorrections``.
    * - OWN-25
      - The same sweep failed at steps 1 to 8 on the cut framed pair, which showed 700, 138 or 464 message bits set. Each time it was an AM pair whose marker group still ran into the clk_q word in which the first aligned pair starts. Marker insertion starts the new group in that word and drops the rest of the old one, so the cut pair carried its markers only up to that word. The bench took a cut pair for an AM pair only when its whole prefix showed markers, and otherwise counted the marker bits as message bits. The specification did not say what a cut AM pair carries.
      - minor
@@ -266,3 +266,38 @@ run of the top-level testbench; the unit benches are under tests/unit.
      - minor
      - The scripts read the parasitics first, as sign-off does. A variant that repaired the shift mode at FF alone, to meet the wrong budget, would have added 2,884 hold buffers; it was not adopted.
      - Route check of ECO 1 (shift FF hold +2.3 ps) and of release 1.0 (+1.7 ps, 5.1 before), eco1-vt; sign-off slack check of both (rel-5, rel-6).
+   * - OWN-28
+     - A far end that sends the alignment markers of IEEE 802.3 Table 119-2 gets only the physical lane that carries lane 6 locked, since its UM0 (0x42) is the value the design used for lane 0. The block never aligns and every AM pair it sends carries the design's own bytes. The specification's lane table held placeholder values, and it stated that the UM0 bytes differ in at least three bits, which the standard's do not (lanes 11 and 12, 0x22 and 0xA2, differ in one).
+     - serious
+     - The specification, the reference model and the generated marker constants take the bytes of Table 119-2, so marker lock, marker insertion and the encoders' marker parity follow them. Nothing rests on the UM0 distance (OWN-31).
+     - Every top-level run: the far end sends the standard markers, and the testbench compares every marker group leaving pma_tx_data with its own copy of the table. On release 1.0's RTL only one lane locks and the old bytes leave. Marker model self-test.
+   * - OWN-29
+     - A far end that distributes its pairs as Clause 119 does (in odd rows of a pair the two lanes of each lane pair exchanged) gets every codeword counted uncorrectable and every pair marked, because the specification put pair symbol k on lane k mod 16 in every row. The receive gearing, the transmit striping, the markers' parity constants and the lane error counters followed it.
+     - serious
+     - Pair symbol 16r + c travels on lane c XOR (r mod 2). The receive gearing exchanges the lane slots of odd rows in its wiring, the transmit striping exchanges them after its clk_q register by a registered row parity, the marker parity constants are generated from the new mapping, and the corrector counts a correction on the lane the symbol travelled on. The beat stream and the decoders keep pair order. The reading rests on the clause's public reference models, not on the standard's text.
+     - Every top-level run: the far end and the output checks use the standard mapping, lane counters included. With the old marker bytes and the new mapping, release 1.0's RTL aligns and counts every codeword uncorrectable. Unit benches of the receive gearing, the transmit path and the corrector; the model's distribution test.
+   * - OWN-30
+     - A restart, lock loss, markers that disagree or the occupancy limit that ends alignment inside a pair leave the pair's headers before the loss unmarked. For a restart at about symbol 1004 the pair left with symbols 1004 to 1087 changed and both codewords valid, since the receive registers repeat their last word, so the far end took 240 wrong bits of block 39 as data. The corrector decided the marking at the pair's first beat.
+     - serious
+     - The delay buffer keeps a bit for each pair that is set when any beat of the pair arrives unaligned before the next pair's start beat, and the corrector marks the whole pair from its first beat when the bit is set. The bit is complete at most 39 beats after the pair's first beat, which leaves the delay buffer about 120 beats later. A loss inside the next pair's start beat costs the earlier pair at most its last 24 parity symbols, which the decoders correct as errors, so that pair leaves whole unless a codeword is uncorrectable. The pair in progress is counted once in PAIRS, its codewords and corrections in any class.
+     - ``test=cutpair`` at seeds 1 to 3: 32 restarts taken across the pair and 7 lock losses aimed at symbols 500 and 1004 to 1084; the cut pair must leave with every block header marked and be counted once. Release 1.0's RTL fails all three seeds. Corrector and delay-buffer unit benches with losses at several points of a pair.
+   * - OWN-31
+     - When a PMA receive lane slips by one bit, three of its PCS lanes carry their neighbours' markers exactly where they predict their own. A locked lane checked only the CM bits, so those lanes kept their old numbers, the fourth locked again on a number still held, and deskew waited with every lane locked (STATUS 0xFFFF0000) until software restarted it. Two exchanged lanes of equal skew stayed aligned and every pair left marked.
+     - serious
+     - A locked lane's marker matches only when one CM half is exact and its UM0 is the lane's own or its UM3 the complement. A marker with another number counts as a failed marker, three in a row drop lock, and deskew aligns after the relock. A bit error in one UM byte costs nothing.
+     - ``test=bitslip`` at seeds 1 and 2: the slip, then two lanes exchanged; the lanes with other numbers must read unlocked from their third marker, and the block must align again within 15 marker periods and pass pairs as sent. Release 1.0's RTL fails both seeds. Marker-lock and deskew unit benches.
+   * - OWN-32
+     - A ring reset one to seven clk_ring cycles after a SNAPSHOT write cleared complete after the line end had copied the counters and restarted them, so that copy could never be read and the next request overwrote it. The events between the snapshot read before and the copy were in no snapshot.
+     - minor
+     - Both ends hold their handshake toggles from the ring reset on. A copy that the line end took for the last request, and from which no counter was read, is kept, and the first SNAPSHOT write after the reset completes at once with it.
+     - ``test=snapringreset``: ring resets 0 to 7 clk_ring cycles after a SNAPSHOT write on traffic with corrections, every event found once in the snapshots read afterwards. Release 1.0's RTL fails offsets 1 to 7. Ring unit bench.
+   * - OWN-33
+     - A counter read latched between the second and third clk_line edges after rst_line_n fell returned the live count, because the snapshot bank's clock gate opened while its reset was low and the ring end served reads from it with nothing synchronized. In silicon the read could also catch the 32 bits changing.
+     - minor
+     - The bank changes only at a copy that answers a request, and the ring end serves counter reads only while its own valid bit, set by the synchronized acknowledge and cleared by a new request, a ring reset or the synchronized datapath reset, is set. A read returns the last snapshot or 0.
+     - ``test=resetread``: rst_line_n falls 0 to 23 clk_line edges before a PAIRS read latches; every read returns the last snapshot or 0. Release 1.0's RTL returns the live count at two edges. Ring and counters unit benches.
+   * - OWN-34
+     - In a datapath reset the value of AM_PERIOD in use was loaded from the clk_ring register at every clk_q edge, with no synchronizer. A write whose bits arrive at the last clk_q edge in reset can leave a mix of the old and new value in use (0x1400 or 0x0000 for 0x1000 to 0x0400), so marker lock never confirms.
+     - minor
+     - An AM_PERIOD write flips a toggle whose synchronized copy loads a clk_q copy of the register two clk_q cycles later, and the value in use is loaded only from that copy. The sign-off crossing reasons for the register, its copy and the read-back state what holds.
+     - ``test=periodrelease``: AM_PERIOD written as rst_line_n rises, the ring register's bits forced to arrive one at a time around the last clk_q edges in reset; every read returns the old or the new period and marker lock follows it. Release 1.0's RTL reads 0x1400 and 0x0000. Ring unit bench with the crossing's bits unknown for a clk_q cycle.
