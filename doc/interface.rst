@@ -73,12 +73,6 @@ LANE_ERRORS_n                          corrections in the first aligned pair and
                                        none of the cut codeword
 =====================================  ==================================================================
 
-Release 1.0 differs in LANE_ERRORS. There the cut codeword's values that fall at or after
-the new codeword's start in the slice where the first aligned pair begins are added to
-that pair's first beat. The beat holds only marker symbols, which are regenerated, so the
-output is the same, but LANE_ERRORS counts one symbol for each such value on the lane of
-its position. Functional ECO 1 removes these counts.
-
 Register ring
 -------------
 
