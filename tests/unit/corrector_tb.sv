@@ -15,6 +15,7 @@ module corrector_tb;
     localparam RESET_LENGTH = 64;
     localparam LATENCY = 4;
     localparam COUNT_LATENCY = 2;
+    localparam LANE_LATENCY = 2;
 
     reg          clk;
     reg          rst_n;
@@ -233,7 +234,7 @@ module corrector_tb;
         pair_count = 0;
         segment = 0;
         segment_index = 0;
-        next_start = 28 * 8 + 12;
+        next_start = 28 * 8 + 16;
         restart_request = 130;
         restart_offset = 2;
         restart_forced = 1'b0;
@@ -248,7 +249,8 @@ module corrector_tb;
         for (b = 0; b < BEATS; b = b + 1) begin
             current = pair_count - 1;
             restart_now = 1'b0;
-            if (b >= restart_request) begin
+            // A pair starts on column 0, which offset 4q reaches in beats b with b mod 4 = q mod 4.
+            if (b >= restart_request && (b % 4) == (restart_offset % 4)) begin
                 position = (current < 0) ? 500 : 28 * b + 4 * restart_offset - pair_start[current];
                 if (restart_forced || (position >= 300 && position <= 1000))
                     restart_now = 1'b1;
@@ -313,7 +315,8 @@ module corrector_tb;
                     end
                 end
                 if (segment == 2 && segment_index == 13) begin
-                    reset_beat = b + 9;
+                    // The reset ends in a beat where the restart's first pair starts on column 0.
+                    reset_beat = 4 * ((b + 12) / 4);
                     restart_request = reset_beat + RESET_LENGTH;
                     restart_offset = 0;
                     restart_forced = 1'b1;
@@ -522,6 +525,7 @@ module corrector_tb;
         int bit_index;
         bit [31:0] lanes;
         bit [1:0] lane_value;
+        int lane;
         bit [5:0] expected_flags;
 
         // decoder release outputs follow the flags applied now
@@ -557,16 +561,17 @@ module corrector_tb;
             end
         end
 
-        // counts of the beat two cycles back
-        b = c - COUNT_LATENCY;
+        // lane counts of the beat two cycles back
+        b = c - LANE_LATENCY;
         lanes = 32'd0;
         if (b >= 0 && b < BEATS && reset_free(b, c - 1)) begin
             for (int s = 0; s < 28; s = s + 1) begin
                 i = 28 * b + s;
                 p = pair_of[i];
                 if (p >= 0 && pair_aligned[p] && slice_symbol[i] != 10'd0) begin
-                    lane_value = lanes[2*(i%16) +: 2];
-                    lanes[2*(i%16) +: 2] = lane_value + 2'd1;
+                    lane = (i % 16) ^ (((i - pair_start[p]) / 16) % 2);
+                    lane_value = lanes[2*lane +: 2];
+                    lanes[2*lane +: 2] = lane_value + 2'd1;
                 end
             end
         end
@@ -577,6 +582,8 @@ module corrector_tb;
                 $display("cycle %0d: lane errors %h, expected %h", c, lane_errors, lanes);
         end
 
+        // codeword counts of the beat two cycles back
+        b = c - COUNT_LATENCY;
         p = (b >= 0 && b < BEATS && reset_free(b, c - 1)) ? pair_starting(b) : -1;
         count_checks = count_checks + 1;
         if (p >= 0 && pair_aligned[p]) begin
