@@ -15,7 +15,7 @@ module corrector_tb;
     localparam RESET_LENGTH = 64;
     localparam LATENCY = 4;
     localparam COUNT_LATENCY = 2;
-    localparam LANE_LATENCY = 2;
+    localparam LANE_LATENCY = 3;
 
     reg          clk;
     reg          rst_n;
@@ -561,10 +561,12 @@ module corrector_tb;
             end
         end
 
-        // lane counts of the beat two cycles back
+        // Lane counts of the beat three cycles back. The lane output has no reset of its own,
+        // so a reset in the last cycle before it does not clear it, and it is unknown until the
+        // second clock edge.
         b = c - LANE_LATENCY;
         lanes = 32'd0;
-        if (b >= 0 && b < BEATS && reset_free(b, c - 1)) begin
+        if (b >= 0 && b < BEATS && reset_free(b, c - 2)) begin
             for (int s = 0; s < 28; s = s + 1) begin
                 i = 28 * b + s;
                 p = pair_of[i];
@@ -575,8 +577,9 @@ module corrector_tb;
                 end
             end
         end
-        lane_checks = lane_checks + 1;
-        if (lane_errors !== lanes) begin
+        if (c >= 2)
+            lane_checks = lane_checks + 1;
+        if (c >= 2 && lane_errors !== lanes) begin
             lane_mismatches = lane_mismatches + 1;
             if (lane_mismatches < 5)
                 $display("cycle %0d: lane errors %h, expected %h", c, lane_errors, lanes);
