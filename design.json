@@ -73,7 +73,9 @@
       "+test=resets +seed=6",
       "+test=snapreset +seed=7",
       "+test=phases +seed=8",
-      "+test=slip +seed=9"
+      "+test=slip +seed=9",
+      "+test=cutpair +seed=1 +watchdog_ns=150000",
+      "+test=bitslip +seed=1"
     ]
   },
   "spec": "doc/plan.rst",

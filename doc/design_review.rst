@@ -300,4 +300,4 @@ run of the top-level testbench; the unit benches are under tests/unit.
      - In a datapath reset the value of AM_PERIOD in use was loaded from the clk_ring register at every clk_q edge, with no synchronizer. A write whose bits arrive at the last clk_q edge in reset can leave a mix of the old and new value in use (0x1400 or 0x0000 for 0x1000 to 0x0400), so marker lock never confirms.
      - minor
      - An AM_PERIOD write flips a toggle whose synchronized copy loads a clk_q copy of the register two clk_q cycles later, and the value in use is loaded only from that copy. The sign-off crossing reasons for the register, its copy and the read-back state what holds.
-     - ``test=periodrelease``: AM_PERIOD written as rst_line_n rises, the ring register's bits forced to arrive one at a time around the last clk_q edges in reset; every read returns the old or the new period and marker lock follows it. Release 1.0's RTL reads 0x1400 and 0x0000. Ring unit bench with the crossing's bits unknown for a clk_q cycle.
+     - Ring unit bench: the crossing's bits are unknown for one clk_q cycle after each change, the datapath reset released from 6 ns before to 16 ns after a write, and the value in use must be the old or the new period. Release 1.0's RTL leaves the value in use unknown in 322 clk_q cycles. A top-level case that forced the ring register's bits to arrive one at a time failed on release 1.0's RTL and passed after the fix, but it is not kept, because the top-level bench must not reach inside the design.

@@ -88,8 +88,6 @@ top_cases=()
 top_cases+=("top_snapringreset_seed1 --seed 1 +test=snapringreset +seed=1")
 # datapath reset 0 to 23 clk_line edges before a counter read latches
 top_cases+=("top_resetread_seed1 --seed 1 +test=resetread +seed=1")
-# AM_PERIOD written as a datapath reset ends, its ring register's bits arriving one at a time
-top_cases+=("top_periodrelease_seed1 --seed 1 +test=periodrelease +seed=1")
 # test=phases with the cut moved in steps of 1 to 14 cycles, three seeds each
 for step in $(seq 1 14); do
     for seed in 1 3 8; do
