@@ -559,6 +559,15 @@ below. No logic was added or trimmed for size.
      - 228,900 placed
      - 8,280 taps, 19 macros
      - route-6
+   * - Measured at synthesis, release 2.0
+     - 197,937 (197,956 instances with the macros)
+     - 19 macros
+     - route-9
+
+Release 2.0's RTL synthesizes to 853 more cells than route-6's (route-9): marker lock
+grows by 622 for the lane-number check in the locked state, and every other unit
+differs by at most 738 cells, up or down (scripts/unit_size.py on route-9's netlist). The
+tables below keep the planned size of route-6.
 
 The table below gives the synthesized netlist of route-6 unit by unit, as
 scripts/unit_size.py counts it. Cells are standard cells, area is their Liberty area
@@ -736,17 +745,17 @@ Outline
 The outline is sized from the synthesized netlist so that the standard cells start at
 62% of the L's core once the macros and their halos are taken out. The die area of the
 L's bounding box has a locked goal of at most 80,000 um2. The floorplan computes the
-sizes below from the netlist, and these are the figures of route-6.
+sizes below from the netlist, and these are the figures of route-9.
 
-.. list-table:: Outline of route-6
+.. list-table:: Outline of route-9
    :header-rows: 1
 
    * - Quantity
      - Value
      - Derivation
    * - Standard cells
-     - 30,434.9 um2
-     - synthesized area (28,355.0 um2) with each flop counted as the scan flop that
+     - 30,620.4 um2
+     - synthesized area (28,534.5 um2) with each flop counted as the scan flop that
        replaces it, the divider's flops excepted
    * - Macros with halos
      - 9,276.1 um2
@@ -756,31 +765,29 @@ sizes below from the netlist, and these are the figures of route-6.
      - 0.5% of the L
      - allowance (route-6 placed 8,280 taps, 241.4 um2 or 0.41%)
    * - L core, asked for
-     - 58,763.7 um2
-     - 30,434.9 / (0.62 - 0.005) + 9,276.1
+     - 59,065.3 um2
+     - 30,620.4 / (0.62 - 0.005) + 9,276.1
    * - Core rectangle
-     - 290.52 x 270.00 um
-     - the L over 0.75 at a height of 0.93 times the width (290.26 x 269.94 um), each
+     - 290.52 x 270.54 um
+     - the L over 0.75 at a height of 0.93 times the width (291.00 x 270.63 um), each
        half rounded to ten sites (0.54 um) and to a row (0.27 um)
    * - L core, built
-     - 58,830.3 um2
-     - the rectangle without its northeast quarter of 145.26 x 135.00 um
+     - 58,948.0 um2
+     - the rectangle without its northeast quarter of 145.26 x 135.27 um
    * - Die
-     - 292.68 x 272.16 um, 79,655.8 um2
-     - the core with a margin of 1.08 um on every side, notch from (147.42, 137.16) um
+     - 292.68 x 272.70 um, 79,813.8 um2
+     - the core with a margin of 1.08 um on every side, notch from (147.42, 137.43) um
 
-Sign-off measured a die area of 79,656 um2 (whole-3), 344 um2 inside the goal. The goal
-leaves little room. By the same rule the die first passes 80,000 um2 when the
-scan-counted cell area grows by 200.5 um2 (0.66%, about 1,300 cells of average size),
-and the next core of 291.60 x 270.54 um gives 80,108 um2. The RTL is frozen, so the area
-moves only if the synthesis settings change.
+The die area is 79,814 um2 (route-9), 186 um2 inside the goal. The goal leaves little
+room: the next step of the rounding, a core of 291.60 x 270.54 um, gives 80,108 um2. The
+area moves only with the RTL or the synthesis settings.
 
-The utilization script measured 61.09% over the L at the floorplan (route-6). That is
+The utilization script measured 61.31% over the L at the floorplan (route-9). That is
 under 62% because the sizing counts every halo in full, while 660 um2 of halo overlaps
 another or lies outside the core. Of that, 342 um2 lies between the two stacked deskew
 macros of each of the eight pairs, 156 um2 between the two stacked delay macros, and 162
 um2 below the two delay macros that stand on the core's south edge. The macros then take
-8,616 um2 of the L core, and the cells and taps (30,676 um2) fill 61.09% of the 50,214
+8,617 um2 of the L core, and the cells and taps (30,859 um2) fill 61.31% of the 50,331
 um2 that is left.
 
 Power grid
@@ -790,7 +797,7 @@ The grid is sized from the current it carries, against the limit of 3% static dr
 each rail (21 mV of 0.7 V).
 
 Current. The workload draws 0.251 W at TT (run whole-3), 0.359 A on each rail. The L
-covers 60,046 um2 (the 79,656 um2 bounding box less the 145.26 x 135.00 um notch), so
+covers 60,165 um2 (the 79,814 um2 bounding box less the 145.26 x 135.27 um notch), so
 the mean current density is 6.0 uA/um2. The 19 macros take about 82 mW of it (whole-3's
 power report: 4.3 mW for each deskew buffer, 4.4 mW for each delay macro); a deskew
 buffer draws 6.1 mA over 102 um2, ten times the mean density, and these estimates rest
