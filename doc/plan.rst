@@ -219,7 +219,7 @@ other four, and s are the bits as transmitted. The far end's descrambler then yi
 the header 0, 1, 1, 1, 1, which no valid block has. Bits n-39 and n-58 always lie in
 the payload of the previous data block, which the marking never changes. For the first
 data block of a pair (block 0, or block 8 of an AM pair) they reach back into the last
-58 message bits of the previous pair. This reading of Clause 119 is not yet checked
+58 message bits of the previous pair. This reading of Clause 119 has not been checked
 against the standard's text.
 When the first aligned pair after an alignment is marked, the header bits of its first
 data block are free, because the pair before it was cut short.
