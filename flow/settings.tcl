@@ -48,8 +48,10 @@ set clock_layers M4-M7
 
 # placement
 set place_density 0.70
-# slew and capacitance margin, in percent, of the test controls' trees (scan_en, test_mode)
-set test_slew_margin 25
+# Slew and capacitance margin, in percent, of the test controls' trees (scan_en, test_mode).
+# Nothing repairs them after placement, and with 25% a scan-enable net of 342 loads reached
+# 0.345 ns at SS in sign-off against the 0.32 ns limit once routed (rel-8).
+set test_slew_margin 40
 
 # clock tree: clusters of about 20 sinks within 50 um, skew bounded well inside the
 # 60 ps limit to leave room for routing
