@@ -562,11 +562,11 @@ below. No logic was added or trimmed for size.
    * - Measured at synthesis, release 2.0
      - 197,937 (197,956 instances with the macros)
      - 19 macros
-     - route-9
+     - route-10
 
-Release 2.0's RTL synthesizes to 853 more cells than route-6's (route-9): marker lock
+Release 2.0's RTL synthesizes to 853 more cells than route-6's (route-10): marker lock
 grows by 622 for the lane-number check in the locked state, and every other unit
-differs by at most 738 cells, up or down (scripts/unit_size.py on route-9's netlist). The
+differs by at most 738 cells, up or down (scripts/unit_size.py on route-10's netlist). The
 tables below keep the planned size of route-6.
 
 The table below gives the synthesized netlist of route-6 unit by unit, as
@@ -745,9 +745,9 @@ Outline
 The outline is sized from the synthesized netlist so that the standard cells start at
 62% of the L's core once the macros and their halos are taken out. The die area of the
 L's bounding box has a locked goal of at most 80,000 um2. The floorplan computes the
-sizes below from the netlist, and these are the figures of route-9.
+sizes below from the netlist, and these are the figures of route-10.
 
-.. list-table:: Outline of route-9
+.. list-table:: Outline of route-10
    :header-rows: 1
 
    * - Quantity
@@ -778,11 +778,11 @@ sizes below from the netlist, and these are the figures of route-9.
      - 292.68 x 272.70 um, 79,813.8 um2
      - the core with a margin of 1.08 um on every side, notch from (147.42, 137.43) um
 
-The die area is 79,814 um2 (route-9), 186 um2 inside the goal. The goal leaves little
+The die area is 79,814 um2 (route-10), 186 um2 inside the goal. The goal leaves little
 room: the next step of the rounding, a core of 291.60 x 270.54 um, gives 80,108 um2. The
 area moves only with the RTL or the synthesis settings.
 
-The utilization script measured 61.31% over the L at the floorplan (route-9). That is
+The utilization script measured 61.31% over the L at the floorplan (route-10). That is
 under 62% because the sizing counts every halo in full, while 660 um2 of halo overlaps
 another or lies outside the core. Of that, 342 um2 lies between the two stacked deskew
 macros of each of the eight pairs, 156 um2 between the two stacked delay macros, and 162
