@@ -123,7 +123,7 @@ Address       Name                Type  Reset                Contents
 0x004         SNAPSHOT            RW    0                    write: request a snapshot (data ignored); read: bit 0 complete,
                                                              bit 1 completed while the datapath was in reset, bit 2 pending
 0x010..0x01F  LANE_ERRORS_n       RO    0                    corrected symbols on logical lane n
-0x020         PAIRS               RO    0                    pairs received aligned
+0x020         PAIRS               RO    0                    pairs that started aligned
 0x021         CORRECTED           RO    0                    codewords with 1 to 15 corrected symbols
 0x022         UNCORRECTABLE       RO    0                    codewords found uncorrectable
 0x030..0x03F  ERRORS_n            RO    0                    correctable codewords with exactly n corrected symbols (n = 0 to 15)
