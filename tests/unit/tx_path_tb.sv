@@ -8,19 +8,58 @@ module tx_path_tb;
 
     localparam PAIR = 1088;
     localparam FIRST_PAIR = 112;
-    localparam PAIRS = 9;
-    localparam CHECKED_PAIRS = 8;
-    localparam BEATS = (FIRST_PAIR + PAIRS * PAIR) / 28 + 8;
-    localparam STREAM = 28 * BEATS;
-    localparam WORDS = STREAM / 112;
+    localparam PAIRS = 24;
+    localparam CHECKED_PAIRS = 23;
     localparam AM_EVERY = 4;
 
     // Pairs 0 and 4 are cut three and nine rows short, as at a realignment, so that the
     // AM pairs after them change the parity of their rows against the words. They restart
     // it in row 2 (line phase 1) and in row 6 (line phase 3) of a word.
-    function automatic integer cut_of(input integer pair);
-        cut_of = (pair == 0) ? 48 : (pair == 4) ? 144 : 0;
+    // Pairs 8 to 21 are cut to 15 to 28 rows, each length once, so that the pairs after
+    // them start in every row of a word after an odd and after an even number of rows.
+    function automatic integer rows_of(input integer pair);
+        case (pair)
+            0: rows_of = 65;
+            4: rows_of = 59;
+            8: rows_of = 15;
+            9: rows_of = 16;
+            10: rows_of = 17;
+            11: rows_of = 19;
+            12: rows_of = 18;
+            13: rows_of = 20;
+            14: rows_of = 23;
+            15: rows_of = 28;
+            16: rows_of = 24;
+            17: rows_of = 21;
+            18: rows_of = 22;
+            19: rows_of = 26;
+            20: rows_of = 27;
+            21: rows_of = 25;
+            default: rows_of = 68;
+        endcase
     endfunction
+
+    function automatic integer cut_of(input integer pair);
+        cut_of = PAIR - 16 * rows_of(pair);
+    endfunction
+
+    function automatic integer sent_symbols();
+        integer pair;
+        sent_symbols = FIRST_PAIR;
+        for (pair = 0; pair < PAIRS; pair = pair + 1) begin
+            sent_symbols = sent_symbols + PAIR - cut_of(pair);
+        end
+    endfunction
+
+    // AM pairs are every fourth from pair 1 up to pair 7. The short pairs are plain, because
+    // the markers would hide the lane exchange in the first rows of a pair.
+    function automatic am_of(input integer pair);
+        am_of = (pair % AM_EVERY == 1) && (pair < 8);
+    endfunction
+
+    localparam BEATS = sent_symbols() / 28 + 8;
+    localparam STREAM = 28 * BEATS;
+    localparam WORDS = STREAM / 112;
 
     // Pipeline from the framing input to the striping input: framing 0, encoders 4. The
     // clk_q word takes beats 4m to 4m+3 on the edge after the last one reaches the
@@ -227,7 +266,7 @@ module tx_path_tb;
             flags_in <= 6'b100000;
             for (pair = 0; pair < PAIRS; pair = pair + 1) begin
                 if (pair_start_of(pair) / 28 == beat_number) begin
-                    flags_in <= {1'b1, pair % AM_EVERY == 1, 1'b1, 3'((pair_start_of(pair) % 28) / 4)};
+                    flags_in <= {1'b1, am_of(pair), 1'b1, 3'((pair_start_of(pair) % 28) / 4)};
                 end
             end
         end else begin
@@ -255,6 +294,7 @@ module tx_path_tb;
     integer lane;
     integer position;
     integer row;
+    integer row_parity;
     integer bit_index;
 
     always @(posedge clk_line) begin
@@ -264,8 +304,9 @@ module tx_path_tb;
             for (lane = 0; lane < 16; lane = lane + 1) begin
                 for (position = 0; position < 7; position = position + 1) begin
                     row = 7*word + position;
+                    row_parity = (row + grid_row(row)) % 2;
                     for (bit_index = 0; bit_index < 10; bit_index = bit_index + 1) begin
-                        stream_out[16*row + (lane ^ ((row + grid_row(row)) % 2))][bit_index] =
+                        stream_out[16*row + (lane ^ row_parity)][bit_index] =
                             pma_tx_data[280*(lane / 4) + 4*(10*position + bit_index) + lane % 4];
                     end
                 end
@@ -278,7 +319,9 @@ module tx_path_tb;
     integer failed = 0;
     integer reported = 0;
     integer am_pairs = 0;
+    integer cut_pairs = 0;
     integer errors;
+    integer start_word;
     integer codeword;
     integer j;
     integer n;
@@ -298,6 +341,19 @@ module tx_path_tb;
         end
     endtask
 
+    // Stream symbol as sent, with the markers of AM pairs
+    function automatic [9:0] expected_symbol(input integer n);
+        integer pair;
+        integer k;
+        expected_symbol = stream_in[n];
+        for (pair = 0; pair < PAIRS; pair = pair + 1) begin
+            k = n - pair_start_of(pair);
+            if (am_of(pair) && k >= 0 && k < 192) begin
+                expected_symbol = AM_MARKERS[120*((k % 16) ^ ((k / 16) % 2)) + 10*(k / 16) +: 10];
+            end
+        end
+    endfunction
+
     initial begin
         wait (edge_number == BASE + FIRST_TO_PINS + 1 + 4 * WORDS + 4);
         if (phase_errors == 0 && phase_edges > 100) begin
@@ -307,8 +363,21 @@ module tx_path_tb;
             $display("FAIL: line_phase not 3 before %0d of %0d clk_q edges", phase_errors, phase_edges);
         end
         for (pair = 0; pair < CHECKED_PAIRS; pair = pair + 1) begin
+            // start word after a pair cut within its message, every lane symbol
+            if (pair > 0 && rows_of(pair - 1) <= 64) begin
+                errors = 0;
+                start_word = pair_start_of(pair) / 112;
+                for (n = 112*start_word; n < 112*start_word + 112; n = n + 1) begin
+                    if (stream_out[n] !== expected_symbol(n)) begin
+                        errors = errors + 1;
+                    end
+                end
+                result(errors, $sformatf("start in row %0d after a pair of %0d rows",
+                                         (pair_start_of(pair) / 16) % 7, rows_of(pair - 1)), pair);
+            end
+
             // markers
-            if (pair % AM_EVERY == 1) begin
+            if (am_of(pair)) begin
                 am_pairs = am_pairs + 1;
                 errors = 0;
                 for (lane = 0; lane < 16; lane = lane + 1) begin
@@ -324,13 +393,14 @@ module tx_path_tb;
 
             // message and pad unchanged, up to the cut of a cut pair
             errors = 0;
-            for (n = (pair % AM_EVERY == 1) ? 192 : 0; n < 1028 && n < PAIR - cut_of(pair); n = n + 1) begin
+            for (n = am_of(pair) ? 192 : 0; n < 1028 && n < PAIR - cut_of(pair); n = n + 1) begin
                 if (stream_out[pair_start_of(pair) + n] !== stream_in[pair_start_of(pair) + n]) begin
                     errors = errors + 1;
                 end
             end
             result(errors, "message", pair);
             if (cut_of(pair) != 0) begin
+                cut_pairs = cut_pairs + 1;
                 continue;
             end
 
@@ -352,7 +422,7 @@ module tx_path_tb;
                 result(errors, codeword == 0 ? "parity A" : "parity B", pair);
             end
         end
-        $display("%0d pairs, two of them cut short and %0d AM pairs", CHECKED_PAIRS, am_pairs);
+        $display("%0d pairs, %0d of them cut short and %0d AM pairs", CHECKED_PAIRS, cut_pairs, am_pairs);
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0) begin
             $fatal(1);
