@@ -56,9 +56,10 @@ does not apply.
 - Mutant survivor 16 of rel-9's draw: the transmit striping's row parity with bit 1 of
   the pair's start row held at 1 in the comparison that picks the rows of a new pair. By
   reading the code, it differs only where a pair starts in rows 0, 1, 4 or 5 of a clk_q
-  word right after rows of a cut pair with the other parity. Neither the top-level bench
-  nor the transmit unit bench catches it (the unit bench was run with the mutant applied
-  by hand), and no case that cuts a pair at those rows exists. Survivor 107 is the
+  word right after rows of a cut pair with the other parity. The transmit unit bench now
+  cuts pairs so that the next one starts in every row after an odd and an even number of
+  rows, and fails with the mutant applied by hand (make test runs it). Sign-off's mutants
+  check runs only the top-level bench, which has no such case. Survivor 107 is the
   mutant of survivor 108 in the earlier draws: the Chien unit's degree register load
   condition inverted, which changes only the decision of a framed pair (OWN-18).
 - The test controls' trees (scan_en, test_mode) are constant under case analysis in both
