@@ -46,10 +46,10 @@ transmit side sends framed error pairs on a pair and AM cadence of its own. Alig
 restarts that cadence at the first aligned pair, which is always an AM pair, so the framed
 pair in progress is cut short where that pair begins. The cut pair is sent up to the cut,
 except that its symbols in the same quarter of a clk_q word as the first aligned pair's
-first symbol are sent as zeros, marked headers and parity included. The quarters are the
-word's 112 symbols in time order (lanes 0 to 15 of each symbol time) in four groups of 28.
+first symbol are free. The quarters are the word's 112 symbols in time order (lanes 0 to
+15 of each symbol time) in four groups of 28.
 For example, when the first aligned pair starts at bit 60 of lane 0's clk_q word, the cut
-pair's last 12 symbols are zeros.
+pair's last 12 symbols are free.
 Its message is zero apart from the marked block headers. If it is an AM pair, its markers
 are sent up to the start of the clk_q word in which the first aligned pair begins, and
 marker symbols of the cut pair in that word are sent as zeros. For example, an AM pair cut
